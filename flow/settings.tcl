@@ -73,14 +73,21 @@ set power_only_layers {M8 M9}
 
 # Power grid
 set rail_width 0.018
-set m5_width 0.12
-set m5_pitch 10.8
+set m5_width 0.216
+set m5_pitch 5.4
 set m6_width 0.288
-set m6_pitch 10.8
+set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 12.5
-set top_width 1.6
+set m7_pitch 6.25
+# Each rail's bumps sit on a strap, since the bump pitch is an odd multiple of half the top pitch.
 set bump_pitch 50.0
+set top_width 1.6
+set top_pitch 10.0
+# The SRAMs draw three to six times the logic's power density through their M4 pins.
+set macro_m5_width 0.504
+set macro_m5_pitch 2.7
+set macro_m6_width 0.288
+set macro_m6_pitch 5.4
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
