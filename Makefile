@@ -10,7 +10,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test sim bench floorplan pdn place stitch picture check-layout \
+.PHONY: test model-test sim bench floorplan pdn place stitch picture check-layout check-final \
   equivalence-placed early signoff-front ci cts global-route route gds final routed-picture signoff
 
 # Model self-checks and the testbench
@@ -68,6 +68,12 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 check-layout: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/spex_placed.def
 	python3 scripts/check_layout.py --settings flow/settings.tcl --lef $(KIT_LEFS) \
 	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/spex_placed.def
+
+# The same targets on the final layout, and the SLVT share of its netlist
+check-final: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/spex.def $(LAYOUT_DIR)/spex.v
+	python3 scripts/check_layout.py --settings flow/settings.tcl --lef $(KIT_LEFS) \
+	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/spex.def
+	python3 scripts/cell_mix.py --max-slvt $(SLVT_MAX_PERCENT) $(LAYOUT_DIR)/spex.v
 
 equivalence-placed: $(LAYOUT_DIR)/spex_placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/spex_placed.v EQ_DIR=$(realpath build)/equivalence-placed
@@ -130,5 +136,5 @@ ci:
 SIGNOFF_ARGS ?=
 
 signoff: final
-	$(MAKE) check-layout xcheck
+	$(MAKE) check-layout check-final xcheck scan-sim bist-netlist
 	signoff run signoff/spex.toml $(SIGNOFF_ARGS)

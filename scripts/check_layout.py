@@ -198,17 +198,22 @@ class Checker:
         y_hi = max(row[1] for row in layout['rows']) + row_height
         return (x_lo, y_lo, x_hi, y_hi)
 
+    def is_fill(self, component):
+        return self.master(component['master'])['class'] == 'CORE SPACER'
+
     def areas(self, layout):
-        cells = taps = macros = 0.0
+        cells = taps = macros = fill = 0.0
         for component in layout['components'].values():
             width, height = self.master(component['master'])['size']
             if self.is_macro(component):
                 macros += width * height
             elif self.is_tap(component):
                 taps += width * height
+            elif self.is_fill(component):
+                fill += width * height
             else:
                 cells += width * height
-        return cells, taps, macros
+        return cells, taps, macros, fill
 
     def check_outline(self, floorplan, placed):
         self.begin('Checking the outline and utilization')
@@ -222,7 +227,7 @@ class Checker:
         self.note(f'core {x_hi - x_lo:.3f} x {y_hi - y_lo:.3f} um, aspect {aspect:.3f}')
         if aspect > limit:
             self.fail(f'aspect {aspect:.3f} is over {limit}')
-        cells, taps, macros = self.areas(floorplan)
+        cells, taps, macros, _ = self.areas(floorplan)
         planned = (cells * growth + taps + macros) / core_area
         self.note(f'floorplan: cells {cells:.0f} um2 (x {growth} = {cells * growth:.0f}), taps {taps:.0f}, '
                   f'macros {macros:.0f}, planned utilization {100 * planned:.1f}%')
@@ -230,10 +235,10 @@ class Checker:
             self.fail(f'planned utilization {100 * planned:.1f}% is off {100 * target:.0f}% by more than '
                       f'{100 * tolerance:.0f} points')
         if placed:
-            placed_cells, placed_taps, placed_macros = self.areas(placed)
+            placed_cells, placed_taps, placed_macros, placed_fill = self.areas(placed)
             utilization = (placed_cells + placed_taps + placed_macros) / core_area
             self.note(f'placed: cells {placed_cells:.0f} um2 ({placed_cells / cells:.3f} of the netlist), '
-                      f'utilization {100 * utilization:.1f}%')
+                      f'utilization {100 * utilization:.1f}%, filler and decap {placed_fill:.0f} um2 apart')
             if self.core(placed) != (x_lo, y_lo, x_hi, y_hi):
                 self.fail('the placed core differs from the floorplan')
 
@@ -534,7 +539,7 @@ def main():
     parser = argparse.ArgumentParser(description='Hold the layout to the floorplan and scan targets.')
     parser.add_argument('--settings', required=True)
     parser.add_argument('--floorplan', required=True, help='DEF of the floorplan')
-    parser.add_argument('--placed', help='DEF after placement and scan stitching')
+    parser.add_argument('--placed', help='DEF after placement and scan stitching, or the final DEF')
     parser.add_argument('--lef', nargs='+', required=True)
     arguments = parser.parse_args()
 
