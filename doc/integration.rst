@@ -113,6 +113,19 @@ specification's section *Floorplan* gives: ``eg_*`` east, ``td_*`` and
 
 The block's M9 straps lie under the chip's bumps. Bumps for each rail must be
 on a 50 um pitch, with VDD and VSS offset by 25 um, aligned with the straps.
+The drop limit below holds for bump centres at these places from the block's
+origin, with i and j from 0:
+
+=====  ========================  ========================
+Rail   x (um)                    y (um)
+=====  ========================  ========================
+VDD    14.66 + 50 i, to 214.66   14.66 + 50 j, to 214.66
+VSS    39.66 + 50 i, to 239.66   39.66 + 50 j, to 189.66
+=====  ========================  ========================
+
+The M8 and M9 straps of each rail repeat every 10 um, so a bump grid moved by
+a multiple of 10 um in x or y still lands on them, but the drop must then be
+checked again.
 
 The block's static IR drop limit is 3% at 1.25 times its peak workload, which
 is 2.4% at the workload's own power, measured from its bump positions on M9.

@@ -514,12 +514,32 @@ pairs move into a band along the south edge to keep the outline within 1.1:1.
 Power grid
 ----------
 
-M1 and M2 carry the cell rails. M5, M6 and M7 carry straps that also cross the
-macros and connect to their M4 supply pins. M8 and M9 are for power only, as
-wide straps under the bumps. Bumps lie on a 50 um pitch for each rail, with
-VDD and VSS offset by 25 um, which puts about four by four bumps of each rail
-over the core (229 / 50 and 209 / 50). Sign-off feeds each rail at its bump
-positions on M9.
+M1 and M2 carry the cell rails. M5, M6 and M7 carry straps over the whole
+core, and each macro has its own denser M5 and M6 straps down to its M4 supply
+pins. M8 and M9 are for power only. Bumps lie on a 50 um pitch for each rail,
+with VDD and VSS offset by 25 um, which puts about four by four bumps of each
+rail over the core (229 / 50 and 209 / 50). Sign-off feeds each rail at its
+bump centres on M9.
+
+=============  ===========  ==============================  ==================
+Layer          Width (um)   Pitch of a VDD-VSS pair (um)    Share of the layer
+=============  ===========  ==============================  ==================
+M5             0.216        5.4                             8%
+M6             0.288        5.4                             11%
+M7             0.544        6.25                            17%
+M8, M9         1.6          10                              32%
+M5 on macros   0.504        2.7                             37%
+M6 on macros   0.288        5.4                             11%
+=============  ===========  ==============================  ==================
+
+The top straps set most of the drop. M8 and M9 have 0.4 ohm per square, so a
+grid with one 1.6 um strap for each rail every 50 um spreads a bump's current
+through about 12.5 ohm per square, and its drop was several times the limit.
+At a 10 um pitch each rail has 16% of each top layer. The pitch divides the
+bump pitch, and the 25 um offset is two and a half pitches, so every bump of
+either rail lands on a strap of its own rail. The SRAMs draw three to six
+times the logic's power density through M4 pins of 0.096 um, and their M5
+straps are therefore the densest of the grid.
 
 Static drop must stay at 3% or less at 1.25 times the peak workload. Static
 drop is linear in load, so the limit is 3% / 1.25 = 2.4% at the workload's own
