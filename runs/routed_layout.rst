@@ -4,8 +4,8 @@ Routed layout and its sign-off
 Run R1 took netlist N5 (two antennas) from the stitched placement of commit
 2055437 through the clock tree, global and detailed routing, fill and the GDS
 merge with the flow of commit e46fb15, and sign-off run S1 judged it. Runs R2
-and R3 added a buffer at every port. A whole sign-off of R3 had not finished
-when this record was written, so its result is not recorded.
+and R3 added a buffer at every port. Sign-off run S2 judged R3, as recorded
+below.
 
 Stages of R1
 ------------
@@ -44,8 +44,8 @@ At each place the core grid, the macro grid and the joint between them had
 left three M6 to M7 via arrays (89, 90 and 211 nm wide) a few tens of nm
 apart. ``flow/route.tcl`` now drops every V6 array that a wider array of the
 same net overlaps, ahead of routing. It dropped 30 arrays in R1, whose route
-then had no violation. The grid script still makes them, so a change of the
-macro grid should remove them at the source.
+then had no violation. From R4 on, the grid stage drops them as soon as it has
+made them (``supply_grid.rst``).
 
 Port buffers
 ------------

@@ -103,10 +103,15 @@ R1    e46fb15    N5       final         +16.2   0       +1.8    0         0    1
 R3    4ba74db    N5       clock tree    +2.8    0       +10.1   --        --   17,911     52.2%
 R3    4ba74db    N5       global route  +13.4   0       +10.1   0         --   18,090     52.5%
 R3    4ba74db    N5       final         +19.8   0       +9.5    0         0    18,090     52.5%
+R4    ad689db    N5       clock tree    +2.6    0       +10.1   --        --   17,706     52.2%
+R4    ad689db    N5       global route  +12.2   0       +8.7    0         --   17,894     52.6%
+R4    ad689db    N5       final         +18.9   0       +7.6    0         0    17,894     52.6%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
 clock trees. ``routed_layout.rst`` records R1, the first layout taken to GDS,
 and R2 and R3, which buffer every port, with the sign-off of R3 (S2).
-``signoff_s1.rst`` records the sign-off of R1 (S1).
+``signoff_s1.rst`` records the sign-off of R1 (S1), and ``supply_grid.rst``
+records R4, which rebuilt the layout with a denser supply grid, and its
+sign-off (S3).
 
