@@ -11,7 +11,7 @@ include tools/layout.mk
 include tools/netlist_sim.mk
 
 .PHONY: test model-test sim bench floorplan pdn place stitch picture check-layout check-final \
-  equivalence-placed early signoff-front ci cts global-route route gds final routed-picture signoff
+  equivalence-placed early signoff-front ci cts global-route route gds final routed-picture signoff views
 
 # Model self-checks and the testbench
 test: model-test bench
@@ -136,5 +136,5 @@ ci:
 SIGNOFF_ARGS ?=
 
 signoff: final
-	$(MAKE) check-layout check-final xcheck scan-sim bist-netlist
+	$(MAKE) views check-layout check-final xcheck scan-sim bist-netlist
 	signoff run signoff/spex.toml $(SIGNOFF_ARGS)

@@ -168,19 +168,29 @@ take the packet in flight, so both must be running when it starts.
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database. None has been
-built yet.
+``make final`` builds the GDS and the netlist, and ``make views`` builds the
+rest from the routed database, each corner in a session of its own:
 
-============  ================================================================
-View          Content
-============  ================================================================
-GDS           layout of the block, macros merged
-LEF           abstract with pins, obstructions and power straps
-Liberty       timing model at SS (0.63 V, 100 C) and FF
-Netlist       final Verilog netlist with scan and BIST
-SPEF          parasitics of the routed block
-SDC           constraints for func, bist, scan_shift and scan_capture
-============  ================================================================
+========================  ========================================================
+View                      Content
+========================  ========================================================
+``spex.gds``              layout of the block, with the SRAM macros as black boxes,
+                          since the kit has no layout for them
+``spex.v``                final Verilog netlist with scan and BIST, taps and
+                          fillers left out
+``views/spex.lef``        abstract: pins, VDD and VSS on the M9 straps, and
+                          obstructions over the die on M1 to M9
+``views/spex_slow.lib``   timing model of the functional mode at SS
+``views/spex_fast.lib``   timing model of the functional mode at FF
+``views/spex_*.spef``     parasitics of the routed block, from each session
+``constraints/``          constraints of func, bist, scan_shift and scan_capture
+========================  ========================================================
+
+The timing models are written without the driving cells of the block's own
+constraints, so the chip's real drivers add their delay once. They leave out
+the exceptions that name ``-through`` or ``-to`` points, so a path that such
+an exception bounds (the resets and the crossings) is judged by the block's
+own sign-off, not by the model.
 
 The macros have typical-corner views only, so every timing figure in the
 Liberty model that rests on them is an estimate.

@@ -1,0 +1,49 @@
+# Hand-off views
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_thread_count $routed_threads
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+set view_dir [file join $layout_dir views]
+file mkdir $view_dir
+
+# Load one corner alone. With both loaded, the fast model took the slow
+# corner's clock-to-output, which hides hold misses at the chip level.
+if {$corner eq "slow"} {
+  set libs $slow_libs
+} elseif {$corner eq "fast"} {
+  set libs $fast_libs
+} else {
+  error "VIEW_CORNER must be slow or fast, not $corner"
+}
+foreach lib $libs {
+  read_liberty $lib
+}
+read_db [file join $layout_dir 6_final.odb]
+source $rc_script
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+
+# Read the functional mode with propagated clocks, and without the chip's
+# drivers. A driving cell on a clock port adds its own delay to every arc of
+# the model, which the chip then counts again.
+set ::clock_tree_built 1
+rename set_driving_cell set_driving_cell_of_chip
+proc set_driving_cell {args} {}
+read_sdc $func_sdc
+rename set_driving_cell {}
+rename set_driving_cell_of_chip set_driving_cell
+
+# Extract the routed wires and time with them
+set spef [file join $view_dir ${top}_$corner.spef]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+write_spef $spef
+read_spef $spef
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+
+# Write the timing model, and the abstract once
+write_timing_model -library_name ${top}_$corner [file join $view_dir ${top}_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $top.lef]
+}
