@@ -58,6 +58,25 @@ $(LAYOUT_DIR)/5_route.odb: $(call hashed,flow/route.tcl $(ROUTED_COMMON) $(LAYOU
 $(LAYOUT_DIR)/6_final.odb: $(call hashed,flow/finish.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/5_route.odb)
 	$(call layout_stage,finish)
 
+# Hand-off views of the final layout, each corner in a session of its own
+VIEWS_DIR := $(LAYOUT_DIR)/views
+
+define layout_view
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) VIEW_CORNER=$(1) $(LAYPNR) -exit flow/views.tcl 2>&1 | tee $(LAYOUT_LOGS)/views_$(1).log
+endef
+
+$(VIEWS_DIR)/spex_slow.lib: $(call hashed,flow/views.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/6_final.odb)
+	$(call layout_view,slow)
+
+$(VIEWS_DIR)/spex_fast.lib: $(call hashed,flow/views.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/6_final.odb)
+	$(call layout_view,fast)
+
+$(VIEWS_DIR)/spex.lef $(VIEWS_DIR)/spex_slow.spef: $(VIEWS_DIR)/spex_slow.lib
+$(VIEWS_DIR)/spex_fast.spef: $(VIEWS_DIR)/spex_fast.lib
+
+views: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib
+
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/spex_placed.def $(LAYOUT_DIR)/spex_placed.v: $(LAYOUT_DIR)/3_place.odb
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
