@@ -64,3 +64,26 @@ balance later removed. C4's last hold miss is the single path from
 ``eg_tready`` to ``u_egress_scheduler.packet_sent``, which the global route
 stage pads with delay cells. The cell area is the design area less the
 macros.
+
+Leaf clusters and the clock slew
+--------------------------------
+
+Sign-off run S3 read a clock slew of 57.5 ps at TT against 60 ps, worst at
+the write-data registers of the PUSCH queue's lower SRAM. Their leaf buffer
+(a BUFx8) drives 23 registers spread over 20 x 48 um along the macro's pin
+edge. Run C5 rebuilt R4 from the clock tree on with leaf clusters of at most
+30 um across (commit 4bc37d3 with that one change, not committed). The tree
+builder's own figures did not move, and the final stage gave:
+
+====  ========================  ==========  ==========  ================
+Run   Tree                      Setup SS    Hold FF     Worst TT slew,
+                                (ps)        (ps)        estimated (ps)
+====  ========================  ==========  ==========  ================
+R4    as built                  +18.9       +7.6        67.7
+C5    clusters of 30 um         +18.2       +4.0        62.1
+====  ========================  ==========  ==========  ================
+
+The slew is estimated from placement wires at TT, which reads about 10 ps
+above sign-off's extraction on R4. C5 gains 5.6 ps of slew margin for 3.6 ps
+of hold margin at FF, so it was not taken, and the slew stays on the open
+list.
