@@ -31,6 +31,9 @@ RING_OVERRUN = 0x128
 
 KIND_CODE = {model.PRACH: 1, model.SRS: 2}
 
+# SRS symbols of the egress order case, more than its sweeps take
+ORDER_SYMBOLS = 80
+
 
 # Stimulus arithmetic, repeated exactly by the testbench
 
@@ -318,7 +321,8 @@ def workload(antennas):
 
 
 def occasion_cuts(antennas):
-    """An occasion that a core reset cuts, then the same occasion again, which BIST cuts."""
+    """An occasion that a core reset cuts, then the same occasion again, which BIST cuts, and SRS symbols
+    without descriptors for the lookups."""
     slot = (3, 7, 0)
 
     # The PRACH queue holds two packets, so the cut needs a third frame. At two
@@ -333,6 +337,10 @@ def occasion_cuts(antennas):
         frame, subframe, slot_in_subframe = model.slot_from_number(number + index)
         case.descriptor(type=0, frame=frame, subframe=subframe, slot=slot_in_subframe, symbol=0,
                         section=0x99 + index)
+
+    # SRS symbols that no descriptor names, whose lookups meet the PRACH lookups
+    for index in range(2):
+        case.symbol(0, 3, model.slot_from_number(number + index), seed=600 + index)
     return case
 
 
@@ -382,10 +390,38 @@ def window_edge(antennas):
                         section=0x500 + index, antenna=antenna, start_prb=model.CARRIER_PRBS - 2, num_prb=2,
                         re_mask=0x3C3)
         case.symbol(antenna, index, slot, seed=400 + index)
+
+    # Three packets of the next slot wait together, the second with a window that closes behind the first
+    later = model.slot_from_number(model.slot_number(*slot) + 1)
+    for index, (num_prb, mask) in enumerate(((20, 0xFFF), (6, 0x0F0), (13, 0xA5A))):
+        antenna = index % antennas
+        case.descriptor(type=1, frame=later[0], subframe=later[1], slot=later[2], symbol=index,
+                        section=0x520 + index, antenna=antenna, start_prb=30 * index + 5, num_prb=num_prb,
+                        re_mask=mask)
+        case.symbol(antenna, index, later, seed=420 + index)
     return case
 
 
-BUILDERS = [workload, occasion_cuts, flows, window_edge]
+def egress_order(antennas):
+    """Small SRS packets, one to a symbol and each ending with its symbol: sixteen that wait together, then
+    one at a time on egress while a PUSCH packet's end sweeps across the end of the PUSCH packet in flight,
+    then one a step while the SRS packets ahead of it start."""
+    first = model.slot_number(20, 0, 0)
+    case = Case("egress_order", antennas)
+    case.window(SRS_WINDOW, 0, 0x7FFF)
+    for index in range(ORDER_SYMBOLS):
+        antenna = index % antennas
+        symbol = (index // antennas) % 14
+        frame, subframe, slot = model.slot_from_number(first + index // (14 * antennas))
+        num_prb = 1 + index % 3
+        case.descriptor(type=1, frame=frame, subframe=subframe, slot=slot, symbol=symbol, section=0x600 + index,
+                        antenna=antenna, start_prb=model.CARRIER_PRBS - num_prb, num_prb=num_prb,
+                        re_mask=(0xFFF, 0x555, 0x3C3)[index % 3])
+        case.symbol(antenna, symbol, (frame, subframe, slot), seed=500 + index)
+    return case
+
+
+BUILDERS = [workload, occasion_cuts, flows, window_edge, egress_order]
 
 
 def main():
