@@ -89,6 +89,7 @@
       "+test=bist_stuck +stuck_macro=fakeram_256x64 +stuck_bit=5 +stuck_value=1",
       "+test=r1_oversize",
       "+test=r5_window_edge",
+      "+test=egress_order",
       "+test=r6_bist_no_restart",
       "+test=r7_r9_occasion_cuts",
       "+test=r8_flows",

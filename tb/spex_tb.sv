@@ -968,7 +968,7 @@ module spex_tb;
   int unsigned td_tone_base = 0;
   int          fe_tx_frames_expected = 0;
   int          vector_packets = 0;
-  int          srs_packets_of_symbol [64];
+  int          srs_packets_of_symbol [256];
 
   typedef struct {
     int kind;
@@ -1065,7 +1065,7 @@ module spex_tb;
         finish_run();
       end
       $readmemh(path, vector_beats);
-      for (int k = 0; k < 64; k++) begin
+      for (int k = 0; k < 256; k++) begin
         srs_packets_of_symbol[k] = 0;
       end
       for (int k = 0; k < vector_packets; k++) begin
@@ -1180,6 +1180,13 @@ module spex_tb;
   int td_next = 0;
   int td_ignored_period = 0;
 
+  // Samples by which antenna a trails antenna 0, a times this
+  int td_lag = 0;
+
+  // Cycle on td_* of the last sample of antenna 0's first group in a slot
+  int     td_group_ends = 0;
+  longint td_group_end_cycle = 0;
+
   function automatic void td_restart();
     for (int a = 0; a < MAX_ANTENNAS; a++) begin
       td_count[a] = 0;
@@ -1206,6 +1213,12 @@ module spex_tb;
       td_slot <= noise[1];
     end else if (td_run) begin
       antenna = td_next;
+      td_next = (td_next + 1) % num_antennas;
+
+      // Give the turn of an antenna that trails too little to antenna 0
+      if (td_count[antenna] + td_lag * antenna > td_count[0]) begin
+        antenna = 0;
+      end
       index = td_count[antenna];
       start = index >= td_pre_samples && (index - td_pre_samples) % SLOT_SAMPLES == 0;
       slot_number = td_first_slot - 1;
@@ -1223,8 +1236,11 @@ module spex_tb;
       if (start) begin
         td_slots[antenna]++;
       end
+      if (antenna == 0 && index >= td_pre_samples && (index - td_pre_samples) % SLOT_SAMPLES == 63) begin
+        td_group_ends++;
+        td_group_end_cycle = cycle + 1;
+      end
       td_count[antenna] = index + 1;
-      td_next = (antenna + 1) % num_antennas;
     end else begin
       td_valid <= 1'b0;
       td_slot_start <= 1'b0;
@@ -1287,7 +1303,7 @@ module spex_tb;
         if (uf_re == SYMBOL_RES) begin
           uf_active = 1'b0;
           uf_end_cycle[uf_done % 64] = cycle + 1;
-          for (int k = 0; k < srs_packets_of_symbol[uf_done % 64]; k++) begin
+          for (int k = 0; k < srs_packets_of_symbol[uf_done % 256]; k++) begin
             known_complete(SRS, cycle + 1 + SRS_SETTLE);
           end
           uf_done++;
@@ -1302,6 +1318,23 @@ module spex_tb;
   //--------------------------------------------------------------------------
   // Descriptor source
   //--------------------------------------------------------------------------
+
+  // Cycles in which cp_ready falls for a lookup, when no descriptor is offered.
+  // A lookup lowers it twice, so a fall within 8 cycles of the last is the same.
+  bit     lookup_watch = 1'b0;
+  bit     cp_ready_before = 1'b0;
+  longint cp_ready_fell = 0;
+  longint lookup_falls [$];
+
+  always @(posedge core_clk) begin
+    if (lookup_watch && core_rst_n && cp_ready_before && !cp_ready) begin
+      if (cycle > cp_ready_fell + 8) begin
+        lookup_falls.push_back(cycle);
+      end
+      cp_ready_fell = cycle;
+    end
+    cp_ready_before = cp_ready;
+  end
 
   logic [63:0] cp_queue [$];
   int          cp_taken = 0;
@@ -2558,6 +2591,9 @@ module spex_tb;
     longint release_edge;
     int     stalls_before;
     int     occasion_end;
+    int     prach_delay;
+    int     srs_delay;
+    longint symbol_cycle;
     watchdog_limit = 1100000;
     start_occasion_case("r7_r9_occasion_cuts");
     map_pusch_entries(2);
@@ -2565,11 +2601,45 @@ module spex_tb;
     engine_hold_after = 3;
     expect_vectors(0);
     td_ignored_period = 61;
+
+    // Each antenna trails the one before by 150 samples, so that its slot
+    // marks arrive after antenna 0's have created the occasion
+    td_lag = 150;
+    mac_ready_mode = 2'd2;
     td_run = 1'b1;
+
+    // Start an SRS symbol so that its lookup meets the PRACH lookup of the
+    // second slot. cp_ready falls for each lookup, which gives the delay of the
+    // PRACH lookup from the last sample of antenna 0's first group in a slot,
+    // and that of the SRS lookup from its symbol's start.
+    lookup_watch = 1'b1;
+    waiting_for = "the PRACH lookup of the first slot";
+    wait (lookup_falls.size() >= 1);
+    prach_delay = int'(lookup_falls[0] - td_group_end_cycle);
+    core_wait(2000);
+    uf_allowed = 1;
+    waiting_for = "the lookup of an SRS symbol";
+    wait (lookup_falls.size() >= 2);
+    srs_delay = int'(lookup_falls[1] - uf_start_cycle[0]);
+    waiting_for = "the second slot on td_*";
+    wait (td_group_ends >= 2);
+    symbol_cycle = td_group_end_cycle + prach_delay - srs_delay;
+    while (cycle < symbol_cycle - 2) begin
+      core_edge();
+    end
+    uf_allowed = 2;
+    waiting_for = "the lookups of the second slot";
+    wait (uf_done >= 2);
+    lookup_watch = 1'b0;
+    $display("note %0d: lookup delays %0d cycles for PRACH and %0d for SRS; the second slot's SRS symbol started at cycle %0d, lookups at cycles %0d and %0d",
+             cycle, prach_delay, srs_delay, uf_start_cycle[1], lookup_falls[2], lookup_falls[lookup_falls.size() - 1]);
+    checks++;
+    if (prach_delay <= srs_delay || uf_start_cycle[1] != symbol_cycle) begin
+      fail($sformatf("the bench could not start the SRS symbol at cycle %0d, to meet the PRACH lookup", symbol_cycle));
+    end
 
     // With egress held the PRACH queue fills after two packets, and only
     // then may fe_rx_ready fall
-    mac_ready_mode = 2'd2;
     waiting_for = "fe_rx_ready to fall with two PRACH packets queued";
     wait (fe_rx_stalls > 0);
     checks++;
@@ -2641,6 +2711,10 @@ module spex_tb;
     while (td_count[num_antennas - 1] < occasion_end + 400 * 64) begin
       @(posedge core_clk);
     end
+
+    // Release the hold before the inputs pass to the block, so that the block
+    // and the bench's checks see fe_tx_ready rise at the same edge
+    #(INPUT_DELAY / 2.0);
     engine_hold = 1'b0;
     reg_expect(REG_RING_OVERRUN, 0, "RING_OVERRUN after fe_tx_ready was held low for 400 ring writes");
     bist_mid_packet();
@@ -2791,6 +2865,9 @@ module spex_tb;
     int     last_sent_gap;
     int     first_discard_gap;
     string  order;
+    int     srs_before;
+    int     pusch_before;
+    int     closing [4] = '{0, 2, 12, 14};
     counters_t want;
     watchdog_limit = 300000;
     load_case("r5_window_edge");
@@ -2965,10 +3042,293 @@ module spex_tb;
       fail($sformatf("the sixth queued SRS packet, whose symbol ended at cycle %0d, started at %0d, before its open of 100 ticks",
                      uf_end_cycle[13], kind_start_cycle[SRS]));
     end
+
+    // Three SRS packets wait together, the second with a window of 4 ticks that
+    // closes behind the first. It must be discarded once it reaches the head, and
+    // the other two leave whole to a MAC that takes about half of the beats.
+    allow_skip[SRS] = 1'b0;
+    expect_vectors(SRS, 17, 3);
+    srs_before = received[SRS];
+    hold_egress_with_blocker();
+    for (int k = 0; k < 3; k++) begin
+      reg_write(REG_SRS_WINDOW, (k == 1) ? {16'd4, 16'd0} : {16'd4000, 16'd0});
+      uf_allowed = 15 + k;
+      while (uf_done < 15 + k) begin
+        core_edge();
+      end
+    end
+    core_wait(SRS_SETTLE);
+    drop_expected(SRS, 18);
+    mac_ready_percent = 7'd50;
+    mac_ready_mode = 2'd1;
+    wait_packets_out(5000);
+    expect_equal("SRS packets out after one closed behind another", received[SRS] - srs_before, 2);
+
+    // A write outside the map, at an offset that matches the counter's own in
+    // its low bits, is ignored and leaves the discards counted
+    csr_write(12'h21C, 32'hFFFF_FFFF);
+    reg_expect(REG_EG_DISCARD_SRS, 2, "EG_DISCARD_SRS after two discards and a write to 0x21C");
+
+    // Fifteen PUSCH packets wait together, and four of them close while they
+    // wait, the fifteenth at once
+    reg_write(REG_PUSCH_WINDOW + 12'd36, {16'd20, 16'd0});
+    reg_write(REG_PUSCH_WINDOW + 12'd40, {16'd2000, 16'd0});
+    reg_write(REG_PUSCH_WINDOW + 12'd44, {16'd4, 16'd0});
+    reg_write(REG_PUSCH_WINDOW + 12'd48, {16'd30, 16'd0});
+    reg_write(REG_PUSCH_WINDOW + 12'd52, {16'd0, 16'd0});
+    hold_egress_with_blocker();
+    tag = pusch_tag_next;
+    for (int k = 0; k < 15; k++) begin
+      case (k)
+        0: send_pusch(16'h0C00, 9, 24);
+        2: send_pusch(16'h0C00, 11, 32);
+        12: send_pusch(16'h0C00, 12, 24);
+        14: send_pusch(16'h0C01, 13, 40);
+        default: send_pusch(16'h0C00 + (k & 1), 10, 24 + 8 * (k % 3));
+      endcase
+    end
+    wait_pusch_sent();
+    core_wait(PUSCH_SETTLE + 16 * 30 + 200);
+    foreach (closing[k]) begin
+      drop_expected(PUSCH, tag + closing[k]);
+    end
+    pusch_before = received[PUSCH];
+    mac_ready_mode = 2'd0;
+    mac_ready_percent = 7'd100;
+    wait_packets_out(5000);
+    expect_equal("PUSCH packets out, the blocker and the eleven of fifteen still open", received[PUSCH] - pusch_before, 12);
+
     want = counters_zero(packets_counted);
     want[2] = 2;
-    want[7] = 1;
-    want[8] = discard_count;
+    want[7] = 2;
+    want[8] = discard_count + 4;
+    expect_counters(want);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Egress order while a PUSCH packet completes near the end of the one in flight
+  //--------------------------------------------------------------------------
+
+  // Play the case's next SRS symbol and wait until its packet is complete
+  task automatic play_order_symbol(inout int played);
+    if (played == setup_symbols.size()) begin
+      fail($sformatf("the case's %0d SRS symbols ran out", played));
+      return;
+    end
+    expect_vectors(SRS, played, 1);
+    played++;
+    uf_allowed = played;
+    while (uf_done < played) begin
+      core_edge();
+    end
+    core_wait(SRS_SETTLE);
+  endtask
+
+  // Hold the PUSCH packet that starts next on eg_*, a few beats in
+  task automatic hold_next_pusch();
+    while (!(eg_busy && eg_kind == PUSCH)) begin
+      core_edge();
+    end
+    mac_ready_mode = 2'd2;
+  endtask
+
+  task automatic test_egress_order();
+    localparam int SYMBOL = 6;
+    localparam int BYTES = 18 + 28 * 18;
+    localparam int FIRST_GAP = -60;
+    localparam int LAST_GAP = 4;
+    int     played;
+    int     starts;
+    int     next_kind;
+    int     gap;
+    int     pusch_next;
+    int     srs_next;
+    int     pusch_latest;
+    int     srs_earliest;
+    longint release_cycle;
+    longint push_cycle;
+    longint in_flight_end;
+    bit     released;
+    bit     pushed;
+    int     srs_delay;
+    int     left;
+    int     adjust;
+    int     first_step;
+    int     last_step;
+    counters_t want;
+    watchdog_limit = 400000;
+    load_case("egress_order");
+    power_on_reset();
+    apply_case_registers();
+    map_pusch_entries(2);
+    send_case_descriptors();
+    reg_write(REG_PUSCH_WINDOW + 12'(4 * SYMBOL), {16'd400, 16'd0});
+    played = 0;
+    pusch_next = 0;
+    srs_next = 0;
+    pusch_latest = FIRST_GAP - 1;
+    srs_earliest = LAST_GAP + 1;
+
+    // Sixteen SRS packets wait behind held egress. The sixth and the last have
+    // windows of 4 ticks, which close while they wait.
+    hold_egress_with_blocker();
+    for (int k = 0; k < 16; k++) begin
+      reg_write(REG_SRS_WINDOW, (k == 5 || k == 15) ? {16'd4, 16'd0} : {16'h7FFF, 16'd0});
+      play_order_symbol(played);
+    end
+    drop_expected(SRS, 5);
+    drop_expected(SRS, 15);
+
+    // The idle check follows each queue's packets by their starts, so count the
+    // two that are discarded as started
+    started[SRS] += 2;
+    mac_ready_mode = 2'd0;
+    wait_packets_out(5000);
+    expect_equal("SRS packets out of sixteen that waited together", received[SRS], 14);
+    reg_write(REG_SRS_WINDOW, {16'h7FFF, 16'd0});
+
+    // Start a PUSCH packet and hold it in flight
+    idle_check = 1'b1;
+    mac_ready_mode = 2'd2;
+    send_pusch(16'h0C00, SYMBOL, BYTES);
+    hold_next_pusch();
+
+    // Each step ends the next PUSCH packet on pu_* one cycle later relative to
+    // the end of the one in flight, with an SRS packet of more slack waiting
+    for (int offset = FIRST_GAP; offset <= LAST_GAP; offset++) begin
+      if (expect_count(SRS) == 0) begin
+        play_order_symbol(played);
+      end
+
+      // Release egress, and start the next packet so that it ends near the same time
+      starts = eg_starts;
+      release_cycle = cycle + 80;
+      push_cycle = release_cycle + offset;
+      released = 1'b0;
+      pushed = 1'b0;
+      while (!released || !pushed) begin
+        core_edge();
+        if (!pushed && cycle >= push_cycle) begin
+          send_pusch(16'h0C00 + (offset & 1), SYMBOL, BYTES);
+          pushed = 1'b1;
+        end
+        if (!released && cycle >= release_cycle) begin
+          mac_ready_mode = 2'd0;
+          released = 1'b1;
+        end
+      end
+      while (eg_busy && eg_starts == starts) begin
+        core_edge();
+      end
+      in_flight_end = eg_end_cycle;
+      while (eg_starts == starts) begin
+        core_edge();
+      end
+      next_kind = eg_start_kinds[starts];
+      hold_next_pusch();
+      wait_pusch_sent();
+
+      // A packet still arriving must not go first, and one complete well before must
+      gap = int'(pusch_last_cycle - in_flight_end);
+      if (next_kind == PUSCH) begin
+        pusch_next++;
+        if (gap > pusch_latest) begin
+          pusch_latest = gap;
+        end
+      end else begin
+        srs_next++;
+        if (gap < srs_earliest) begin
+          srs_earliest = gap;
+        end
+      end
+      checks++;
+      if (gap >= 0 && next_kind != SRS) begin
+        fail($sformatf("a PUSCH packet whose last beat came %0d cycles after eg_tlast went next, ahead of a waiting SRS packet",
+                       gap));
+      end else if (gap < -(PUSCH_SETTLE + 16) && next_kind != PUSCH) begin
+        fail($sformatf("%s went next, though a PUSCH packet of less slack ended %0d cycles before eg_tlast",
+                       kind_name(next_kind), -gap));
+      end
+    end
+    mac_ready_mode = 2'd0;
+    wait_packets_out(5000);
+    idle_check = 1'b0;
+    $display("egress order: PUSCH went next in %0d steps, its last beat at most %0d cycles from eg_tlast; SRS in %0d, from %0d cycles; %0d SRS symbols",
+             pusch_next, pusch_latest, srs_next, srs_earliest, played);
+    checks++;
+    if (pusch_next == 0 || srs_next == 0) begin
+      fail("the sweep did not reach both orders");
+    end
+
+    // An SRS packet that completes while the head of its queue starts must
+    // still leave. The delay from a symbol's end to its packet's first beat on
+    // free egress places each step.
+    starts = eg_starts;
+    expect_vectors(SRS, played, 1);
+    played++;
+    uf_allowed = played;
+    while (eg_starts == starts) begin
+      core_edge();
+    end
+    srs_delay = int'(eg_start_cycle - uf_end_cycle[(played - 1) % 64]);
+    wait_packets_out(2000);
+
+    // One SRS packet in flight and two waiting behind it
+    mac_ready_mode = 2'd2;
+    starts = eg_starts;
+    play_order_symbol(played);
+    while (eg_starts == starts) begin
+      core_edge();
+    end
+    play_order_symbol(played);
+    play_order_symbol(played);
+
+    // Each step releases egress so that the next head starts near the end of the
+    // packet now arriving, one cycle later than the step before
+    adjust = 0;
+    first_step = 1 << 30;
+    last_step = -(1 << 30);
+    for (int step = -14; step <= 4; step++) begin
+      if (played == setup_symbols.size()) begin
+        fail($sformatf("the case's %0d SRS symbols ran out in the SRS sweep", played));
+        break;
+      end
+      starts = eg_starts;
+      left = (expect_head(SRS).bytes + 7) / 8 - rx_count;
+      expect_vectors(SRS, played, 1);
+      played++;
+      uf_allowed = played;
+      while (!uf_active) begin
+        core_edge();
+      end
+      release_cycle = uf_start_cycle[(played - 1) % 64] + SYMBOL_RES + srs_delay + step + adjust - left - 2;
+      while (cycle < release_cycle) begin
+        core_edge();
+      end
+      mac_ready_mode = 2'd0;
+      while (eg_starts == starts) begin
+        core_edge();
+      end
+      mac_ready_mode = 2'd2;
+      while (uf_done < played) begin
+        core_edge();
+      end
+      gap = int'(eg_start_cycle - uf_end_cycle[(played - 1) % 64]) - srs_delay;
+      adjust += step - gap;
+      if (gap < first_step) begin
+        first_step = gap;
+      end
+      if (gap > last_step) begin
+        last_step = gap;
+      end
+      core_wait(SRS_SETTLE);
+    end
+    mac_ready_mode = 2'd0;
+    wait_packets_out(5000);
+    $display("SRS sweep: heads started from %0d to %0d cycles after the delay of %0d from a symbol's end to its packet on free egress; %0d SRS symbols",
+             first_step, last_step, srs_delay, played);
+    want = counters_zero(packets_counted);
+    want[7] = 2;
     expect_counters(want);
   endtask
 
@@ -3309,6 +3669,96 @@ module spex_tb;
     pusch_busy = 1'b1;
   endtask
 
+  // Reset the core alone with a PUSCH packet half taken on pu_* and another
+  // half sent on eg_*. The PUSCH source and the MAC are reset with it, so
+  // neither packet may leave, in part or whole. The next packets wait in the
+  // source, which offers the first from the first cycle after the release.
+  task automatic reset_core_mid_packets();
+    int earlier;
+    int aborted;
+    pause_pusch();
+    mac_ready_mode = 2'd0;
+    wait_packets_out(10000);
+
+    // Hold a packet of 129 beats on eg_* after its 64th
+    send_pusch(16'h0C00, 2, 18 + 28 * 36);
+    while (!(eg_busy && rx_count >= 64)) begin
+      core_edge();
+    end
+    mac_ready_mode = 2'd2;
+
+    // Reset once 128 beats of a packet of 255 are taken on pu_*
+    send_pusch(16'h0C01, 5, 18 + 28 * 72);
+    while (!(pu_open && pusch_beat >= 128)) begin
+      core_edge();
+    end
+    $display("note %0d: core reset alone with beat %0d of a PUSCH packet taken and beat %0d of a packet sent on eg_*",
+             cycle, pusch_beat, rx_count);
+    checks++;
+    if (!eg_busy || rx_count < 64) begin
+      fail("the packet meant to be in mid-packet on eg_* was not");
+    end
+    aborted = pusch_aborted;
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    core_wait(8);
+    earlier = received[PUSCH];
+    for (int k = 0; k < 4; k++) begin
+      send_pusch(16'h0C00 + k, 3 + k, 18 + 28 * (5 + 9 * k));
+    end
+    core_wait(8);
+    core_rst_n <= 1'b1;
+    mac_ready_mode = 2'd1;
+    expect_equal("PUSCH packets cut on pu_* by the core reset", pusch_aborted - aborted, 1);
+
+    // Only the new packets may leave, whole and byte-exact
+    wait_packets_out(10000);
+    expect_equal("PUSCH packets out after the core reset in mid-packet", received[PUSCH] - earlier, 4);
+    expect_equal("packets on eg_* since the core reset", packets_counted, 4);
+    reg_expect(REG_PACKETS_SENT, 4, "PACKETS_SENT after the core reset in mid-packet");
+    pusch_busy = 1'b1;
+  endtask
+
+  task automatic pulse_test_clk(int count);
+    repeat (count) begin
+      #2.5;
+      test_clk = 1'b1;
+      #2.5;
+      test_clk = 1'b0;
+    end
+  endtask
+
+  // In scan capture mode test_clk drives the core, so a core reset released
+  // there opens pu_tready on test_clk edges alone. The mode changes only with
+  // the core in reset. The port checks count core_clk edges, and are off
+  // meanwhile.
+  task automatic reset_in_capture_mode();
+    pause_pusch();
+    wait_packets_out(10000);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    core_wait(16);
+    reset_checks = 1'b0;
+    test_mode = 1'b1;
+    pulse_test_clk(16);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    core_wait(1);
+    pulse_test_clk(12);
+    expect_equal("pu_tready 12 test_clk cycles after a core reset released in scan capture mode", pu_tready, 1);
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    core_wait(1);
+    pulse_test_clk(12);
+    expect_equal("pu_tready 12 test_clk cycles into a core reset in scan capture mode", pu_tready, 0);
+    test_mode = 1'b0;
+    core_wait(16);
+    reset_checks = 1'b1;
+    core_rst_n <= 1'b1;
+    core_wait(16);
+    pusch_round_trip("after a core reset in scan capture mode");
+  endtask
+
   task automatic test_resets();
     int events [$];
     watchdog_limit = 300000;
@@ -3359,6 +3809,8 @@ module spex_tb;
       endcase
       core_wait($urandom_range(1500, 300));
     end
+    reset_core_mid_packets();
+    reset_in_capture_mode();
     pusch_busy = 1'b0;
     wait_packets_out(10000);
     expect_equal("reset checks that failed", reset_errors, 0);
@@ -3409,6 +3861,7 @@ module spex_tb;
       "r6_bist_no_restart": test_bist_no_restart();
       "r7_r9_occasion_cuts": test_occasion_cuts();
       "r5_window_edge": test_window_edge();
+      "egress_order": test_egress_order();
       "r8_flows": test_flows();
       "resets": test_resets();
       default: fail({"unknown test ", test_name});
