@@ -208,8 +208,10 @@ found five more cases.
        the packet is discarded. The PUSCH source and the MAC's ingress are
        reset with ``core_rst_n``.
      - r7_r9_occasion_cuts: BIST start with a PUSCH packet open on ``pu_*``,
-       which is taken to ``pu_tlast`` and never sent. The ``core_rst_n`` case
-       rests on the integration rule and is not tested
+       which is taken to ``pu_tlast`` and never sent. resets: ``core_rst_n``
+       alone with 128 beats of a PUSCH packet taken and 64 beats of a packet
+       sent on ``eg_*``, the source and the MAC reset with it, after which
+       only the four later packets leave, whole
    * - S4
      - With frames in flight, lowering ``fe_rx_ready`` at BIST start blocks a
        streaming FFT engine's output, so the engine stops taking input, the
