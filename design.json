@@ -48,7 +48,7 @@
     },
     {
       "port": "test_clk",
-      "period_ns": null,
+      "period_ns": 5,
       "target_ns": 5
     }
   ],
