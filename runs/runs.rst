@@ -78,6 +78,13 @@ passed in 705 s (exit 0): the bench (every run), coverage (pass), mutants
 the equivalence of the placed netlist, the early sign-off of the placed DEF,
 the four-state reset check and the floorplan and scan check.
 
+A CI run of commit 29159c7 on a fresh checkout failed in sign-off's bench
+check (``clock/test_clk: period_ns is null; the runs applied 5.0 ns``),
+because the reset run now clocks the core from ``test_clk`` in scan capture
+mode. Commit d28e28e gives ``test_clk`` its 5 ns period in ``design.json``,
+and a CI run of it on a fresh checkout, with an empty home folder, passed in
+540 s (exit 0), with the mutants open as listed.
+
 Routed runs
 -----------
 
