@@ -3176,6 +3176,9 @@ module spex_tb;
       reg_write(REG_SRS_WINDOW, (k == 5 || k == 15) ? {16'd4, 16'd0} : {16'h7FFF, 16'd0});
       play_order_symbol(played);
     end
+
+    // Let the last one's window close before it moves up
+    core_wait(16 * 8);
     drop_expected(SRS, 5);
     drop_expected(SRS, 15);
 
