@@ -110,3 +110,16 @@ The drop is 1.71% at the workload's power, so 2.14% at 1.25 times it. It
 rests on the macros' stated power, since their views are typical only. The
 clock slew at TT stays within 3 ps of its limit, at a register behind the
 PUSCH queue's write stage.
+
+Sign-off at the bench of the second mutant round
+------------------------------------------------
+
+Run S4 repeated ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+commit d28e28e, which adds the hand-off views to ``make signoff``, the
+eleven-run bench and ``test_clk``'s period in ``design.json``. Synthesis and
+every layout stage rebuilt to the same layout as R4, the project's checks,
+the views, the scan flush and both BIST runs on the final netlist passed, and
+the whole sign-off took 47 minutes. Its verdict was again SIGNOFF OPEN with 26
+checks passed and only ``mutants`` open (24 of 30 over all modules, 17 of 20
+in control logic). Every layout figure equals S3's, and ``runs/signoff.csv``
+came out unchanged. The bench took 19.1 s of simulation in its check.
