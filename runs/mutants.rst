@@ -24,9 +24,8 @@ ran on the bench with the ``egress_order`` run and the second set of checks
 below, whose sixteenth waiting SRS packet was then released before its
 window had closed, so that mutant 101 of seed 7 survived M5. M6 and M7 ran
 after that was corrected. In every run from M3 on, one mutant of each draw at
-seed 7 was proved equivalent, and the numbers of the default draw's clock
-gate and SRS count mutants alternate between 16 and 17 and 17 and 18 from run
-to run.
+seed 7 was proved equivalent. The default draw's clock gate and SRS count
+mutants are numbered 17 and 18 in M2 and M4, and 16 and 17 in M6.
 
 M7 meets both bars at seed 7. At the default seed the control bar is met, but
 the bar over all modules is not, at 24 of 30, two short. None of the six
@@ -58,8 +57,8 @@ Mutant  Change and what it does at the ports          Check that now catches it 
 ======  ============================================  ======================================================
 
 The checks that answer the survivors of M3, and mutant 95 of the default
-draw, are taken from the interface document and the reference model. Each was
-seen to fail on its mutant, run alone on the bench that sign-off builds.
+draw, are taken from the interface document and the reference model. Each
+fails the run named here on its mutant in M6 or M7.
 
 ======  =====  ==============================================  ================================================
 Mutant  Seed   Change and what it does at the ports            Check that now catches it (run)
