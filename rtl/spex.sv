@@ -1,7 +1,7 @@
 // PRACH and SRS uplink extractor-packetizer
 module spex #(
-  // Two antennas give the synthesized count nearest the planned 49,000 cells
-  parameter int NUM_ANTENNAS = 2
+  // The four receive antennas of the chip plan, with four rings and eleven macros
+  parameter int NUM_ANTENNAS = 4
 ) (
   // Clocks, resets and test
   input  logic        core_clk,
