@@ -2304,6 +2304,7 @@ module spex_tb;
     string  text;
     watchdog_limit = 600000;
     start_occasion_case("workload");
+    $display("FIGURE antennas %0d", num_antennas);
     map_pusch_entries(16);
     expect_vectors(0);
     prach_frames_expected = num_antennas;
