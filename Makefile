@@ -10,7 +10,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test sim bench floorplan pdn place stitch picture check-layout check-final \
+.PHONY: test model-test sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed early signoff-front ci cts global-route route gds final routed-picture signoff views
 
 # Model self-checks and the testbench
@@ -65,9 +65,14 @@ KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-check-layout: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/spex_placed.def
+check-layout: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/spex_placed.def $(LAYOUT_DIR)/2_pdn.def
 	python3 scripts/check_layout.py --settings flow/settings.tcl --lef $(KIT_LEFS) \
 	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/spex_placed.def
+	python3 scripts/bump_sources.py --check $(LAYOUT_DIR)/2_pdn.def signoff/spex.bumps.toml
+
+# Write the bump sources of the static drop check from the die and its grid
+bumps: $(LAYOUT_DIR)/2_pdn.def
+	python3 scripts/bump_sources.py $(LAYOUT_DIR)/2_pdn.def signoff/spex.bumps.toml
 
 # The same targets on the final layout, and the SLVT share of its netlist
 check-final: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/spex.def $(LAYOUT_DIR)/spex.v

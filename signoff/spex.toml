@@ -1,4 +1,4 @@
-include = "signoff/spex.limits.toml"
+include = ["signoff/spex.limits.toml", "signoff/spex.bumps.toml"]
 design = "design.json"
 
 # The chip divides reg_clk from core_clk, so the two keep a fixed phase
@@ -131,19 +131,5 @@ workload = "test=workload"
 from_ns = "power_start_ns"
 to_ns = "power_end_ns"
 
-# Feed each rail at its bumps, on a 50 um pitch with VSS 25 um off VDD in x
-# and y. Each point is where the rail's M9 strap crosses its M8 strap under a
-# bump, in the 251.4 x 231.1 um die of the two-antenna netlist.
-sources.VDD = [
-  ["M9", 14.66, 14.66], ["M9", 64.66, 14.66], ["M9", 114.66, 14.66], ["M9", 164.66, 14.66], ["M9", 214.66, 14.66],
-  ["M9", 14.66, 64.66], ["M9", 64.66, 64.66], ["M9", 114.66, 64.66], ["M9", 164.66, 64.66], ["M9", 214.66, 64.66],
-  ["M9", 14.66, 114.66], ["M9", 64.66, 114.66], ["M9", 114.66, 114.66], ["M9", 164.66, 114.66], ["M9", 214.66, 114.66],
-  ["M9", 14.66, 164.66], ["M9", 64.66, 164.66], ["M9", 114.66, 164.66], ["M9", 164.66, 164.66], ["M9", 214.66, 164.66],
-  ["M9", 14.66, 214.66], ["M9", 64.66, 214.66], ["M9", 114.66, 214.66], ["M9", 164.66, 214.66], ["M9", 214.66, 214.66],
-]
-sources.VSS = [
-  ["M9", 39.66, 39.66], ["M9", 89.66, 39.66], ["M9", 139.66, 39.66], ["M9", 189.66, 39.66], ["M9", 239.66, 39.66],
-  ["M9", 39.66, 89.66], ["M9", 89.66, 89.66], ["M9", 139.66, 89.66], ["M9", 189.66, 89.66], ["M9", 239.66, 89.66],
-  ["M9", 39.66, 139.66], ["M9", 89.66, 139.66], ["M9", 139.66, 139.66], ["M9", 189.66, 139.66], ["M9", 239.66, 139.66],
-  ["M9", 39.66, 189.66], ["M9", 89.66, 189.66], ["M9", 139.66, 189.66], ["M9", 189.66, 189.66], ["M9", 239.66, 189.66],
-]
+# Each rail is fed at its bumps, whose places signoff/spex.bumps.toml gives
+# from the die size and the supply grid.
