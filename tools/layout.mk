@@ -78,6 +78,7 @@ $(VIEWS_DIR)/spex_fast.spef: $(VIEWS_DIR)/spex_fast.lib
 views: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib
 
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_DIR)/2_pdn.def: $(LAYOUT_DIR)/2_pdn.odb
 $(LAYOUT_DIR)/spex_placed.def $(LAYOUT_DIR)/spex_placed.v: $(LAYOUT_DIR)/3_place.odb
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/5_1_grt.def: $(LAYOUT_DIR)/5_1_grt.odb
