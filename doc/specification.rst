@@ -38,11 +38,11 @@ antenna count nearest that figure. No count comes near it, and at two
 antennas the block served half the chip's antennas and its BIST covered nine
 macros instead of eleven. The planned size is therefore four antennas, eleven
 macros and about 115,000 cells. The cell limit of 98,000 was locked at twice
-the first estimate, and the size check allows 1.5 times the limit (147,000
-cells), so it is a ceiling and not a target. The workload run reads the
-antenna count from the ID register and prints it as ``FIGURE antennas``, and
-sign-off holds it to exactly 4 (goal ``bench_antennas``). The figures in this
-document are for four antennas unless stated.
+the first estimate, and the size check's ceiling is 1.5 times that limit,
+147,000 cells. The workload run reads the antenna count from the ID register
+and prints it as ``FIGURE antennas``, and sign-off holds it to exactly 4 (goal
+``bench_antennas``). The figures in this document are for four antennas
+unless stated.
 
 Units and pipeline
 ------------------
@@ -168,7 +168,7 @@ Instance            Macro                   Size (um)      Area (um2)  Count
 Ring                ``fakeram7_2048x39``    20.33 x 166.6  3,387       4
 Descriptor table    ``fakeram7_128x64``     16.72 x 21.6   361         1
 Queue half          ``fakeram_256x64``      16.72 x 42.0   702         6
-Total                                                      18,122      11
+Total                                                      18,123      11
 ==================  ======================  =============  ==========  ==========
 
 There is one ring for each antenna. Every macro is single port, with its pins
@@ -456,67 +456,110 @@ The interface document gives the register bits in its section *JTAG TAP*.
 Floorplan
 ---------
 
-At four antennas the core is about 229 x 209 um. The sizes come from the
-planned cell area, which the trial layout replaces, and from the macros.
+The core is sized for 54% utilization around the cells, taps and macros, and
+the cell area is taken from the synthesized netlist. Scan swap, repair, the
+clock tree and hold buffers then add to it, so the synthesized area is
+multiplied by the growth that a final layout has shown: at two antennas the
+cells grew from 14,777 um2 after synthesis to 17,894 um2 in the routed layout
+of sign-off run S4, a factor of 1.21. Because the floorplan run reads the area
+from the netlist that it is given, the outline follows the antenna count and
+any later change to the RTL. Utilization counts cells, taps and macros over
+the core, as sign-off does. The core aims at an aspect of 1.09 and must stay
+within 1.1:1.
 
-==========================  ====================================  ==========================
-Quantity                    Derivation                            Value
-==========================  ====================================  ==========================
-Cells after layout          planned                               about 7,500 um2
-Tap cells                   planned                               about 220 um2
-Macros                      4 x 3,387 + 361 + 6 x 702             18,122 um2
-Core area at 54%            (7,500 + 220 + 18,122) / 0.54         47,856 um2
-Core                        229 x 209 um                          47,861 um2, 54.0%,
-                                                                  aspect 1.096
-Ring row                    4 x 20.33 + a 20 um channel,          101.3 x 166.6 um
-                            by 166.6
-North and south channels    (209 - 166.6) / 2                     about 21 um each
-Queue column                2 x 16.72 wide, 3 x 42.0 high         33.4 x 126 um
-Ring row at 6 antennas      6 x 20.33 + 2 x 20                    162 um wide
-==========================  ====================================  ==========================
+The figures below are those of the floorplan run on the four-antenna netlist.
 
-Utilization counts cells, taps and macros over the core, as sign-off does. An
-outline sized without the taps would reach 54.5% once they are placed. The
-aspect ratio of 1.096 leaves little room under 1.1, so the outline is
-recomputed from the trial layout's cell area for the antenna count that trial
-synthesis sets.
+==========================  ======================================  ===========================
+Quantity                    Derivation                              Value
+==========================  ======================================  ===========================
+Cells after synthesis       netlist                                 17,145 um2
+Cells after layout          17,145 x 1.21                           20,745 um2
+Taps and end caps           a tap every 25 um of each row and end   539 um2
+                            caps at the macros, estimated
+Macros                      4 x 3,387 + 361 + 6 x 702               18,123 um2
+Core area at 54%            (20,745 + 539 + 18,123) / 0.54          72,975 um2
+Core                        rounded up to the 0.432 x 2.16 um grid  282.096 x 259.200 um,
+                                                                    73,119 um2, aspect 1.088
+Die                         core and 2.16 um on each side           286.416 x 263.520 um,
+                                                                    75,476 um2
+Utilization                 (20,745 + 283 + 18,123) / 73,119        53.5%
+                            with the taps as placed
+Ring row                    4 x 20.33, a 20.7 um channel and two    102.8 x 166.6 um
+                            0.4 um gaps on the grid, by 166.6
+North and south channels    259.2 - 166.6, on the row grid          47.2 and 45.4 um
+Queue column                2 x 16.72 and a 14.4 um channel         47.8 um wide
+==========================  ======================================  ===========================
 
-Coordinates are from the core's south-west corner, at four antennas.
+The tap estimate counts full rows, but the rows under the macros are cut, so
+only 283 um2 of taps is placed and the outline lands at 53.5% rather than 54%.
+The die must stay within 77,000 um2 (goal ``die_area_um2``), about 2% above
+this outline, which leaves room for the final cell area to differ from the
+estimate.
 
-==============  ========================  ==========================================================
-Region          Place (um)                Contents
-==============  ========================  ==========================================================
-West band       x 0 to 32                 ``td_*`` and ``uf_*`` input registers, mixer, decimation
-                                          chains, ``srs_extractor``
-Ring row        x 32 to 133, y 21 to 188  ring 0 (pins west) and ring 1 (pins east) back to back, a
-                                          20 um channel, ring 2 (pins west) and ring 3 (pins east)
-                                          back to back
-North channel   y 188 to 209              ``ring_reader``, taper, ``fe_tx_*`` registers
-South channel   y 0 to 21                 ``csr``, ``tap``, ``mbist``, reset synchronizers, test
-                                          clock muxes
-East region     x 133 to 229              ``bin_selector`` and lane 0 at the north, lane 1 and
-                                          ``framer`` in the middle, a column of three queue pairs
-                                          (PRACH north, SRS middle, PUSCH south), descriptor table
-                                          at the south edge, egress strip of about 20 um along the
-                                          east edge
-==============  ========================  ==========================================================
+At two antennas the outline was a die of 251.424 x 231.120 um (58,109 um2)
+around a core of 247.104 x 226.800 um. It was sized with a fixed allowance of
+1.25 on the synthesized cells, and its routed layout reached 52.6%, which gave
+the growth of 1.21 used now. That outline is too small for four antennas.
 
-Pins follow the data flow. ``eg_*`` is centered on the east edge, and ``td_*``
-and ``uf_*`` are on the west edge. The FFT engine's ports are on the north
-edge, ``fe_tx_*`` above the ring row and ``fe_rx_*`` above the east region.
-Every other port is on the south edge, with ``cp_*`` and ``pu_*`` under the
-east region and ``csr_*``, JTAG, scan, clocks and resets under the ring row.
+Coordinates are from the core's south-west corner, which lies at (2.16, 2.16)
+in the die. Each macro is placed by its south-west corner.
+
+==================  ===========  ===================  ========
+Macro               Orientation  x (um)               y (um)
+==================  ===========  ===================  ========
+Ring 0              R0           32.400               45.360
+Ring 1              MY           53.136               45.360
+Ring 2              R0           94.176               45.360
+Ring 3              MY           114.912              45.360
+Descriptor table    R0           174.960              0.000
+PUSCH queue         MY           174.960 and 206.064  47.520
+SRS queue           MY           174.960 and 206.064  118.800
+PRACH queue         MY           174.960 and 206.064  187.920
+==================  ===========  ===================  ========
+
+A macro in R0 has its pins on its west edge, and one in MY on its east edge.
+The high half of each queue is the west one of its pair. Its pins face a
+14.4 um channel that the low half's back closes, and the low half's pins face
+the egress strip.
+
+==============  ===========================  ==========================================================
+Region          Place (um)                   Contents
+==============  ===========================  ==========================================================
+West band       x 0 to 32.4                  ``td_*`` and ``uf_*`` input registers, mixer, decimation
+                                             chains, ``srs_extractor``
+Ring row        x 32.4 to 135.2,             ring 0 (pins west) and ring 1 (pins east) back to back, a
+                y 45.4 to 212.0              20.7 um channel, ring 2 (pins west) and ring 3 (pins east)
+                                             back to back
+North channel   y 212.0 to 259.2             ``ring_reader``, taper, ``fe_tx_*`` registers
+South channel   y 0 to 45.4                  ``csr``, ``tap``, ``mbist``, reset synchronizers, test
+                                             clock muxes
+East region     x 135.2 to 282.1             ``bin_selector`` and lane 0 at the north, lane 1 and
+                                             ``framer`` in the middle, the queue column at x 175.0 to
+                                             222.8 (PRACH north, SRS middle, PUSCH south, descriptor
+                                             table at the south edge), egress strip of about 20 um
+                                             along the east edge
+==============  ===========================  ==========================================================
+
+Pins follow the data flow. ``td_*`` and ``uf_*`` are on the west edge, and
+``eg_*`` is on the east edge within 30 um of its centre. The FFT engine's
+ports are on the north edge, ``fe_tx_*`` above the ring row and ``fe_rx_*``
+above the east region. Every other port is on the south edge, with ``cp_*``
+and ``pu_*`` under the east region and ``csr_*``, JTAG, scan, clocks and
+resets under the ring row. Each chain's ``scan_in`` and ``scan_out`` pins sit
+side by side in chain order. Pins are on M4 on the west and east edges and on
+M5 on the north and south edges.
 
 The rings form walls 167 um high with obstructions on M1 to M4. Signals cross
 them east to west on M6, because M5 and M7 run north to south, or through the
-north and south channels, with a register stage where a path is long. Each
-ring pair abuts on its pinless edges, and a halo is kept on every macro's pin
-side for pin access. Every channel beside a macro is at least 14 um wide, so
+north and south channels, with a register stage where a path is long. The
+rings of a pair stand back to back, 0.4 um apart where their places round up
+to the grid, and a halo is kept on every macro's pin side for pin access. Every channel beside a macro is at least 14 um wide, so
 that its rows are long enough to take tap cells. The floorplan scripts find
 the macros by query and place them from their count.
 
-At five or six antennas the ring row takes most of the width, so the queue
-pairs move into a band along the south edge to keep the outline within 1.1:1.
+At five or six antennas the ring row (6 x 20.33 + 2 x 20 = 162 um wide at
+six) takes most of the width, so the queue pairs move into a band along the
+south edge to keep the outline within 1.1:1.
 
 Power grid
 ----------
@@ -524,8 +567,8 @@ Power grid
 M1 and M2 carry the cell rails. M5, M6 and M7 carry straps over the whole
 core, and each macro has its own denser M5 and M6 straps down to its M4 supply
 pins. M8 and M9 are for power only. Bumps lie on a 50 um pitch for each rail,
-with VDD and VSS offset by 25 um, which puts about four by four bumps of each
-rail over the core (229 / 50 and 209 / 50). Sign-off feeds each rail at its
+with VDD and VSS offset by 25 um, which puts five or six by five bumps of
+each rail over the core (282 / 50 and 259 / 50). Sign-off feeds each rail at its
 bump centres on M9.
 
 =============  ===========  ==============================  ==================
