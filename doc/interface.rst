@@ -27,26 +27,26 @@ change on the rising edge.
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  ===  ======  ==========  ==========================================
-Port               Dir  Width   Clock       Function
-=================  ===  ======  ==========  ==========================================
-``core_clk``       in   1                   core clock, 1.125 GHz
-``reg_clk``        in   1                   register port clock, ``core_clk`` / 2,
-                                            rising edges aligned with every second
-                                            ``core_clk`` edge at the pins
-``core_rst_n``     in   1       async       core reset, active low
-``reg_rst_n``      in   1       async       register port reset, active low
-``tck``            in   1                   JTAG clock, up to 50 MHz, asynchronous
-``trst_n``         in   1       async       JTAG reset, active low
-``tms``            in   1       ``tck``     sampled on the rising edge
-``tdi``            in   1       ``tck``     sampled on the rising edge
-``tdo``            out  1       ``tck``     changes on the falling edge
-``test_clk``       in   1                   scan clock, up to 200 MHz
-``test_mode``      in   1       static      1 in both scan modes, else 0
-``scan_en``        in   1       ``test_clk`` 1 to shift, 0 to capture
-``scan_in``        in   16      ``test_clk`` chain inputs
-``scan_out``       out  16      ``test_clk`` chain outputs
-=================  ===  ======  ==========  ==========================================
+=================  ===  ======  ============  ==========================================
+Port               Dir  Width   Clock         Function
+=================  ===  ======  ============  ==========================================
+``core_clk``       in   1                     core clock, 1.125 GHz
+``reg_clk``        in   1                     register port clock, ``core_clk`` / 2,
+                                              rising edges aligned with every second
+                                              ``core_clk`` edge at the pins
+``core_rst_n``     in   1       async         core reset, active low
+``reg_rst_n``      in   1       async         register port reset, active low
+``tck``            in   1                     JTAG clock, up to 50 MHz, asynchronous
+``trst_n``         in   1       async         JTAG reset, active low
+``tms``            in   1       ``tck``       sampled on the rising edge
+``tdi``            in   1       ``tck``       sampled on the rising edge
+``tdo``            out  1       ``tck``       changes on the falling edge
+``test_clk``       in   1                     scan clock, up to 200 MHz
+``test_mode``      in   1       static        1 in both scan modes, else 0
+``scan_en``        in   1       ``test_clk``  1 to shift, 0 to capture
+``scan_in``        in   16      ``test_clk``  chain inputs
+``scan_out``       out  16      ``test_clk``  chain outputs
+=================  ===  ======  ============  ==========================================
 
 Time-domain IQ (west)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -204,18 +204,18 @@ Resets
 
 Each reset is asynchronous at its pin and acts synchronously inside.
 
-=============  ==========================  =================================
-Reset          Minimum length              What it clears
-=============  ==========================  =================================
-``core_rst_n`` 16 ``core_clk`` cycles      every unit on the core clock:
-                                           queues, descriptor table, rings'
-                                           pointers, sequence IDs, counters,
-                                           BIST results
-``reg_rst_n``  8 ``reg_clk`` cycles        the register port and every
-                                           register to its default
-``trst_n``     one ``tck`` period (20 ns)  the TAP, its instruction (IDCODE)
-                                           and BIST_CTRL
-=============  ==========================  =================================
+==============  ==========================  =================================
+Reset           Minimum length              What it clears
+==============  ==========================  =================================
+``core_rst_n``  16 ``core_clk`` cycles      every unit on the core clock:
+                                            queues, descriptor table, rings'
+                                            pointers, sequence IDs, counters,
+                                            BIST results
+``reg_rst_n``   8 ``reg_clk`` cycles        the register port and every
+                                            register to its default
+``trst_n``      one ``tck`` period (20 ns)  the TAP, its instruction (IDCODE)
+                                            and BIST_CTRL
+==============  ==========================  =================================
 
 Each reset may be asserted alone, at any time, and the others keep working.
 
