@@ -68,8 +68,9 @@ Port               Dir  Width   Function
 
 There is no ready. The block accepts a sample in every cycle, in any antenna
 order. Samples with ``td_ant`` at or above ``NUM_ANTENNAS`` are ignored. The air
-rate is 122.88 Msps an antenna, 0.109 samples a cycle, so a testbench may run
-several times faster than air.
+rate is 122.88 Msps an antenna, so four antennas together send 491.52 Msps,
+0.437 samples a cycle, and a testbench may send samples up to 2.3 times faster
+than air.
 
 ``td_slot_start`` must come with the first sample of every slot on every antenna
 (61,440 samples a slot at 30 kHz spacing).
@@ -402,7 +403,8 @@ antennas, ``i`` over 16 map entries and ``s`` over 14 symbols.
 Offset      Name                 Type  Reset    Fields
 ==========  ===================  ====  =======  ===========================================
 0x000       ID                   RO    see      31:16 ``16'h5350``, 15:8 version 1,
-                                                7:0 ``NUM_ANTENNAS``
+                                                7:0 ``NUM_ANTENNAS``, so
+                                                ``32'h5350_0104`` at four antennas
 0x004       NCO_FREQ             RW    0        31:0 phase step a sample, 2^32 a turn
 0x008       PRACH_OFFSET         RW    0        10:0 decimated samples from the slot mark
                                                 to the start of the occasion's CP
@@ -477,15 +479,28 @@ Instruction   Code   Length  Register
 IDCODE        0001   32      ``32'h15E0_1001``: version 1, part ``16'h5E01``,
                              manufacturer field 0 for the chip to set, bit 0 1
 BIST_CTRL     1000   2       bit 0 start, bit 1 clear. Update-DR writes both.
-BIST_STATUS   1001   see     captured at Capture-DR, read only
+BIST_STATUS   1001   28      captured at Capture-DR, read only
 BYPASS        1111   1       any other code selects BYPASS too
 ============  =====  ======  =====================================================
 
 BIST_STATUS is ``1 + NUM_MACROS + 16`` bits, from bit 0: done, one fail bit
 for each macro, and the 16-bit cycle count. ``NUM_MACROS`` is
-``NUM_ANTENNAS + 7``, and the fail bits run over the rings in antenna order,
-the descriptor table, then the PRACH, SRS and PUSCH queues, low half before
-high half of each.
+``NUM_ANTENNAS + 7``, and the length in the table above is that of four
+antennas, with eleven fail bits. The fail bits run over the rings in antenna
+order, the descriptor table, then the PRACH, SRS and PUSCH queues, low half
+before high half of each. At four antennas the bits are:
+
+=======  ================================================
+Bits     Content
+=======  ================================================
+0        done
+1 to 4   fail flags of rings 0 to 3
+5        fail flag of the descriptor table
+6, 7     fail flags of the PRACH queue, low and high half
+8, 9     fail flags of the SRS queue, low and high half
+10, 11   fail flags of the PUSCH queue, low and high half
+27:12    cycle count
+=======  ================================================
 
 BIST through the TAP
 ~~~~~~~~~~~~~~~~~~~~
