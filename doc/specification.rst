@@ -490,8 +490,8 @@ North and south channels    259.2 - 166.6, on the row grid          47.2 and 45.
 Queue column                2 x 16.72 and a 14.4 um channel         47.8 um wide
 ==========================  ======================================  ===========================
 
-The tap estimate counts full rows, but the rows under the macros are cut, so
-only 283 um2 of taps is placed and the outline lands at 53.5% rather than 54%.
+The estimate counts more taps and end caps than the run places (283 um2), so
+the outline lands at 53.5% rather than 54%.
 The die must stay within 77,000 um2 (goal ``die_area_um2``), about 2% above
 this outline, which leaves room for the final cell area to differ from the
 estimate.
