@@ -567,8 +567,8 @@ Power grid
 M1 and M2 carry the cell rails. M5, M6 and M7 carry straps over the whole
 core, and each macro has its own denser M5 and M6 straps down to its M4 supply
 pins. M8 and M9 are for power only. Bumps lie on a 50 um pitch for each rail,
-with VDD and VSS offset by 25 um, which puts five or six by five bumps of
-each rail over the core (282 / 50 and 259 / 50). Sign-off feeds each rail at its
+with VDD and VSS offset by 25 um, which puts six by five VDD bumps and five
+by five VSS bumps over the four-antenna core (282 / 50 and 259 / 50). Sign-off feeds each rail at its
 bump centres on M9.
 
 =============  ===========  ==============================  ==================
