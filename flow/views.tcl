@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
-set_thread_count $routed_threads
+set_thread_count $thread_count
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set view_dir [file join $layout_dir views]
 file mkdir $view_dir
@@ -41,6 +41,18 @@ write_spef $spef
 read_spef $spef
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+
+# Write the mean clock arrival at the registers, from which the port budgets
+# count. The model's arcs count from the clock pins, so a check of the model
+# against the budgets needs both.
+set arrival_file [open [file join $view_dir ${top}_${corner}_clock_arrival.txt] w]
+puts $arrival_file "# Mean clock arrival at the registers in ps, $corner corner, from the routed and extracted layout"
+foreach clock {core_clk reg_clk tck} {
+  set arrival [mean_clock_arrival $clock]
+  puts $arrival_file [format "%s %.2f" $clock $arrival]
+  puts [format "Mean arrival of %s: %.2f ps" $clock $arrival]
+}
+close $arrival_file
 
 # Write the timing model, and the abstract once
 write_timing_model -library_name ${top}_$corner [file join $view_dir ${top}_$corner.lib]
