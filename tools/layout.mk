@@ -72,8 +72,8 @@ $(VIEWS_DIR)/spex_slow.lib: $(call hashed,flow/views.tcl $(ROUTED_COMMON) $(LAYO
 $(VIEWS_DIR)/spex_fast.lib: $(call hashed,flow/views.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/6_final.odb)
 	$(call layout_view,fast)
 
-$(VIEWS_DIR)/spex.lef $(VIEWS_DIR)/spex_slow.spef: $(VIEWS_DIR)/spex_slow.lib
-$(VIEWS_DIR)/spex_fast.spef: $(VIEWS_DIR)/spex_fast.lib
+$(VIEWS_DIR)/spex.lef $(VIEWS_DIR)/spex_slow.spef $(VIEWS_DIR)/spex_slow_clock_arrival.txt: $(VIEWS_DIR)/spex_slow.lib
+$(VIEWS_DIR)/spex_fast.spef $(VIEWS_DIR)/spex_fast_clock_arrival.txt: $(VIEWS_DIR)/spex_fast.lib
 
 views: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib
 
