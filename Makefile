@@ -108,12 +108,42 @@ routed-picture: $(LAYOUT_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DIR)/spex.def PICTURE_PNG=runs/routed.png PICTURE_WIDTH=800 \
 	  LAYOUT_DIR=$(LAYOUT_DIR) openroad -no_splash -exit flow/routed_picture.tcl
 
-# Gate-level scan flush and BIST of the final netlist. Neither rebuilds the
-# layout, so a missing netlist fails the run.
-.PHONY: scan-sim bist-netlist
+# The hand-off views beside the router's: the final netlist and GDS, the
+# constraints of every mode, the scan chain order, the BIST sequence, and the
+# timing models held against the port budgets
 SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.txt
+VIEW_SDCS := $(patsubst constraints/%,$(VIEWS_DIR)/constraints/%,$(wildcard constraints/*.sdc))
+
+views: $(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds $(VIEW_SDCS) $(VIEWS_DIR)/spex_scan_chains.txt \
+  $(VIEWS_DIR)/spex_bist.svf $(VIEWS_DIR)/port_timing.txt
+
+$(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds: $(VIEWS_DIR)/%: $(LAYOUT_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/spex_scan_chains.txt: $(SCAN_CHAIN_REPORT) $(LAYOUT_DIR)/spex.v scripts/chain_order.py scripts/chain_map.py
+	@mkdir -p $(@D)
+	python3 scripts/chain_order.py --netlist $(LAYOUT_DIR)/spex.v $(SCAN_CHAIN_REPORT) $@
+
+$(VIEWS_DIR)/spex_bist.svf: $(LAYOUT_DIR)/spex.v rtl/spex.sv scripts/bist_svf.py
+	@mkdir -p $(@D)
+	python3 scripts/bist_svf.py $(if $(NUM_ANTENNAS),--antennas $(NUM_ANTENNAS)) --netlist $(LAYOUT_DIR)/spex.v $@
+
+$(VIEWS_DIR)/port_timing.txt: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib scripts/port_timing.py \
+  $(wildcard signoff/*.toml) constraints/func.sdc
+	python3 scripts/port_timing.py --views $(VIEWS_DIR) --report $@
+
+# Gate-level scan flush and BIST of the final netlist. Neither rebuilds the
+# layout, so a missing netlist fails the run. BIST replays the SVF of the
+# views, and the stuck-bit run an SVF of its own that expects the fault's bit.
+.PHONY: scan-sim bist-netlist
+BIST_SVF ?= $(VIEWS_DIR)/spex_bist.svf
 BIST_STUCK_FAULT ?= +stuck_macro=fakeram7_128x64 +stuck_bit=5 +stuck_value=1
-BIST_STUCK_EXPECT ?= +expect_fail=fakeram7_128x64
+BIST_STUCK_EXPECT ?= u_descriptor_table.u_sram.g_128x64.u_macro
 
 scan-sim: $(NETLIST_SIM_DIR)/cells.v
 	test -f $(NETLIST_SIM_NETLIST)
@@ -121,11 +151,13 @@ scan-sim: $(NETLIST_SIM_DIR)/cells.v
 	$(call netlist_sim,scan_flush_tb,scan_flush)
 	grep -q '^SCAN FLUSH PASS' $(NETLIST_SIM_DIR)/scan_flush.log
 
-bist-netlist: $(NETLIST_SIM_DIR)/cells.v
+bist-netlist: $(NETLIST_SIM_DIR)/cells.v $(BIST_SVF)
 	test -f $(NETLIST_SIM_NETLIST)
-	$(call netlist_sim,netlist_bist_tb,bist)
+	$(call netlist_sim,netlist_bist_tb,bist,+svf=$(BIST_SVF))
 	grep -q '^NETLIST BIST PASS' $(NETLIST_SIM_DIR)/bist.log
-	$(call netlist_sim,netlist_bist_tb,bist_stuck,$(BIST_STUCK_FAULT) $(BIST_STUCK_EXPECT))
+	python3 scripts/bist_svf.py $(if $(NUM_ANTENNAS),--antennas $(NUM_ANTENNAS)) --netlist $(NETLIST_SIM_NETLIST) \
+	  $(foreach macro,$(BIST_STUCK_EXPECT),--expect-fail $(macro)) $(NETLIST_SIM_DIR)/bist_stuck.svf
+	$(call netlist_sim,netlist_bist_tb,bist_stuck,+svf=$(NETLIST_SIM_DIR)/bist_stuck.svf $(BIST_STUCK_FAULT))
 	grep -q '^NETLIST BIST PASS' $(NETLIST_SIM_DIR)/bist_stuck.log
 
 # Sign-off of the testbench and the lock, as CI runs it

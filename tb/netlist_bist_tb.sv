@@ -1,28 +1,12 @@
-// BIST of the netlist through the TAP
-module netlist_bist_tb #(
-  parameter int NUM_ANTENNAS = 2
-);
+// BIST of the netlist, replayed from SVF
+module netlist_bist_tb;
 
   localparam real CORE_HALF_PERIOD = 0.4444445;
   localparam real TCK_HALF_PERIOD = 10.0;
+  localparam int MAX_BITS = 256;
+  localparam real WATCHDOG_NS = 200000.0;
 
-  // TAP instructions and fixed values
-  localparam logic [3:0] IR_IDCODE = 4'b0001;
-  localparam logic [3:0] IR_BIST_CTRL = 4'b1000;
-  localparam logic [3:0] IR_BIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h15E0_1001;
-  localparam logic [1:0] CTRL_START = 2'b01;
-  localparam logic [1:0] CTRL_CLEAR = 2'b10;
-
-  // BIST limits
-  localparam int MARCH_CYCLES = 20480;
-  localparam int COUNT_LIMIT = 25000;
-  localparam int TIMEOUT_CYCLES = 60000;
-
-  // BIST_STATUS, then the extra ones shifted through it to find its end
-  localparam int MACROS = NUM_ANTENNAS + 7;
-  localparam int STATUS_LENGTH = 1 + MACROS + 16;
-  localparam int STATUS_TAIL = 16;
+  typedef logic [MAX_BITS-1:0] bits_t;
 
   // Ports
   logic        core_clk = 1'b0;
@@ -120,6 +104,11 @@ module netlist_bist_tb #(
 
   always #(TCK_HALF_PERIOD) tck = ~tck;
 
+  initial begin
+    #(WATCHDOG_NS);
+    $fatal(1, "NETLIST BIST FAIL: the SVF replay did not end within %0.0f ns", WATCHDOG_NS);
+  end
+
   // Drive tms and tdi on the falling edge and read tdo on the rising edge
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
@@ -129,158 +118,310 @@ module netlist_bist_tb #(
     tdo_value = tdo;
   endtask
 
-  // Load an instruction from Run-Test/Idle and return to it
-  task automatic load_instruction(input logic [3:0] code, output logic [3:0] captured);
-    logic ignored;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tap_step(bit_index == 3, code[bit_index], captured[bit_index]);
-    end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-  endtask
-
-  // Shift a data register from Run-Test/Idle, least significant bit first, and return to it
-  task automatic shift_data(input logic [63:0] data_in, input int length, output logic [63:0] data_out);
-    logic ignored;
-    data_out = 'x;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int bit_index = 0; bit_index < length; bit_index++) begin
-      tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
-    end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-  endtask
-
   int failures = 0;
+  int compares = 0;
+  int statements = 0;
+  int line_number = 0;
+  string tap_state = "RESET";
+  string svf_path;
 
   task automatic miss(string message);
     $error("%s", message);
     failures++;
   endtask
 
-  // Fail bits that the injected fault should set: every instance of the macro named by +expect_fail
-  function automatic logic [63:0] expected_fails(string macro, int antennas);
-    logic [63:0] mask = '0;
-    case (macro)
-      "": ;
-      "fakeram7_2048x39": for (int ring = 0; ring < antennas; ring++) mask[ring] = 1'b1;
-      "fakeram7_128x64": mask[antennas] = 1'b1;
-      "fakeram_256x64": for (int half = 0; half < 6; half++) mask[antennas + 1 + half] = 1'b1;
-      default: $fatal(1, "NETLIST BIST FAIL: no macro %s", macro);
-    endcase
-    return mask;
+  // Stop on anything the player does not know, so that no statement is skipped
+  task automatic unsupported(string statement);
+    $fatal(1, "NETLIST BIST FAIL: %s line %0d: statement not supported: %s", svf_path, line_number, statement);
+  endtask
+
+  function automatic int hex_digit(byte character);
+    if (character >= "0" && character <= "9") begin
+      return character - "0";
+    end
+    if (character >= "A" && character <= "F") begin
+      return character - "A" + 10;
+    end
+    return -1;
   endfunction
 
-  string expect_macro;
-  string stuck_macro;
-  logic [63:0] expected_mask;
+  // Turn a hex string, most significant digit first, into length bits
+  function automatic bit parse_hex(string text, int length, output bits_t value);
+    value = '0;
+    if (length > MAX_BITS || text.len() == 0 || text.len() * 4 < length || text.len() * 4 > length + 3) begin
+      return 1'b0;
+    end
+    for (int index = 0; index < text.len(); index++) begin
+      int digit;
+      digit = hex_digit(text[index]);
+      if (digit < 0) begin
+        return 1'b0;
+      end
+      value = (value << 4) | bits_t'(digit);
+    end
+    return (value >> length) == '0;
+  endfunction
+
+  function automatic string hex_text(bits_t value, int length);
+    string text = "";
+    for (int nibble = (length + 3) / 4 - 1; nibble >= 0; nibble--) begin
+      logic [3:0] digit;
+      digit = value[nibble * 4 +: 4];
+      text = {text, $isunknown(digit) ? "X" : $sformatf("%h", digit)};
+    end
+    return text.toupper();
+  endfunction
+
+  // Move between the stable states that the SVF names
+  task automatic go_to(string target);
+    logic ignored;
+    if (target == "RESET") begin
+      repeat (5) tap_step(1'b1, 1'b0, ignored);
+    end else if (target == "IDLE") begin
+      if (tap_state == "RESET") begin
+        tap_step(1'b0, 1'b0, ignored);
+      end
+    end else begin
+      unsupported($sformatf("stable state %s", target));
+    end
+    tap_state = target;
+  endtask
+
+  // Shift one SIR or SDR from Run-Test/Idle and return there
+  task automatic shift(string kind, int length, bits_t data_in, bit compare, bits_t expected, bits_t mask);
+    logic ignored;
+    bits_t data_out;
+    bits_t wrong;
+    if (trst_n !== 1'b1) begin
+      unsupported($sformatf("%s with TRST on", kind));
+    end
+    go_to("IDLE");
+    tap_step(1'b1, 1'b0, ignored);
+    if (kind == "SIR") begin
+      tap_step(1'b1, 1'b0, ignored);
+    end
+    tap_step(1'b0, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    data_out = '0;
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      tap_step(bit_index == length - 1, data_in[bit_index], data_out[bit_index]);
+    end
+    tap_step(1'b1, 1'b0, ignored);
+    tap_step(1'b0, 1'b0, ignored);
+    if (!compare) begin
+      $display("  %s %0d TDI %s at %0t", kind, length, hex_text(data_in, length), $realtime);
+      return;
+    end
+    compares++;
+    wrong = '0;
+    for (int bit_index = 0; bit_index < length; bit_index++) begin
+      wrong[bit_index] = mask[bit_index] && data_out[bit_index] !== expected[bit_index];
+    end
+    $display("  %s %0d TDI %s read %s, expected %s under mask %s at %0t: %0s", kind, length,
+             hex_text(data_in, length), hex_text(data_out, length), hex_text(expected, length),
+             hex_text(mask, length), $realtime, wrong == '0 ? "match" : "MISMATCH");
+    if (wrong != '0) begin
+      miss($sformatf("%s line %0d: %s read %s where %s was expected, bits %s differ", svf_path, line_number,
+                     kind, hex_text(data_out, length), hex_text(expected, length), hex_text(wrong, length)));
+    end
+  endtask
+
+  // Split a statement into words, each hex field as one word without its parentheses
+  function automatic void split_words(string statement, ref string words[$]);
+    string word = "";
+    bit in_field = 1'b0;
+    words.delete();
+    for (int index = 0; index < statement.len(); index++) begin
+      byte character;
+      character = statement[index];
+      if (character == "(") begin
+        if (word.len()) words.push_back(word);
+        word = "";
+        in_field = 1'b1;
+      end else if (character == ")") begin
+        words.push_back(word);
+        word = "";
+        in_field = 1'b0;
+      end else if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (!in_field && word.len()) begin
+          words.push_back(word);
+          word = "";
+        end
+      end else begin
+        word = {word, string'(character)};
+      end
+    end
+    if (word.len()) words.push_back(word);
+  endfunction
+
+  task automatic run_scan(string statement, string words[$]);
+    int length;
+    bits_t data_in;
+    bits_t expected;
+    bits_t mask;
+    bit has_tdi;
+    bit has_tdo;
+    bit has_mask;
+    if (words.size() < 2 || $sscanf(words[1], "%d", length) != 1 || length < 1 || length > MAX_BITS) begin
+      unsupported(statement);
+    end
+    has_tdi = 1'b0;
+    has_tdo = 1'b0;
+    has_mask = 1'b0;
+    for (int index = 2; index < words.size(); index += 2) begin
+      bits_t value;
+      if (index + 1 >= words.size() || !parse_hex(words[index + 1], length, value)) begin
+        unsupported(statement);
+      end
+      case (words[index])
+        "TDI": begin data_in = value; has_tdi = 1'b1; end
+        "TDO": begin expected = value; has_tdo = 1'b1; end
+        "MASK": begin mask = value; has_mask = 1'b1; end
+        default: unsupported(statement);
+      endcase
+    end
+    // Every scan gives its own TDI, and every compare its own mask
+    if (!has_tdi || has_tdo != has_mask) begin
+      unsupported(statement);
+    end
+    shift(words[0], length, data_in, has_tdo, expected, mask);
+  endtask
+
+  task automatic run_test(string statement, string words[$]);
+    int index = 1;
+    int count;
+    real seconds;
+    string run_state = "IDLE";
+    string end_state = "IDLE";
+    logic ignored;
+    if (index < words.size() && (words[index] == "IDLE" || words[index] == "RESET")) begin
+      run_state = words[index];
+      index++;
+    end
+    if (index + 1 >= words.size() || $sscanf(words[index], "%d", count) != 1 || words[index + 1] != "TCK") begin
+      unsupported(statement);
+    end
+    index += 2;
+    end_state = run_state;
+    if (index + 1 < words.size() && words[index + 1] == "SEC") begin
+      if ($sscanf(words[index], "%f", seconds) != 1 || count * 2 * TCK_HALF_PERIOD * 1e-9 < seconds) begin
+        unsupported(statement);
+      end
+      index += 2;
+    end
+    if (index + 1 < words.size() && words[index] == "ENDSTATE") begin
+      end_state = words[index + 1];
+      index += 2;
+    end
+    if (index != words.size() || end_state != run_state) begin
+      unsupported(statement);
+    end
+    if (run_state == "RESET") begin
+      tap_state = "RESET";
+      repeat (count) tap_step(1'b1, 1'b0, ignored);
+    end else begin
+      go_to("IDLE");
+      repeat (count) tap_step(1'b0, 1'b0, ignored);
+    end
+    $display("  RUNTEST %s %0d TCK, done at %0t", run_state, count, $realtime);
+  endtask
+
+  task automatic run_statement(string statement);
+    string words[$];
+    split_words(statement.toupper(), words);
+    if (words.size() == 0) begin
+      return;
+    end
+    statements++;
+    case (words[0])
+      "FREQUENCY": ;
+      "ENDIR", "ENDDR": if (words.size() != 2 || words[1] != "IDLE") unsupported(statement);
+      "HIR", "TIR", "HDR", "TDR": if (words.size() != 2 || words[1] != "0") unsupported(statement);
+      "TRST": begin
+        @(negedge tck);
+        if (words.size() == 2 && words[1] == "ON") begin
+          trst_n = 1'b0;
+          tap_state = "RESET";
+        end else if (words.size() == 2 && words[1] == "OFF") begin
+          trst_n = 1'b1;
+        end else begin
+          unsupported(statement);
+        end
+        $display("  TRST %s at %0t", words[1], $realtime);
+      end
+      "STATE": begin
+        if (words.size() < 2) unsupported(statement);
+        for (int index = 1; index < words.size(); index++) begin
+          go_to(words[index]);
+        end
+      end
+      "RUNTEST": run_test(statement, words);
+      "SIR", "SDR": run_scan(statement, words);
+      default: unsupported(statement);
+    endcase
+  endtask
 
   initial begin
-    logic [3:0] captured;
-    logic [63:0] shifted;
-    logic [63:0] status;
-    logic [63:0] fails;
-    logic [15:0] count;
-    longint start_cycle;
-    int polls;
+    int file;
+    string line;
+    string statement;
 
-    expect_macro = "";
-    void'($value$plusargs("expect_fail=%s", expect_macro));
-    expected_mask = expected_fails(expect_macro, NUM_ANTENNAS);
-    stuck_macro = "";
-    void'($value$plusargs("stuck_macro=%s", stuck_macro));
-    $timeformat(-12, 3, " ps", 0);
-    $display("Netlist BIST: %0d antennas, %0d macros, BIST_STATUS of %0d bits, fault in %0s, fail bits expected %b",
-             NUM_ANTENNAS, MACROS, STATUS_LENGTH, stuck_macro == "" ? "no macro" : stuck_macro,
-             expected_mask[MACROS-1:0]);
+    if (!$value$plusargs("svf=%s", svf_path)) begin
+      $fatal(1, "NETLIST BIST FAIL: no +svf=FILE");
+    end
+    file = $fopen(svf_path, "r");
+    if (file == 0) begin
+      $fatal(1, "NETLIST BIST FAIL: can't open %s", svf_path);
+    end
+    $timeformat(-9, 3, " ns", 0);
+    $display("Netlist BIST: replaying %s", svf_path);
 
-    // Reset every domain, with tms high while trst_n rises
+    // Reset the core and register port; the SVF resets the TAP
     repeat (32) @(posedge core_clk);
     reg_rst_n = 1'b1;
-    trst_n = 1'b1;
     repeat (8) @(posedge core_clk);
     core_rst_n = 1'b1;
     repeat (16) @(posedge core_clk);
     $display("Resets released at %0t", $realtime);
 
-    // Read IDCODE as selected by the reset, then once more by its code
-    tap_step(1'b0, 1'b0, shifted[0]);
-    shift_data('0, 32, shifted);
-    $display("IDCODE after reset: %h", shifted[31:0]);
-    if (shifted[31:0] !== IDCODE_VALUE) begin
-      miss($sformatf("IDCODE after reset reads %h, not %h", shifted[31:0], IDCODE_VALUE));
-    end
-    load_instruction(IR_IDCODE, captured);
-    if (captured !== 4'b0001) begin
-      miss($sformatf("the instruction register captured %b, not 0001", captured));
-    end
-    shift_data('0, 32, shifted);
-    $display("IDCODE by instruction: %h", shifted[31:0]);
-    if (shifted[31:0] !== IDCODE_VALUE) begin
-      miss($sformatf("IDCODE reads %h, not %h", shifted[31:0], IDCODE_VALUE));
-    end
-
-    // Clear, then start
-    load_instruction(IR_BIST_CTRL, captured);
-    shift_data(64'(CTRL_CLEAR), 2, shifted);
-    shift_data(64'(CTRL_START), 2, shifted);
-    start_cycle = core_cycles;
-    $display("BIST started at %0t", $realtime);
-
-    // Poll until done, shifting ones behind the register to find its end
-    load_instruction(IR_BIST_STATUS, captured);
-    polls = 0;
-    do begin
-      shift_data('1, STATUS_LENGTH + STATUS_TAIL, status);
-      polls++;
-      if (core_cycles - start_cycle > TIMEOUT_CYCLES) begin
-        $fatal(1, "NETLIST BIST FAIL: done not read within %0d core cycles of the start", TIMEOUT_CYCLES);
+    // Run each statement at its semicolon, with comments taken off every line
+    statement = "";
+    while ($fgets(line, file)) begin
+      int cut;
+      line_number++;
+      cut = line.len();
+      for (int index = 0; index < line.len(); index++) begin
+        if (line[index] == "!" || (line[index] == "/" && index + 1 < line.len() && line[index + 1] == "/")) begin
+          cut = index;
+          break;
+        end
       end
-    end while (status[0] !== 1'b1);
-    $display("BIST done read at poll %0d, %0d core cycles after the start, mean core_clk period %0t",
-             polls, core_cycles - start_cycle, core_last_rise / (core_cycles - 0.5));
-
-    // Length, fail bits and count
-    fails = (status >> 1) & ((64'd1 << MACROS) - 1);
-    count = 16'(status >> (1 + MACROS));
-    $display("BIST_STATUS %b: done %b, fail bits %b, count %0d", status[STATUS_LENGTH-1:0], status[0],
-             fails[MACROS-1:0], count);
-    if (status[STATUS_LENGTH-1] !== 1'b0 || status[STATUS_LENGTH +: STATUS_TAIL] !== '1) begin
-      miss($sformatf("BIST_STATUS is not %0d bits long: the shift gave %b", STATUS_LENGTH,
-                     status[STATUS_LENGTH + STATUS_TAIL - 1:0]));
+      for (int index = 0; index < cut; index++) begin
+        if (line[index] == ";") begin
+          run_statement(statement);
+          statement = "";
+        end else begin
+          statement = {statement, string'(line[index])};
+        end
+      end
+      statement = {statement, " "};
     end
-    if ($isunknown(status[STATUS_LENGTH-1:0])) begin
-      miss("BIST_STATUS holds unknown bits");
+    $fclose(file);
+    for (int index = 0; index < statement.len(); index++) begin
+      if (!(statement[index] inside {" ", "\t", "\n", "\r"})) begin
+        unsupported({statement, " (no semicolon at the end of the file)"});
+      end
     end
-    if (fails !== expected_mask) begin
-      miss($sformatf("fail bits are %b where %b was expected", fails[MACROS-1:0], expected_mask[MACROS-1:0]));
-    end
-    if (count < MARCH_CYCLES || count >= COUNT_LIMIT) begin
-      miss($sformatf("the cycle count %0d lies outside %0d to %0d", count, MARCH_CYCLES, COUNT_LIMIT - 1));
+    if (compares == 0) begin
+      miss("the SVF compares nothing");
     end
 
-    // Release the core; the results must survive it
-    load_instruction(IR_BIST_CTRL, captured);
-    shift_data('0, 2, shifted);
-    repeat (64) @(posedge core_clk);
-    load_instruction(IR_BIST_STATUS, captured);
-    shift_data('1, STATUS_LENGTH + STATUS_TAIL, shifted);
-    if (shifted[STATUS_LENGTH-1:0] !== status[STATUS_LENGTH-1:0]) begin
-      miss($sformatf("after the release BIST_STATUS reads %b, not %b", shifted[STATUS_LENGTH-1:0],
-                     status[STATUS_LENGTH-1:0]));
-    end
-
+    $display("Mean core_clk period %0t over %0d cycles", core_last_rise / (core_cycles - 0.5), core_cycles);
     if (failures) begin
-      $fatal(1, "NETLIST BIST FAIL: %0d checks missed", failures);
+      $fatal(1, "NETLIST BIST FAIL: %0d of %0d compares missed in %0d statements of %s", failures, compares,
+             statements, svf_path);
     end
-    $display("NETLIST BIST PASS: IDCODE %h, %0d cycles, fail bits %b as expected", IDCODE_VALUE, count,
-             fails[MACROS-1:0]);
+    $display("NETLIST BIST PASS: %0d statements of %s, %0d compares matched", statements, svf_path, compares);
     $finish;
   end
 
