@@ -469,9 +469,12 @@ JTAG TAP
 --------
 
 The TAP follows IEEE 1149.1: the standard state machine, a 4-bit instruction
-register that captures ``4'b0001``, IDCODE after reset, and ``tdo`` driven on the
-falling edge of ``tck`` in Shift-IR and Shift-DR only. Data registers shift
-least significant bit first.
+register that captures ``4'b0001``, IDCODE after reset, and ``tdo`` updated on
+the falling edge of ``tck``. In Shift-IR and Shift-DR it carries the register's
+bit 0, and in every other state it is 0. The block has no output enable for
+``tdo``, so the chip's TDO pad or TAP chain must give the high-impedance state
+that IEEE 1149.1 asks for at the chip's pin. Data registers shift least
+significant bit first.
 
 ============  =====  ======  =====================================================
 Instruction   Code   Length  Register
