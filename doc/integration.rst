@@ -5,7 +5,9 @@ Eucryptite-SPEX integration notes
 in the *Eucryptite-SPEX interface* document, and its design in the
 *Eucryptite-SPEX specification*. This note lists what the chip must provide
 around each instance, and what it receives. The chip has four instances,
-each built with the same ``NUM_ANTENNAS``, which the ID register reports.
+each built with the default ``NUM_ANTENNAS`` of 4, so that each serves four
+receive antennas with four rings and eleven SRAM macros. The ID register
+reports the antenna count.
 
 Clocks
 ------
@@ -35,13 +37,44 @@ In the scan modes ``test_clk`` drives both internal trees, and ``core_clk``
 and ``reg_clk`` are not used. ``test_mode`` is static, 1 in both scan modes
 and 0 otherwise.
 
+The port budgets below count from the mean clock arrival at the block's
+registers, not from its clock pins. Balance the chip's clock to the block's
+pins so that the chip's own port flops see their edge that much later. The
+timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
+and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
+beside each model:
+
+=============  ==================  ==================
+Clock          Mean arrival, SS    Mean arrival, FF
+=============  ==================  ==================
+``core_clk``   350.7 ps            220.8 ps
+``reg_clk``    368.4 ps            224.4 ps
+``tck``        120.2 ps            67.7 ps
+=============  ==================  ==================
+
+These arrivals are from layout R5, the first four-antenna layout, and are to
+be replaced by those of the final layout, which writes them into
+``spex_slow_clock_arrival.txt`` and ``spex_fast_clock_arrival.txt``.
+
 Resets
 ------
 
 ``core_rst_n``, ``reg_rst_n`` and ``trst_n`` are asynchronous at the pins and
-may be asserted alone. The interface document's section *Resets* gives the
-minimum length of each and its effect, and the specification's section
-*Resets* derives the lengths.
+may be asserted alone. Each must be held low for at least its minimum
+length:
+
+==============  ==========================  ======================================
+Reset           Minimum length              Source
+==============  ==========================  ======================================
+``core_rst_n``  16 ``core_clk`` cycles      the reset that its neighbours share,
+                                            as below
+``reg_rst_n``   8 ``reg_clk`` cycles        the register fabric's own reset
+``trst_n``      one ``tck`` period (20 ns)  the chip's JTAG reset, with ``tms``
+                                            held high while it rises
+==============  ==========================  ======================================
+
+The interface document's section *Resets* gives the effect of each, and the
+specification's section *Resets* derives the lengths.
 
 A core reset cuts transfers in flight without their last beat. These
 neighbours must therefore be reset by the same ``core_rst_n`` as the block:
@@ -57,19 +90,18 @@ MAC ingress         It waits for the ``eg_tlast`` of a packet that the reset
                     cut.
 ==================  ========================================================
 
-``reg_rst_n`` may come from the register fabric's own reset, and ``trst_n``
-from the chip's JTAG reset. Hold ``tms`` high while ``trst_n`` rises. Every TAP
-flop then keeps its reset value in the first ``tck`` cycles, which is why the
-constraints check no removal time on ``trst_n``.
+With ``tms`` high while ``trst_n`` rises, every TAP flop keeps its reset value
+in the first ``tck`` cycles, which is why the constraints check no removal
+time on ``trst_n``.
 
 Port budgets
 ------------
 
 Each budget is the time that the chip may use outside the block, counted from
-the mean clock arrival at the block's port registers. Inputs must be stable
-from the budget to the next edge, and may change at once after the edge
-(minimum delay 0). The last column is what remains for the block, after the
-setup uncertainty of 25 ps and before OCV.
+the mean clock arrival at the block's registers. Inputs must be stable from
+the budget to the next edge, and may change at once after the edge (minimum
+delay 0). The last column is what remains for the block, after the setup
+uncertainty of 25 ps and before OCV.
 
 ==================  =====  ============  ==========  ==========  ============
 Ports               Edge   Clock         In (ps)     Out (ps)    Inside (ps)
@@ -92,105 +124,171 @@ limits. The inside figure is the period less the budget and the uncertainty
 ``csr_*``). JTAG and scan have no locked budget. The block takes half of each
 period and leaves the other half to the chip. ``tdo`` changes on the falling
 edge of ``tck``, so its budget is half of the 10 ns that remain to the next
-rising edge.
+rising edge. In the functional mode ``scan_in`` and ``scan_out`` carry no data
+and have half a core period.
 
 The block is timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and
-every output loaded with 4 fF. A stronger driver or a lighter load is safe;
-a port that sees a heavier load or a weaker driver needs its budget checked
+every output loaded with 4 fF. A stronger driver or a lighter load is safe.
+A port that sees a heavier load or a weaker driver needs its budget checked
 again.
 
 ``eg_*`` leaves the block only 284 ps, because the MAC sits beside its SerDes
 with no room for a register slice. Place the MAC's port flops so that the
 580 ps budget holds on the wire between the two edges.
 
-Floorplan and power
--------------------
+Outline and pins
+----------------
 
-The block uses M1 to M7 for signals and M8 and M9 for its power straps only,
-so no chip signal may be routed over it. Pins are on the edges that the
-specification's section *Floorplan* gives: ``eg_*`` east, ``td_*`` and
-``uf_*`` west, ``fe_*`` north, and every other port south.
+The block uses M2 to M7 for signals and M8 and M9 for its power straps only,
+so no chip signal may be routed over it. Its abstract blocks M1 to M9 over the
+whole die. Pins are on M4 and M5, on the edges that the specification's
+section *Floorplan* gives:
 
-The block's M9 straps lie under the chip's bumps. Bumps for each rail must be
-on a 50 um pitch, with VDD and VSS offset by 25 um, aligned with the straps.
-The drop limit below holds for bump centres at these places from the block's
-origin, with i and j from 0:
+======================================  ======  ===============================
+Pins                                    Edge    Place along the edge
+======================================  ======  ===============================
+``td_*``, ``uf_*``                      west    anywhere
+``eg_*``                                east    within 30 um of the middle
+``fe_tx_*``                             north   above the ring row
+``fe_rx_*``                             north   east of the ring row
+``cp_*``, ``pu_*``                      south   east of the ring row
+``csr_*``, JTAG, scan, clocks, resets   south   below the ring row
+======================================  ======  ===============================
 
-=====  ========================  ========================
-Rail   x (um)                    y (um)
-=====  ========================  ========================
-VDD    14.66 + 50 i, to 214.66   14.66 + 50 j, to 214.66
-VSS    39.66 + 50 i, to 239.66   39.66 + 50 j, to 189.66
-=====  ========================  ========================
+The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
+side by side, in chain order. The abstract gives every pin's exact place.
 
-The M8 and M9 straps of each rail repeat every 10 um, so a bump grid moved by
-a multiple of 10 um in x or y still lands on them, but the drop must then be
-checked again.
+Layout R5 has a die of 286.416 x 263.520 um with its core 2.16 um inside,
+and puts the ring row from x 34.56 to 137.40 um and ``eg_*`` from y 101.76
+to 161.76 um. These figures are placeholders. The final layout is sized from
+the measured growth of the four-antenna cells and may move them, and the
+final abstract is the reference.
+
+Power
+-----
+
+The block's M9 straps lie under the chip's bumps. Each rail's bumps are on a
+50 um pitch, with VSS 25 um off VDD in x and y, and each bump centre sits
+where the rail's M9 strap crosses its M8 strap. The bump places for the final
+die are listed in the block's generated bump list
+(``signoff/spex.bumps.toml``), which the layout's supply grid writes and which
+sign-off's drop analysis takes as the supply sources. Place the chip's bumps
+at these points. The M8 and M9 straps of each rail repeat every 10 um, so a
+bump grid moved by a multiple of 10 um in x or y still lands on them, but the
+drop must then be checked again.
 
 The block's static IR drop limit is 3% at 1.25 times its peak workload, which
-is 2.4% at the workload's own power, measured from its bump positions on M9.
+is 2.4% at the workload's own power, measured from those bump places on M9.
 This is the block's share of the chip's budget. The drops of the package, the
 bumps, the chip grid and the block add, so the chip must hold the drop above
 the block's M9 to what remains of its own budget.
 
-Test
-----
+Test access
+-----------
 
-Scan has 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``, on the south
-edge. Their lengths differ by at most one flop. Shift runs at up to 200 MHz
-on ``test_clk`` with ``scan_en`` 1, and capture runs at the shift rate with
-``scan_en`` 0, so the pattern set is a stuck-at set. Hold ``trst_n`` low
-during scan, so that the TAP's flops, which are not scanned, stay in a known
-state. The chain order comes with the hand-off in the test description.
+``test_mode``, ``scan_en``, ``test_clk`` and the 16 ``scan_in`` and
+``scan_out`` pins must reach the tester, and ``tck``, ``trst_n``, ``tms``,
+``tdi`` and ``tdo`` the chip's JTAG controller. In function, hold
+``test_mode`` and ``scan_en`` at 0 and ``test_clk`` at 0. Hold ``trst_n`` low
+during scan, because the TAP's flops are not scanned.
 
-The TAP has IDCODE, BYPASS, BIST_CTRL and BIST_STATUS, with codes and bits as
-the interface document's section *JTAG TAP* defines. With four instances on
+The TAP has IDCODE, BYPASS, BIST_CTRL and BIST_STATUS. With four instances on
 the chip, you must chain their TAPs or select one at a time. Every instance
-has the same IDCODE.
+has the same IDCODE. ``tdo`` is driven in every TAP state, at 0 outside
+Shift-IR and Shift-DR, and the block has no output enable for it, so the
+chip's TAP chain or pad must give the high-impedance state that IEEE 1149.1
+asks for.
 
 The IDCODE's manufacturer field (bits 11:1) is 0 in the block as built. The
 chip must supply its JEDEC manufacturer code before the final build, because
 a hard block cannot take it from a pin.
 
-To run BIST on an instance:
-
-1. Write BIST_CTRL with clear 1 and start 0, then with clear 0 and start 1.
-2. Read BIST_STATUS until done is 1. The March takes 20,480 core cycles
-   (18.2 us at 1.125 GHz) plus the time to close the ports, and the block
-   must see ``core_clk`` at speed throughout.
-3. Read the fail bits, one for each macro. Every bit must be 0, and the cycle
-   count must be below 25,000.
-4. Write BIST_CTRL with start 0 to release the core.
-
-BIST waits for the FFT engine to return every frame sent and for the MAC to
-take the packet in flight, so both must be running when it starts.
+The *Eucryptite-SPEX production test* document gives the scan procedure,
+the chains, the TAP registers and the BIST procedure with its expected
+results. BIST waits for the FFT engine to return every frame sent and for the
+MAC to take the packet in flight, so both must be running or idle when it
+starts.
 
 Hand-off views
 --------------
 
-``make final`` builds the GDS and the netlist, and ``make views`` builds the
-rest from the routed database, each corner in a session of its own:
+``make final`` builds the layout, and ``make views`` writes every view into
+``build/layout/views``. The timing models and parasitics come from one router
+session for each corner, because with both corners loaded the fast model took
+the slow clock-to-output.
 
-========================  ========================================================
-View                      Content
-========================  ========================================================
-``spex.gds``              layout of the block, with the SRAM macros as black boxes,
-                          since the kit has no layout for them
-``spex.v``                final Verilog netlist with scan and BIST, taps and
-                          fillers left out
-``views/spex.lef``        abstract: pins, VDD and VSS on the M9 straps, and
-                          obstructions over the die on M1 to M9
-``views/spex_slow.lib``   timing model of the functional mode at SS
-``views/spex_fast.lib``   timing model of the functional mode at FF
-``views/spex_*.spef``     parasitics of the routed block, from each session
-``constraints/``          constraints of func, bist, scan_shift and scan_capture
-========================  ========================================================
+==========================  ====================================  ==========================================
+View                        How it is made                        What checks it
+==========================  ====================================  ==========================================
+``spex.gds``                the final DEF merged with the kit's   sign-off's DRC and LVS (``make signoff``)
+                            cell layouts by KLayout, with the
+                            SRAM macros as black boxes, since
+                            the kit has no layout for them
+``spex.lef``                abstract of the final database by     nothing of its own; its pins come from
+                            the router: pins, VDD and VSS on      the same database as the DEF and GDS
+                            the M9 straps, obstructions on M1
+                            to M9 over the die
+``spex_slow.lib``,          timing model of the functional mode   ``scripts/port_timing.py`` against the
+``spex_fast.lib``           at SS and at FF, each in its own      port budgets, at every ``make views``
+                            session, without the block's
+                            driving cells
+``spex_slow_clock_``        mean clock arrival at the registers   the same script, which holds each against
+``arrival.txt``, and fast   in each session                       the model's own clock tree paths
+``spex.v``                  final netlist with scan and BIST,     sign-off's netlist simulation, the scan
+                            without taps and fillers              flush and BIST runs on the netlist
+``spex_slow.spef``,         extraction of the routed wires in     read back for the model in its session;
+``spex_fast.spef``          each corner's session                 sign-off extracts its own
+``constraints/``            the block's constraints of the modes  sign-off's timing checks of every mode
+                            ``func``, ``bist``, ``scan_shift``
+                            and ``scan_capture``, with the files
+                            that they source
+``spex_scan_chains.txt``    ``scripts/chain_order.py`` from the   the script traces every chain through the
+                            stitching report and the final        netlist against the report; the scan
+                            netlist                               flush simulation
+``spex_bist.svf``           ``scripts/bist_svf.py``               replayed by the netlist BIST simulation
+                                                                  (``make bist-netlist``)
+``port_timing.txt``         the port check's margins, port by     itself
+                            port
+==========================  ====================================  ==========================================
+
+ASAP7 has one set of extraction rules, so the two SPEF files differ only in
+their session. The constraints source sign-off's helper for the mean clock
+arrival (``at_mean_arrival``), which the chip's sign-off provides.
 
 The timing models are written without the driving cells of the block's own
 constraints, so the chip's real drivers add their delay once. They leave out
 the exceptions that name ``-through`` or ``-to`` points, so a path that such
 an exception bounds (the resets and the crossings) is judged by the block's
-own sign-off, not by the model.
+own sign-off, not by the model. They also leave out the clock uncertainty,
+which the chip adds at its own level. The macros have typical-corner views
+only, so every figure in the models that rests on a macro is an estimate.
 
-The macros have typical-corner views only, so every timing figure in the
-Liberty model that rests on them is an estimate.
+Port check of the models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/port_timing.py`` reads each model and its clock arrivals, and
+evaluates every arc at a 20 ps transition on the clock and data pins (about
+what a ``BUFx4_ASAP7_75t_R`` gives into one pin) and at the budget's 4 fF load.
+With T the period, L the mean clock arrival at that transition, U the block's
+setup uncertainty (25 ps) and H its hold uncertainty (8 ps), a model agrees
+with the budgets when, for every port:
+
+==============  ========================================================
+Arc             Agreement
+==============  ========================================================
+input setup     setup <= T - L - input budget - U
+input hold      hold <= L + minimum input delay - H
+output, late    clock-to-output <= T + L - output budget - U
+output, early   clock-to-output >= L - minimum output delay + H
+==============  ========================================================
+
+An arc on the falling edge of ``tck`` (``tdo``) counts from the middle of the
+period. The script fails on any arc that breaks its rule, on a budgeted port
+without an arc, on an arc for a port that case analysis holds or that is
+unused, and on a mean arrival outside the model's clock tree paths. It reports
+the worst margin of every port group at each corner.
+
+On the views of layout R5 all 2,172 arcs agree. The tightest margins are on
+``fe_tx_ready`` setup at SS (41.7 ps), ``eg_tready`` setup at SS (50.2 ps)
+and ``td_slot_start`` hold at FF (23.3 ps). These figures will be replaced by
+those of the final layout.
