@@ -11,11 +11,13 @@ a scan flush through every chain (``make scan-sim``) and BIST through the TAP
 ``tools/netlist_sim.mk``. Neither target rebuilds the layout, and a missing
 netlist fails the run.
 
-Both runs below took the netlist ``build/layout/spex.v`` of the final layout
-at two antennas (sha256 ``64333446``, written at 06:36 UTC on 23 December,
-112,398 instances with nine macros) and its stitching report
-``build/layout/reports/scan_chains.txt``. They ran at two threads under
-``nice`` on a machine loaded by sign-off runs.
+The runs below took the netlist of layout R5, the first at four antennas
+(``spex.v``, sha256 ``c8f0690a``, written at 19:23 UTC on 23 December, 131,646
+cells with eleven macros), and its stitching report, copied into a scratch
+folder. They ran at two threads under ``nice`` on a machine loaded by other
+layout and sign-off runs. The two-antenna netlist of sign-off run S4 also
+passed both BIST runs with the SVF bench, reading ``1404001`` and
+``1404009``.
 
 Scan flush
 ----------
@@ -23,12 +25,12 @@ Scan flush
 The bench holds ``test_mode`` and ``scan_en`` at 1 and ``trst_n`` low, keeps
 ``core_clk`` and ``reg_clk`` low and shifts on ``test_clk`` at 5 ns. Before
 the run, ``scripts/chain_map.py`` turns the stitching report into
-``build/netlist_sim/scan_chains.svh``, which gives each chain's flop and
-lockup counts, the position of every flop and the flop behind every lockup
-latch. The script fails when a change of clock tree in the report has no
-latch, or when the report's flop count differs from the netlist's scan flops.
+``scan_chains.svh``, which gives each chain's flop and lockup counts, the
+position of every flop and the flop behind every lockup latch. The script
+fails when a change of clock tree in the report has no latch, or when the
+report's flop count differs from the netlist's scan flops.
 
-Every chain gets its own pseudo-random pattern for 1,806 shifts, which is the
+Every chain gets its own pseudo-random pattern for 2,086 shifts, which is the
 longest chain plus 272. The bench applies these checks:
 
 ==============  ==============================================================
@@ -60,28 +62,30 @@ and right, and every flop held the bit of its reported position.
 Chain  Flops  Lockup   Lockup      Measured    Output    Changes behind
               latches  position    length                the latch
 =====  =====  =======  ==========  ==========  ========  ===============
-0      1,534  0                    1,534       true
-1      1,534  0                    1,534       true
-2      1,534  1        1           1,534       true      896
-3      1,534  1        1,526       1,534       true      131
-4      1,534  1        1,505       1,534       true      152
-5      1,534  0                    1,534       true
-6      1,534  1        1,511       1,534       true      150
-7      1,534  1        1,443       1,534       true      171
-8      1,534  1        1,533       1,534       true      139
-9      1,534  1        1,271       1,534       true      268
-10     1,534  1        1,271       1,534       true      253
-11     1,534  1        1,272       1,534       true      272
-12     1,533  1        1,315       1,533       inverted  252
-13     1,533  0                    1,533       inverted
-14     1,533  0                    1,533       inverted
-15     1,533  0                    1,533       inverted
+0      1,814  0                    1,814       true
+1      1,814  0                    1,814       true
+2      1,814  0                    1,814       true
+3      1,814  0                    1,814       true
+4      1,814  0                    1,814       true
+5      1,814  0                    1,814       true
+6      1,814  1        1,754       1,814       true      167
+7      1,814  1        1,724       1,814       true      171
+8      1,814  1        1,556       1,814       true      240
+9      1,814  1        1,476       1,814       true      310
+10     1,814  1        1,444       1,814       true      305
+11     1,813  1        1,674       1,813       inverted  219
+12     1,813  0                    1,813       inverted
+13     1,813  0                    1,813       inverted
+14     1,813  0                    1,813       inverted
+15     1,813  0                    1,813       inverted
 =====  =====  =======  ==========  ==========  ========  ===============
 
-The 16 chains hold 24,540 flops, which are all the scan flops of the netlist,
-with 10 lockup latches. The latch of chain 2 passes from the register-port
-tree to the core tree, and the other nine from the core tree to the
-register-port tree.
+The 16 chains hold 29,019 flops, which are all the scan flops of the netlist,
+with 6 lockup latches, each from the core tree to the register-port tree.
+
+The chain order view of ``make views`` traced the same 16 chains through the
+netlist, flop for flop as the stitching report gives them, with the same
+lengths and polarities.
 
 BIST through the TAP
 --------------------
@@ -89,51 +93,57 @@ BIST through the TAP
 The bench holds ``test_mode`` at 0 and runs ``core_clk`` at 888.889 ps,
 ``reg_clk`` at half that rate with its rising edges on every second core edge,
 and ``tck`` at 20 ns. Core edges fall on picosecond steps, placed from the
-count of half periods, so the mean period is exact. ``core_rst_n`` is held for
-40 core cycles, ``reg_rst_n`` for 16 ``reg_clk`` cycles and ``trst_n`` for
-28 ns with ``tms`` high. The FFT engine and MAC ports are idle and ready, and
-nothing is in flight when BIST starts.
+count of half periods, so the mean period is exact. ``reg_rst_n`` is released
+after 32 core cycles and ``core_rst_n`` after 40. The FFT engine and MAC ports
+are idle and ready, and nothing is in flight when BIST starts.
 
-Everything after the reset goes through the TAP:
+Everything after that goes through the TAP, as the SVF file that ``make
+views`` writes for the test program (``spex_bist.svf``) gives it. The bench
+takes the file by ``+svf=FILE``, reads it line by line, and drives ``trst_n``,
+``tms`` and ``tdi`` statement by statement, sampling ``tdo`` on the rising
+edge of ``tck``. Every SIR and SDR that carries a ``TDO`` is compared under its
+``MASK``, and the bench stops on any statement that it does not know, so that
+nothing in the file is skipped. The file:
 
-1. IDCODE is read as selected by the reset, then loaded by its code, and the
-   instruction register must capture ``0001``.
-2. BIST_CTRL is written with clear 1, then with start 1.
-3. BIST_STATUS is read until done is 1, with 16 ones shifted behind its last
-   bit. Its top bit (bit 15 of the count) must be 0 and the 16 ones must
-   follow, which fixes its length at 26 bits (``1 + NUM_MACROS + 16`` with
-   ``NUM_MACROS`` 9).
-4. The fail bits must match the expected ones, and the count must lie from
-   20,480 (the March on the 2,048-word rings) to 24,999.
-5. BIST_CTRL is written with start 0, and BIST_STATUS must read the same
-   after the release.
+1. resets the TAP with ``trst_n`` for 4 ``tck`` cycles and ``tms`` at 1
+   while it rises;
+2. reads IDCODE, which must be ``15E01001``, and checks the instruction
+   register's capture value ``0001`` in every SIR;
+3. writes BIST_CTRL with clear 1, then with start 1;
+4. waits 1,223 ``tck`` cycles (24.46 us) in Run-Test/Idle;
+5. reads 44 bits of BIST_STATUS with ``tdi`` at 1, which must give the
+   28-bit status and then 16 ones, so the register's length is fixed;
+6. writes start 0 and reads the same 44 bits again after 16 ``tck`` cycles.
 
 The stuck-bit run sets ``+stuck_macro=fakeram7_128x64 +stuck_bit=5
-+stuck_value=1`` for the macro models and ``+expect_fail=fakeram7_128x64``
-for the bench, which then expects the fail bit of the descriptor table, bit
-``NUM_ANTENNAS`` (2), and no other.
++stuck_value=1`` for the macro models, and replays a second SVF that
+``scripts/bist_svf.py --expect-fail u_descriptor_table.u_sram.g_128x64.u_macro``
+writes into the simulation folder. That file differs from the first only in
+the expected status, which has the descriptor table's fail bit (bit 5) set.
 
-=========  ================  =========  ==========  ======  =====  ======
-Run        Fault             Expected   Read        Count   Polls  Result
-=========  ================  =========  ==========  ======  =====  ======
-Clean      none              000000000  000000000   20,496  21     pass
-Stuck bit  descriptor table  000000100  000000100   20,496  21     pass
+=========  ================  ============  ============  ======  ======
+Run        Fault             Expected      Read          Count   Result
+=========  ================  ============  ============  ======  ======
+Clean      none              ``5010001``   ``5010001``   20,496  pass
+Stuck bit  descriptor table  ``5010021``   ``5010021``   20,496  pass
            bit 5 at 1
-=========  ================  =========  ==========  ======  =====  ======
+=========  ================  ============  ============  ======  ======
 
-Fail bits are shown from bit 8 down to bit 0. IDCODE read ``15E01001`` both
-times in both runs, and done was read 22,432 core cycles after the start.
-Writing the cell models takes under a second and is done once.
+Both reads of each run matched, and IDCODE read ``15E01001``. The count is the
+same as at two antennas, because the March covers 2,048 addresses whatever
+the number of rings.
 
 Run times
 ---------
 
-================  ====================================  ==========
-Target            Content                               Wall time
-================  ====================================  ==========
-``scan-sim``      chain map, compile and flush          6.8 s
-``bist-netlist``  two compiles and runs                 31 s
-================  ====================================  ==========
+================  ============================================  ==========
+Target            Content                                       Wall time
+================  ============================================  ==========
+``views``         two router sessions, chain order, SVF, port   68 s
+                  check and copies
+``scan-sim``      chain map, compile and flush                  8 s
+``bist-netlist``  stuck-bit SVF, two compiles and runs          32 s
+================  ============================================  ==========
 
 Failing runs
 ------------
@@ -145,33 +155,44 @@ for example ``make scan-sim NETLIST_SIM_NETLIST=COPY NETLIST_SIM_DIR=DIR``.
 =============================================  ==========================================================
 Input                                          Result
 =============================================  ==========================================================
-Chain 5 position 700 fed from the input of     Fail. Chain 5 measured 1,533 inverted, 129 of the
-position 699 (``--skip 5 700``)                compared bits out were wrong, 418 flops held another
+SVF whose first status read expects            Fail. That SDR read ``FFFF5010001`` where ``FFFF5010003``
+``FFFF5010003``, ring 0 failing                was expected, bit 1 differing, and the run ended with
+(``BIST_SVF=COPY``)                            NETLIST BIST FAIL, 1 of 8 compares missed.
+Stuck bit without its expectation              Fail. Both status reads gave ``FFFF5010021`` where
+(``BIST_STUCK_EXPECT=``)                       ``FFFF5010001`` was expected.
+Expectation without the stuck bit              Fail. Both status reads gave ``FFFF5010001`` where
+(``BIST_STUCK_FAULT=``)                        ``FFFF5010021`` was expected.
+SVF for two antennas against the four-antenna  Fail in ``scripts/bist_svf.py``: the rings of antennas 2
+netlist (``--antennas 2``)                     and 3 are not in BIST_STATUS.
+Chain 5 position 700 fed from the input of     Fail. Chain 5 measured 1,813 inverted, 129 of the
+position 699 (``--skip 5 700``)                compared bits out were wrong, 576 flops held another
                                                bit than their position gives, and the chains held
-                                               24,539 of the 24,540 scan flops.
-Lockup latch ``scan_lockup_8_1533`` removed    Fail. The length stayed 1,534, but all 139 changes
-and its input joined to its output             behind the latch came while ``test_clk`` was high.
-(``--drop-lockup scan_lockup_8_1533``)
-``NETLIST_SIM_NETLIST`` naming no file         Fail in both targets, before any simulation.
-Stuck bit without its expectation              Fail. The fail bits read ``000000100`` where none were
-(``BIST_STUCK_EXPECT=``)                       expected.
-Expectation without the stuck bit              Fail. The fail bits read ``000000000`` where
-(``BIST_STUCK_FAULT=``)                        ``000000100`` was expected.
-A 5 s limit (``NETLIST_SIM_TIMEOUT=5``)        Fail. The first BIST run was stopped by the limit.
+                                               29,018 of the 29,019 scan flops. The chain order view
+                                               failed on the same copy, where the net after position
+                                               699 reaches two flops.
+Lockup latch ``scan_lockup_8_1556`` removed    Fail. The length stayed 1,814, but all 240 changes
+and its input joined to its output             behind the latch came while ``test_clk`` was high. The
+(``--drop-lockup scan_lockup_8_1556``)         chain order view failed on the same copy.
 =============================================  ==========================================================
+
+On the two-antenna netlist, ``NETLIST_SIM_NETLIST`` naming no file failed both
+targets before any simulation, and a 5 s limit (``NETLIST_SIM_TIMEOUT=5``)
+stopped the first BIST run. These were not repeated at four antennas.
 
 Not covered
 -----------
 
+- Layout R5 is not the final layout. The runs are to be repeated on it.
 - Capture (``scan_en`` 0) and test patterns were not simulated, only shift.
 - No run had delays, so no clock skew, race or hold margin was checked here.
-- Only the two-antenna netlist was run. The BIST bench is sized by its
-  parameter ``NUM_ANTENNAS``, and other counts were not tried.
 - A stuck bit was injected in the descriptor table only, not in the ring or
   queue macros.
 - BIST started with no traffic in flight, so the order in which the ports
-  close was not exercised on the netlist.
+  close was not exercised on the netlist, and the SVF's exact count was only
+  seen with every port quiet.
+- The bench replays the SVF subset that ``scripts/bist_svf.py`` writes. A
+  tester's SVF reader was not tried on the file.
 - The cell models come from the Liberty functions. The kit's own cell Verilog
   was not tried.
-- Both benches pass a lint in Verilator, but they ran only in the four-state
-  simulator.
+- Both benches passed a lint in Verilator with width warnings only, but they
+  ran only in the four-state simulator.
