@@ -159,6 +159,27 @@ puts [format "Balanced with %d delay buffers at the root of %s: %.1f against %.1
 
 # Legalize the tree buffers
 detailed_placement
+
+# Give every trunk net, whose loads are all tree cells, double width and
+# spacing. Its long wires set most of the insertion delay, so halving their
+# resistance shortens the trees and the share of them that OCV counts.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [loads_of $net]
+  if {![llength $loads]} {
+    continue
+  }
+  set tree_cells [lsearch -all -inline -regexp [lmap inst $loads { [$inst getMaster] getName }] {^(BUF|INV)}]
+  if {[llength $tree_cells] == [llength $loads]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_count
+  }
+}
+puts "Trunk nets with the wide rule: $trunk_count"
 read_modes_after_tree
 estimate_parasitics -placement
 report_clock_skew > [file join $report_dir cts_skew.rpt]
