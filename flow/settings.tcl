@@ -46,9 +46,9 @@ set site asap7sc7p5t
 set target_utilization 0.54
 set utilization_tolerance 0.02
 # Synthesized cell area grows by this much through scan swap, repair, tree and
-# hold buffers: 17,894 um2 routed over 14,777 um2 synthesized at two antennas
-# in sign-off run S4.
-set growth_allowance 1.21
+# hold buffers: 21,073 um2 routed over 17,145 um2 synthesized in layout R5,
+# the first at four antennas (1.21 at two antennas, in sign-off run S4).
+set growth_allowance 1.23
 set aspect_target 1.09
 set aspect_limit 1.10
 set core_margin 2.16
