@@ -2217,6 +2217,52 @@ module spex_tb;
     end
   end
 
+  // Packets of odd and even beat counts, each with every last-beat keep, so
+  // that packet ends fall on both halves of a queue row in both halves of
+  // its pointer range
+  task automatic pusch_last_beats();
+    int beats;
+    int bytes;
+    int sent;
+
+    // Alone in the block, so that its queue is read up to each packet's end
+    sent = received[PUSCH];
+    for (int round = 0; round < 3; round++) begin
+      for (int rest = 1; rest <= 8; rest++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          beats = 17 + 8 * round + 2 * rest + parity;
+          bytes = 8 * (beats - 1) + rest;
+          send_pusch(16'h0C00 + parity, rest, bytes);
+          wait_packets_out(2000);
+        end
+      end
+      $display("note %0d: round %0d of lone PUSCH packets out, %0d in all", cycle, round,
+               received[PUSCH] - sent);
+    end
+
+    // Back to back into a MAC that takes about half of the beats
+    mac_ready_percent = 7'd55;
+    mac_ready_mode = 2'd1;
+    for (int round = 0; round < 3; round++) begin
+      for (int rest = 1; rest <= 8; rest++) begin
+        for (int parity = 0; parity < 2; parity++) begin
+          beats = 35 - 8 * round - 2 * rest + parity;
+          bytes = 8 * (beats - 1) + rest;
+          while (pusch_queue.size() > 0 || expect_count(PUSCH) >= 12
+                 || expected_rows(PUSCH) + (bytes + 15) / 16 > 192) begin
+            @(posedge core_clk);
+          end
+          send_pusch(16'h0C01 - parity, 13 - rest, bytes);
+        end
+      end
+    end
+    wait_packets_out(20000);
+    mac_ready_mode = 2'd0;
+    mac_ready_percent = 7'd100;
+    expect_equal("PUSCH packets of every last-beat keep out", received[PUSCH] - sent, 96);
+    reg_expect(REG_PUSCH_DROP, 0, "PUSCH_DROP after packets of every last-beat keep");
+  endtask
+
   task automatic test_pusch_oversize();
     counters_t want;
     watchdog_limit = 80000;
@@ -2224,6 +2270,7 @@ module spex_tb;
     map_pusch_entries(2);
     core_wait(16);
     pu_ready_check = 1'b1;
+    pusch_last_beats();
 
     // A full 273-PRB symbol between two good packets
     send_pusch(16'h0C00, 4, 18 + 28 * 72);
@@ -2254,7 +2301,7 @@ module spex_tb;
     want[3] = 2;
     want[4] = 3;
     expect_counters(want);
-    expect_equal("PUSCH packets out", received[PUSCH], 6);
+    expect_equal("PUSCH packets out", received[PUSCH], 6 + 96);
   endtask
 
   //--------------------------------------------------------------------------
