@@ -1,0 +1,290 @@
+# Timing ECO on the routed layout
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set_thread_count $routed_threads
+set ::clock_tree_built 1
+open_modes [file join $layout_dir 5_route.odb]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set rcx_rules [file join $platform_dir rcx_patterns.rules]
+
+# Save the routed layout as the result first, since extraction drops the
+# router's patches. It stands when nothing needs a repair.
+write_db [file join $layout_dir 5_2_eco.odb]
+write_def [file join $layout_dir 5_2_eco.def]
+
+# Count the failing setup and hold ends of each scene, with the worst slack,
+# and the pins over their slew, capacitance and fanout limits
+proc count_violations {} {
+  set counts [dict create]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    foreach check {max min} {
+      with_output_to_variable text {
+        report_checks -path_delay $check -scenes $name -format end -group_path_count 1000000
+      }
+      set worst ""
+      set failing 0
+      foreach {-> slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          incr failing
+        }
+      }
+      if {$worst eq ""} {
+        error "no $check paths timed in scene $name"
+      }
+      dict set counts $name $check [list $worst $failing]
+    }
+    with_output_to_variable text {
+      report_check_types -violators -max_slew -max_capacitance -max_fanout -scenes $name
+    }
+    foreach limit {slew capacitance fanout} {
+      dict set counts $name $limit 0
+    }
+    set limit ""
+    foreach line [split $text \n] {
+      if {[regexp {^max (slew|capacitance|fanout)$} $line -> limit]} {
+        continue
+      }
+      if {[regexp {\(VIOLATED\)$} $line]} {
+        if {$limit eq ""} {
+          error "limit violation outside a section in scene $name: $line"
+        }
+        dict incr counts $name $limit
+        continue
+      }
+      if {[string trim $line] ne "" && ![regexp {^(Pin\s+Limit|-+$)} $line]} {
+        error "unread line of the limit report in scene $name: $line"
+      }
+    }
+  }
+  return $counts
+}
+
+proc has_violations {counts {kinds {max min slew capacitance fanout}}} {
+  dict for {scene figures} $counts {
+    foreach kind $kinds {
+      set figure [dict get $figures $kind]
+      if {$kind in {max min}} {
+        set figure [lindex $figure 1]
+      }
+      if {$figure > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Take down each cell's master and place, and each net's pins
+proc snapshot {} {
+  global block
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# Find the nets that the ECO must route again: new nets, nets whose pins
+# changed, and nets of every cell that was added, removed, resized or moved
+proc touched_nets {before after} {
+  lassign $before old_cells old_nets
+  lassign $after new_cells new_nets
+  set changed_cells [dict create]
+  dict for {name cell} $new_cells {
+    if {![dict exists $old_cells $name] || [dict get $old_cells $name] ne $cell} {
+      dict set changed_cells $name 1
+    }
+  }
+  dict for {name cell} $old_cells {
+    if {![dict exists $new_cells $name]} {
+      dict set changed_cells $name 1
+    }
+  }
+  set touched [dict create]
+  dict for {name pins} $new_nets {
+    if {![dict exists $old_nets $name] || [dict get $old_nets $name] ne $pins} {
+      dict set touched $name 1
+      continue
+    }
+    foreach pin $pins {
+      if {[dict exists $changed_cells [lindex $pin 0]]} {
+        dict set touched $name 1
+        break
+      }
+    }
+  }
+  return [dict keys $touched]
+}
+
+proc violation_rows {counts} {
+  set rows {}
+  dict for {scene figures} $counts {
+    lassign [dict get $figures max] setup_worst setup_failing
+    lassign [dict get $figures min] hold_worst hold_failing
+    lappend rows [format "%-18s %9.2f %6d %9.2f %6d %6d %6d %6d" $scene $setup_worst $setup_failing \
+      $hold_worst $hold_failing [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+  }
+  return $rows
+}
+
+# Time the routed layout in every scene
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set before [count_violations]
+set lines [list "ECO of 5_route" ""]
+set header [format "%-18s %9s %6s %9s %6s %6s %6s %6s" Scene "Setup" Ends "Hold" Ends Slew Cap Fanout]
+set table_head [list $header [string repeat - [string length $header]]]
+lappend lines "Violations on the extracted routed layout (worst slack in ps, failing ends, pins over limit):" ""
+lappend lines {*}$table_head {*}[violation_rows $before] ""
+
+if {![has_violations $before]} {
+  lappend lines "No scene has a violation, so the layout is unchanged: 5_2_eco.odb is 5_route.odb."
+  set report [open [file join $report_dir eco.rpt] w]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+  exit
+}
+
+# Open the rows to new cells and take down the layout as it stands
+remove_fillers
+set start [snapshot]
+global_route -start_incremental
+
+# Repair only what fails, without moving cells or rebuilding logic
+if {[has_violations $before {slew capacitance fanout}]} {
+  repair_design
+}
+if {[has_violations $before max]} {
+  repair_timing -setup -few_cells -skip_pin_swap -skip_cell_moves -skip_placing_again
+}
+if {[has_violations $before min]} {
+  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+}
+
+# Lock every cell that the repair left as it was, so that only new and
+# resized cells move in legalization and hold padding
+set locked {}
+set start_cells [lindex $start 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_cells $name]} {
+    continue
+  }
+  if {[lindex [dict get $start_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "Locked [llength $locked] unchanged cells"
+detailed_placement
+
+# Pad the hold misses that the repair leaves (RSZ-0064)
+with_output_to_variable text {
+  report_checks -path_delay min -format end -slack_max 0 -group_path_count 1000
+}
+if {[regexp -line {\(VIOLATED\)$} $text]} {
+  pad_hold_misses
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Destroy the wires of every touched net, so that the router takes it anew
+set finish [snapshot]
+set rerouted [touched_nets $start $finish]
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Routing [llength $rerouted] nets again"
+
+filler_placement $filler_masters
+global_connect
+global_route -end_incremental -congestion_report_file [file join $report_dir congestion_eco.rpt]
+check_placement -verbose
+
+# Route the changes. The router can stop on a pin that it finds no way into
+# (DRT-1231), on nets that the ECO did not touch: route those anew and retry once.
+if {[catch {detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set stuck {}
+  foreach word [regexp -all -inline {\S+} $message] {
+    set net [$block findNet $word]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend stuck $word
+    }
+  }
+  if {![llength $stuck]} {
+    error "DRT-1231 names no net to route anew: $message"
+  }
+  puts "Routing [llength $stuck] more nets after DRT-1231: $stuck"
+  lappend rerouted {*}$stuck
+  detailed_route -output_drc [file join $report_dir eco_drc.rpt] -verbose 1
+}
+check_antennas -report_file [file join $report_dir eco_antennas.rpt]
+
+write_db [file join $layout_dir 5_2_eco.odb]
+write_def [file join $layout_dir 5_2_eco.def]
+
+# Time the patched layout
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+set after [count_violations]
+lappend lines "Violations after the ECO:" "" {*}$table_head {*}[violation_rows $after] ""
+
+# List the changed cells
+lassign $start old_cells
+lassign $finish new_cells
+set added {}
+set resized {}
+set moved {}
+set removed {}
+dict for {name cell} $new_cells {
+  if {![dict exists $old_cells $name]} {
+    lappend added [format "  %-60s %s" $name [lindex $cell 0]]
+  } elseif {[lindex [dict get $old_cells $name] 0] ne [lindex $cell 0]} {
+    lappend resized [format "  %-60s %s to %s" $name [lindex [dict get $old_cells $name] 0] [lindex $cell 0]]
+  } elseif {[dict get $old_cells $name] ne $cell} {
+    lappend moved "  $name"
+  }
+}
+dict for {name cell} $old_cells {
+  if {![dict exists $new_cells $name]} {
+    lappend removed [format "  %-60s %s" $name [lindex $cell 0]]
+  }
+}
+lappend lines "Cells added: [llength $added]" {*}$added ""
+lappend lines "Cells resized: [llength $resized]" {*}$resized ""
+lappend lines "Cells removed: [llength $removed]" {*}$removed ""
+lappend lines "Cells moved but not changed: [llength $moved]" {*}$moved ""
+lappend lines "Nets routed again: [llength $rerouted]" {*}[lmap name [lsort $rerouted] { string cat "  " $name }]
+
+set report [open [file join $report_dir eco.rpt] w]
+puts $report [join $lines \n]
+close $report
+puts "Violations before:"
+puts [join [concat $table_head [violation_rows $before]] \n]
+puts "Violations after:"
+puts [join [concat $table_head [violation_rows $after]] \n]
+puts "Added [llength $added], resized [llength $resized], removed [llength $removed], moved [llength $moved], rerouted [llength $rerouted]"
+if {[has_violations $after]} {
+  puts "Violations remain after the ECO: see [file join $report_dir eco.rpt]"
+}
