@@ -371,7 +371,12 @@ through a separate buffer tree.
 Each queue prefetches the beats of its head packets into a FIFO in the egress
 strip, whether or not it is chosen, deep enough to cover its read latency at
 one beat a cycle. A packet enters the descriptor FIFO only once it is fully
-written, so it never runs dry once started. The choice is made every cycle
+written, so it never runs dry once started. The SRS and PUSCH queues have
+16 descriptor entries each, because their smallest packets take only a few
+rows. The PRACH queue has four. A PRACH packet is 1,978 bytes, 124 of the 256
+rows, so the queue holds two whole packets, and with the tail of the packet
+being sent and the start of the one being written no more than four are ever
+counted in it. The choice is made every cycle
 from registered values. For each queue the candidate is the head packet, or
 the packet behind it when that queue is sending, and its slack is kept as a
 registered count. The choice is therefore three compares and a one-hot
