@@ -2263,6 +2263,31 @@ module spex_tb;
     reg_expect(REG_PUSCH_DROP, 0, "PUSCH_DROP after packets of every last-beat keep");
   endtask
 
+  // Fifteen PUSCH packets wait behind held egress with an open of 64 ticks,
+  // behind one that opens at once. Each keeps counting down to its open in
+  // every place of the queue, so all have opened when egress is released and
+  // must leave with no idle cycle.
+  task automatic pusch_open_wait();
+    localparam int SYMBOL = 9;
+    localparam int OPEN = 64;
+    int sent;
+    sent = received[PUSCH];
+    reg_write(REG_PUSCH_WINDOW + 12'(4 * SYMBOL), {16'h7FFF, 16'(OPEN)});
+    hold_egress_with_blocker();
+    for (int k = 0; k < 15; k++) begin
+      send_pusch(16'h0C00 + (k & 1), SYMBOL, 24 + 8 * (k % 4));
+    end
+    wait_pusch_sent();
+    core_wait(16 * OPEN + 400);
+    $display("note %0d: releasing egress with 15 opened PUSCH packets waiting", cycle);
+    idle_check = 1'b1;
+    mac_ready_mode = 2'd0;
+    wait_packets_out(4000);
+    idle_check = 1'b0;
+    reg_write(REG_PUSCH_WINDOW + 12'(4 * SYMBOL), 32'h7FFF_0000);
+    expect_equal("PUSCH packets out after waiting for their open", received[PUSCH] - sent, 16);
+  endtask
+
   task automatic test_pusch_oversize();
     counters_t want;
     watchdog_limit = 80000;
@@ -2271,6 +2296,7 @@ module spex_tb;
     core_wait(16);
     pu_ready_check = 1'b1;
     pusch_last_beats();
+    pusch_open_wait();
 
     // A full 273-PRB symbol between two good packets
     send_pusch(16'h0C00, 4, 18 + 28 * 72);
@@ -2301,7 +2327,7 @@ module spex_tb;
     want[3] = 2;
     want[4] = 3;
     expect_counters(want);
-    expect_equal("PUSCH packets out", received[PUSCH], 6 + 96);
+    expect_equal("PUSCH packets out", received[PUSCH], 6 + 96 + 16);
   endtask
 
   //--------------------------------------------------------------------------
@@ -2890,6 +2916,17 @@ module spex_tb;
     end
   endfunction
 
+  function automatic int starts_of_kind(int kind);
+    int count;
+    count = 0;
+    foreach (eg_start_kinds[k]) begin
+      if (eg_start_kinds[k] == kind) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // Present a PUSCH blocker on eg_* and hold it there
   task automatic hold_egress_with_blocker();
     int starts;
@@ -3185,6 +3222,8 @@ module spex_tb;
     localparam int BYTES = 18 + 28 * 18;
     localparam int FIRST_GAP = -60;
     localparam int LAST_GAP = 4;
+    localparam int LATE_OPEN = 1600;
+    longint late_known;
     int     played;
     int     starts;
     int     next_kind;
@@ -3218,10 +3257,17 @@ module spex_tb;
     srs_earliest = LAST_GAP + 1;
 
     // Sixteen SRS packets wait behind held egress. The sixth and the last have
-    // windows of 4 ticks, which close while they wait.
+    // windows of 4 ticks, which close while they wait. The tenth opens
+    // LATE_OPEN ticks after it is complete, long after egress is released.
     hold_egress_with_blocker();
     for (int k = 0; k < 16; k++) begin
-      reg_write(REG_SRS_WINDOW, (k == 5 || k == 15) ? {16'd4, 16'd0} : {16'h7FFF, 16'd0});
+      if (k == 5 || k == 15) begin
+        reg_write(REG_SRS_WINDOW, {16'd4, 16'd0});
+      end else if (k == 9) begin
+        reg_write(REG_SRS_WINDOW, {16'h7FFF, 16'(LATE_OPEN)});
+      end else begin
+        reg_write(REG_SRS_WINDOW, {16'h7FFF, 16'd0});
+      end
       play_order_symbol(played);
     end
 
@@ -3234,6 +3280,21 @@ module spex_tb;
     // two that are discarded as started
     started[SRS] += 2;
     mac_ready_mode = 2'd0;
+
+    // Check that the tenth, which moves up a place with every start ahead of
+    // it, starts no earlier than its open. It is the ninth SRS packet to start.
+    late_known = known_at[SRS][9];
+    waiting_for = "the tenth of sixteen waiting SRS packets to start";
+    while (starts_of_kind(SRS) < 9) begin
+      core_edge();
+    end
+    $display("note %0d: the SRS packet with an open of %0d ticks starts %0d cycles after it is known complete",
+             cycle, LATE_OPEN, cycle - late_known);
+    checks++;
+    if (cycle < late_known + 16 * LATE_OPEN - 128) begin
+      fail($sformatf("an SRS packet with an open of %0d ticks, complete at cycle %0d, starts at cycle %0d",
+                     LATE_OPEN, late_known, cycle));
+    end
     wait_packets_out(5000);
     expect_equal("SRS packets out of sixteen that waited together", received[SRS], 14);
     reg_write(REG_SRS_WINDOW, {16'h7FFF, 16'd0});
