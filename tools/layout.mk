@@ -55,8 +55,27 @@ $(LAYOUT_DIR)/5_1_grt.odb: $(call hashed,flow/global_route.tcl $(ROUTED_COMMON) 
 $(LAYOUT_DIR)/5_route.odb: $(call hashed,flow/route.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/5_1_grt.odb)
 	$(call layout_stage,route)
 
-$(LAYOUT_DIR)/6_final.odb: $(call hashed,flow/finish.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/5_route.odb)
+$(LAYOUT_DIR)/5_2_eco.odb: $(call hashed,flow/eco.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/5_route.odb)
+	$(call layout_stage,eco)
+
+$(LAYOUT_DIR)/6_final.odb: $(call hashed,flow/finish.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/5_2_eco.odb)
 	$(call layout_stage,finish)
+
+# Clock tree report of every saved stage from the tree on. It rebuilds no
+# stage, and fails when none of them has been built.
+CLOCK_REPORT_STAGES ?= 4_cts 5_1_grt 5_2_eco 6_final
+
+clock-report:
+	@mkdir -p $(LAYOUT_LOGS)
+	@reported=0; \
+	for stage in $(CLOCK_REPORT_STAGES); do \
+	  test -f $(LAYOUT_DIR)/$$stage.odb || continue; \
+	  echo "Clock tree report of $$stage"; \
+	  set -o pipefail; $(LAYOUT_ENV) CLOCK_REPORT_STAGE=$$stage $(LAYPNR) -exit flow/clock_report.tcl 2>&1 \
+	    | tee $(LAYOUT_LOGS)/clock_report_$$stage.log || exit 1; \
+	  reported=$$((reported + 1)); \
+	done; \
+	test $$reported -gt 0 || { echo "no database of $(CLOCK_REPORT_STAGES) in $(LAYOUT_DIR)"; exit 1; }
 
 # Hand-off views of the final layout, each corner in a session of its own
 VIEWS_DIR := $(LAYOUT_DIR)/views
@@ -83,6 +102,7 @@ $(LAYOUT_DIR)/spex_placed.def $(LAYOUT_DIR)/spex_placed.v: $(LAYOUT_DIR)/3_place
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
 $(LAYOUT_DIR)/5_1_grt.def: $(LAYOUT_DIR)/5_1_grt.odb
 $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
+$(LAYOUT_DIR)/5_2_eco.def: $(LAYOUT_DIR)/5_2_eco.odb
 $(LAYOUT_DIR)/spex.def $(LAYOUT_DIR)/spex.v: $(LAYOUT_DIR)/6_final.odb
 
 # Four-state reset check of the control outputs
