@@ -11,7 +11,7 @@ include tools/layout.mk
 include tools/netlist_sim.mk
 
 .PHONY: test model-test sim bench floorplan pdn place stitch picture check-layout check-final bumps \
-  equivalence-placed early signoff-front ci cts global-route route gds final routed-picture signoff views
+  equivalence-placed early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks and the testbench
 test: model-test bench
@@ -90,6 +90,7 @@ early: $(LAYOUT_DIR)/spex_placed.def
 cts: $(LAYOUT_DIR)/4_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_grt.odb
 route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/5_2_eco.odb
 gds: $(LAYOUT_DIR)/spex.gds
 final: $(LAYOUT_DIR)/spex.def $(LAYOUT_DIR)/spex.v $(LAYOUT_DIR)/spex.gds
 

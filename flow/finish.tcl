@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set_thread_count $routed_threads
 set ::clock_tree_built 1
-open_modes [file join $layout_dir 5_route.odb]
+open_modes [file join $layout_dir 5_2_eco.odb]
 
 # Check the routed design
 global_connect
