@@ -67,7 +67,7 @@ eqcheck: $(EQ_NETLIST)
 BENCH_TOP ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_PLUSARGS ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["plusargs"][0])')
-SIM_MODELS ?= $(wildcard sim/*.sv) $(filter-out $(BENCH_FILES),$(wildcard tb/*.sv))
+SIM_MODELS ?= $(wildcard sim/*.sv) $(filter-out $(BENCH_FILES) tb/xcheck_tb.sv tb/scan_flush_tb.sv tb/netlist_bist_tb.sv,$(wildcard tb/*.sv))
 SIM_SEED ?= 1
 SIM_DIR ?= build/sim
 SIM_NETLIST ?= $(SYNTH_NETLIST)
@@ -75,7 +75,7 @@ SIM_NETLIST ?= $(SYNTH_NETLIST)
 .PHONY: sim-rtl sim-netlist
 
 sim-rtl:
-	$(POPPY) sim --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(SIM_PLUSARGS)
+	$(POPPY) sim --top $(BENCH_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) $(SIM_PLUSARGS)
 
 # Models of every kit cell but the clock gates, which sim/ has
 $(SIM_DIR)/cells.v: $(SYNTH_CELL_LIBS)
@@ -83,5 +83,5 @@ $(SIM_DIR)/cells.v: $(SYNTH_CELL_LIBS)
 	$(GATESYN) models $(foreach lib,$(SYNTH_CELL_LIBS),--lib $(lib)) -o $@
 
 sim-netlist: $(SIM_NETLIST) $(SIM_DIR)/cells.v
-	$(POPPY) sim --top $(BENCH_TOP) --seed $(SIM_SEED) -nospecify $(SIM_DIR)/cells.v $(SIM_MODELS) \
+	$(POPPY) sim --top $(BENCH_TOP) --seed $(SIM_SEED) --timescale 1ns/1ps -nospecify $(SIM_DIR)/cells.v $(SIM_MODELS) \
 	  $(SIM_NETLIST) $(BENCH_FILES) $(SIM_PLUSARGS)
