@@ -3,8 +3,9 @@ Code coverage of the testbench
 
 Sign-off's coverage check runs every bench run on the RTL and needs 90% of
 its lines and of its branches. Each run below is ``signoff run
-signoff/spex.toml --only coverage`` with its own ``--out`` folder, at the
-default of two antennas. The bar is met, with no exclusion.
+signoff/spex.toml --only coverage`` with its own ``--out`` folder. C1 to C3
+ran at the default of two antennas and C4 at the default of four. The bar is
+met, with no exclusion.
 
 =====  =======  =========================  =========================  ======
 Run    Commit   Lines                      Branches                   Time
@@ -12,13 +13,17 @@ Run    Commit   Lines                      Branches                   Time
 C1     5b57651  98.998% (1,778 of 1,796)   96.389% (774 of 803)       206 s
 C2     16ca60d  99.109% (1,780 of 1,796)   97.634% (784 of 803)       310 s
 C3     cab34e4  99.109% (1,780 of 1,796)   97.758% (785 of 803)       285 s
+C4     04d9727  99.666% (1,790 of 1,796)   98.879% (794 of 803)       357 s
 =====  =======  =========================  =========================  ======
 
 C2 gains the TAP's Pause-IR, Exit2-IR and the Capture-to-Exit1 and
 Exit2-to-Shift arcs of both columns, reached by reading IDCODE through the
 pause states. C3 adds an SRS symbol that no descriptor names, which reaches
 the lookup's miss arm in ``descriptor_table.sv:354``. C2 and C3 ran on a
-machine with a load average near 16, so their times are high.
+machine with a load average near 16, so their times are high. C4 runs the
+four-antenna RTL with the bench of the mutant run M10, and of the places
+below only ``fir_filter.sv:179-183``, ``ring_reader.sv:244``
+and ``ring_reader.sv:512-513`` are still not reached. C4 ran beside M10.
 
 What stays uncovered
 --------------------
