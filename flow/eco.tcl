@@ -42,9 +42,7 @@ proc count_violations {} {
     with_output_to_variable text {
       report_check_types -violators -max_slew -max_capacitance -max_fanout -scenes $name
     }
-    foreach limit {slew capacitance fanout} {
-      dict set counts $name $limit 0
-    }
+    set over [dict create slew 0 capacitance 0 fanout 0]
     set limit ""
     foreach line [split $text \n] {
       if {[regexp {^max (slew|capacitance|fanout)$} $line -> limit]} {
@@ -54,12 +52,15 @@ proc count_violations {} {
         if {$limit eq ""} {
           error "limit violation outside a section in scene $name: $line"
         }
-        dict incr counts $name $limit
+        dict incr over $limit
         continue
       }
       if {[string trim $line] ne "" && ![regexp {^(Pin\s+Limit|-+$)} $line]} {
         error "unread line of the limit report in scene $name: $line"
       }
+    }
+    dict for {limit count} $over {
+      dict set counts $name $limit $count
     }
   }
   return $counts
