@@ -129,7 +129,12 @@ Stuck bit  descriptor table  ``5010021``   ``5010021``   20,496  pass
            bit 5 at 1
 =========  ================  ============  ============  ======  ======
 
-Both reads of each run matched, and IDCODE read ``15E01001``. The count is the
+Both reads of each run matched, and IDCODE read ``15E01001``. Two more runs,
+made once by hand through the same target with ``BIST_STUCK_FAULT`` and
+``BIST_STUCK_EXPECT`` set, put the fault in the ring and the queue models,
+which every instance of that macro shares. Ring bit 3 stuck at 0 read
+``501001F``, the four ring bits, and queue bit 60 stuck at 1 read
+``5010FC1``, the six queue bits, each as its SVF expected. The count is the
 same as at two antennas, because the March covers 2,048 addresses whatever
 the number of rings.
 
@@ -185,8 +190,8 @@ Not covered
 - Layout R5 is not the final layout. The runs are to be repeated on it.
 - Capture (``scan_en`` 0) and test patterns were not simulated, only shift.
 - No run had delays, so no clock skew, race or hold margin was checked here.
-- A stuck bit was injected in the descriptor table only, not in the ring or
-  queue macros.
+- A fault in a ring or queue model acts in every instance of that macro, so
+  no run failed one ring or one queue half alone.
 - BIST started with no traffic in flight, so the order in which the ports
   close was not exercised on the netlist, and the SVF's exact count was only
   seen with every port quiet.
