@@ -70,3 +70,22 @@ What was not checked
 These counts rest on synthesis's estimate of timing. No layout was run at any
 count other than the default, and the SRAM timing rests on the kit's
 typical-only views, so the slack figures are estimates.
+
+Four antennas
+-------------
+
+The plan's size decision takes the block back to four antennas, since no
+count reaches the first estimate and two antennas serve half the chip's
+antennas. ``make synth`` at the default gives:
+
+=========  =========  ==========  =========  ==========  ===========
+RTL        Antennas   Cells       Registers  Area (um2)  SLVT share
+=========  =========  ==========  =========  ==========  ===========
+02bb769    4          114,653     29,122     35,032      2.94%
+d454c65    4          109,686     28,312     34,403      3.57%
+=========  =========  ==========  =========  ==========  ===========
+
+The area includes the eleven macros (18,123 um2). Commit d454c65 gives the
+PRACH queue four descriptor entries instead of 16, since its rows hold two
+whole PRACH packets, which takes 810 registers and 4,967 cells out. Both counts
+lie within sign-off's size check (147,000 cells).
