@@ -10,7 +10,7 @@ wrong under some conditions, and low when it moves a figure by a small margin.
 
 The runs in the last column are bench runs (``+test=NAME``) and checks of the
 project. Each bench run named here passed in sign-off's bench check at the
-default of two antennas, at the commit that the README gives. Where a check
+default of four antennas, at the commit that the README gives. Where a check
 has not run yet, the entry says so.
 
 Plan review
@@ -62,7 +62,7 @@ Plan review
      - high
      - ``occasion_cycles`` is the mean interval between the last PRACH queue
        writes of consecutive antennas within one occasion.
-     - workload prints ``FIGURE occasion_cycles`` (1,551 at two antennas),
+     - workload prints ``FIGURE occasion_cycles`` (1,545 at four antennas),
        held to the goal ``bench_occasion_cycles`` of 1,600
    * - R5
      - A 248-beat packet that starts shortly before its window closes is cut
@@ -118,10 +118,10 @@ Plan review
      - medium
      - Each smaller wrapper enables its macro and comparator only while the
        address bits above its depth are zero.
-     - bist: every macro passes (nine at two antennas). bist_stuck, once with
-       a stuck bit in the descriptor table and once in the queue macros:
-       exactly those macros fail. The run on the final netlist has not been
-       made yet
+     - bist: all eleven macros pass. bist_stuck, once with a stuck bit in the
+       descriptor table and once in the queue macros: exactly those macros
+       fail. The same two runs on the final netlist, replaying the BIST SVF
+       (``runs/netlist_sims.rst``)
    * - R11
      - Done crosses to ``tck`` together with the last compare or the last
        count increment, so a poll can read done with a stale fail bit or a
@@ -233,3 +233,82 @@ found five more cases.
      - the constraints of func and bist carry the latency, and the routed
        layout closes with it in sign-off runs S1 to S3 (S3: setup +19.8 ps,
        hold +8.3 ps)
+
+Reading of the two-antenna design
+---------------------------------
+
+The landed two-antenna design was read against the plan and its limits. Each
+finding names its failing case, and the last column the run that covers the
+fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * -
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - At the default of two antennas the block serves half the antennas of
+       the chip plan, holds nine macros instead of eleven, and BIST covers
+       nine. No antenna count brings the cell count near the first estimate
+       (98,463 cells at two, 114,653 at four).
+     - high
+     - Four antennas, eleven macros, the planned size corrected to about
+       115,000 cells (110,000 after L5's change), within the size check's
+       ceiling of 147,000.
+     - goal ``bench_antennas`` = 4 from the workload's ID read; BIST on the
+       final netlist with all eleven macros passing
+   * - L2
+     - The bump sources of the drop check were typed coordinates for the
+       251.4 x 231.1 um die. Any other outline leaves them off the die or
+       off the straps, and the drop check still runs, with no error.
+     - medium
+     - ``scripts/bump_sources.py`` writes them from the die and the M8 and M9
+       straps of the grid, and ``make check-layout`` fails when the committed
+       file differs (seen on the two-antenna grid).
+     - layouts R5 and R6 (30 VDD and 25 VSS bumps, drop 1.48% and 1.72% in
+       S5a) and the release run
+   * - L3
+     - The clock slew at TT is 57.5 ps against 60 ps, at a register on an
+       SRAM's pin edge, so one run's placement can break it.
+     - low
+     - At four antennas the worst pin is still on an SRAM's edge, a leaf net
+       that runs along the ring wall, and reads 52.7 ps (S5a). Smaller leaf
+       clusters (C5) cost hold margin, so the tree is unchanged.
+     - the clocks check of S5a and the release run
+   * - L4
+     - The trees take about 383 ps at SS on an 889 ps period, so the 5% OCV
+       costs about 19 ps each way, and repair added 4,500 to 6,800 hold
+       buffers.
+     - medium
+     - ``make clock-report`` gives each tree's insertion, skew, buffers and
+       levels in every mode and corner, and the hold buffers of the layout.
+       The trunks are routed at double width and spacing (C6: skew at SS
+       42.0 to 34.7 ps, hold buffers 8,702 to 7,466 on one placement). The
+       depth itself, set by the distance from the south-edge root, was not
+       changed.
+     - runs C6 and R6 in ``runs/four_antennas.rst``
+   * - L5
+     - Two kinds of mutant survive every test: an adder term of the queue's
+       read position that only an odd number of beats or a partial last beat
+       reaches, and PRACH queue entries that no packet can occupy, because
+       the queue's rows hold only two PRACH packets.
+     - medium
+     - The bench drives PUSCH packets of 19 to 50 beats with every last-beat
+       keep. The PRACH queue has four descriptor entries instead of 16, which
+       the queue's own count can reach; two of the four still never hold a
+       waiting packet.
+     - r1_oversize; the bench, equivalence and the mutant runs of
+       ``runs/mutants.rst``
+   * - L6
+     - The flow had no ECO stage, which the deliverable lists.
+     - medium
+     - ``flow/eco.tcl`` repairs setup, hold, slew, capacitance and fanout on
+       the extracted routed layout, rerouting only the changed nets, and
+       reports what it changed. ``make`` runs it between detailed route and
+       the final stage.
+     - R6 (nothing to fix), and a scratch run with a raised hold uncertainty
+       that it repaired with no router violation
