@@ -1,0 +1,163 @@
+Layout at four antennas
+=======================
+
+The block went back to the four antennas of the plan. This record covers the
+first four-antenna layout (R5) with its partial sign-off, the clock trunk trial
+(C6) and the layout of the smaller PRACH queue (R6). Every run used the flow's
+fixed thread counts, 4 up to stitching and 8 from the tree on.
+
+Netlists:
+
+- **N6**: 114,653 cells without buffers and ties, 29,122 registers, area
+  35,032 um2 with the macros, from the RTL of commit 02bb769.
+- **N7**: 109,686 cells without buffers and ties, 28,312 registers, area
+  34,403 um2 with the macros, from the RTL of commit d454c65, in which the
+  PRACH queue has four descriptor entries instead of 16.
+
+Outline
+-------
+
+The core is sized for 54% from the synthesized cell area times the growth
+that a routed layout measured. R5 used the growth of 1.21 from S4 at two
+antennas. Its routed cells came to 21,073 um2 over 17,145 um2 synthesized, a
+growth of 1.23, which R6 then used.
+
+====  =======  ===================  =====================  ===========  ===========
+Run   Growth   Core (um)            Die (um)               Die (um2)    Utilization
+                                                                        (routed)
+====  =======  ===================  =====================  ===========  ===========
+R5    1.21     282.096 x 259.200    286.416 x 263.520      75,476       53.6%
+R6    1.23     280.800 x 259.200    285.120 x 263.520      75,135       53.2%
+====  =======  ===================  =====================  ===========  ===========
+
+Both dies lie under the specification's 77,000 um2. Utilization counts cells,
+taps and macros over the core, as sign-off does. R6 is planned at 53.2% and
+not 54.0%, because the core's height snaps up to the next multiple of two rows
+(2.16 um) and the tap estimate counts each row's pieces between macros.
+
+The bump sources for the static drop check are now written from the die and
+its M8 and M9 straps by ``make bumps``. On the two-antenna grid the generator
+gives back the 45 typed points exactly, and on R5 and R6 it gives 30 VDD and
+25 VSS bumps. ``make check-layout`` failed on R6 until the file was written
+again, because the die's width had changed (commits 42189bc and 9078a33).
+
+Layout R5
+---------
+
+====================  ========  ========  ========  ==========  ==========  ============
+Stage                 Setup SS  Hold      Overflow  Router      Cell area   Hold buffers
+                      (ps)      (ps)                violations  (um2)       (total)
+====================  ========  ========  ========  ==========  ==========  ============
+Clock tree            +5.9      +10.0     --        --          --          5,533
+Global route          +12.8     +10.8     0         --          --          8,702
+Final                 +9.7      +4.7      --        0           21,073      8,702
+====================  ========  ========  ========  ==========  ==========  ============
+
+Sign-off run S5a judged R5 with ``--only timing,layout,decks,goals`` and
+``-j 8``, in 81 minutes. Every timing, layout and deck check passed. The goals
+check failed only because the bench figures come from the function checks,
+which the run left out::
+
+    PASS  slack        84 of 84 items passed, 1540 s
+    PASS  ir           2 of 2 items passed, 3138 s
+    PASS  clocks       38 of 38 items passed, 4859 s
+        slew/func/TT 52.656 ps (at most 60), g_ring[1].u_ring_channel.mem_wdata[38]$_DFF_P_/CLK
+    figures: die_area_um2=75476 cell_area_um2=20791 power_mw=115.84 setup_slack_ns=0.017456
+        hold_slack_ns=0.004669
+
+===================  ============  ============  ==========
+Figure               S4 (2 ant.)   S5a (R5)      Limit
+===================  ============  ============  ==========
+Setup slack, SS      +19.8 ps      +17.5 ps      0
+Hold slack, FF       +8.3 ps       +4.7 ps       0
+Port skew            13.2 ps       12.1 ps       44.4 ps
+Clock slew at TT     57.5 ps       52.7 ps       60 ps
+Clock latency        361 ps        377 ps        --
+IR drop VDD          1.36%         1.48%         2.4%
+IR drop VSS          1.71%         1.72%         2.4%
+Power                96.9 mW       115.8 mW      --
+DRC, router          0, 0          0, 0          0
+===================  ============  ============  ==========
+
+The drop stays under its limit with all four antennas decimating in the
+workload's peak window: the grid's density was kept, and the larger die
+gives 55 bumps against 45.
+
+Clock slew
+~~~~~~~~~~
+
+The worst clock slew at TT is again at a register on an SRAM's pin edge, now
+ring 1's write data register. The leaf buffers' sink clusters follow the
+macros' 167 um pin edges, so a leaf net runs along the ring wall to its
+registers. With four rings the leaf nets there are shorter than at two
+antennas, where the queue's registers set the figure, and the slew fell from
+57.5 to 52.7 ps. Run C5 had shown that smaller clusters cost hold margin. No
+further change was made, and S5a's figure is the margin (7.3 ps).
+
+Clock trunks (C6)
+-----------------
+
+R5's tree reached the registers at 386.7 ps on average at SS after routing,
+in 7 to 8 levels, and its repair added 8,702 hold buffers. The tree's own
+report (``make clock-report``) showed that its upper levels are single
+buffers that each drive a wire of 100 to 125 um to the next level, from the
+root at the south edge up to the die's centre and out to the quadrants. On
+these wires the delay is mostly the wire's resistance.
+
+C6 rebuilt the tree on R5's placement, with every trunk net (one whose loads
+are all tree cells) given double width and spacing on M4 to M7, and was
+judged at global route. The same placement and netlist make it a direct
+comparison.
+
+===========================  ===========  ===========
+Figure at global route       R5           C6
+===========================  ===========  ===========
+Setup slack, SS              +12.8 ps     +14.8 ps
+Hold slack, FF               +10.8 ps     +10.3 ps
+core_clk mean arrival, SS    399.0 ps     395.3 ps
+core_clk mean arrival, FF    250.6 ps     239.4 ps
+core_clk skew, SS            42.0 ps      34.7 ps
+core_clk skew, FF            38.4 ps      26.8 ps
+Hold buffers                 8,702        7,466
+===========================  ===========  ===========
+
+The wide trunks were taken into ``flow/cts.tcl`` (commit 930fccc). They
+shorten the tree by only 4 ps at SS, so most of the insertion delay lies in
+the number of levels, which the tree builder sets from the distance to the
+farthest sinks. A shallower tree would need a different root structure, which
+was not tried. The ``reg_clk`` tree, balanced to ``core_clk`` at its root from
+the placement estimate, arrives about 40 ps later than ``core_clk`` once
+routed (R5 and C6 alike): the estimate that the balance uses does not see the
+routed wires.
+
+Layout R6
+---------
+
+R6 took netlist N7 through every stage with the wide trunks and the ECO stage
+(commit e5aa852 and earlier). The ECO stage found no violation in any of the
+eight scenes on the extracted routed layout and left it unchanged.
+
+====================  ========  ========  ========  ==========  ==========  ============
+Stage                 Setup SS  Hold      Overflow  Router      Cell area   Hold buffers
+                      (ps)      (ps)                violations  (um2)       (total)
+====================  ========  ========  ========  ==========  ==========  ============
+Clock tree            +7.8      +10.3     --        --          20,108      4,581
+Global route          +8.6      +11.6     0         --          20,344      7,655
+ECO                   +11.7     +3.7      --        0           20,344      7,655
+Final                 +11.7     +3.7      --        0           20,344      7,655
+====================  ========  ========  ========  ==========  ==========  ============
+
+Its tree (``6_final``, SS): ``core_clk`` 399.2 ps on average over 26,959
+registers with 42.4 ps of skew, in 9 to 10 levels of 1,219 buffers,
+``reg_clk`` 433.1 ps with 10.2 ps of skew. The tree builder drew a deeper
+``core_clk`` tree on this placement than on R5's, so its mean arrival is
+about the same as R5's despite the wide trunks. Hold buffers fell by 1,047
+against R5.
+
+What was not run
+----------------
+
+S5a left out the function and logic checks, which ran apart: the logic checks
+on R6 (S5b), and the bench, coverage and mutants on the RTL
+(``mutants.rst``, ``coverage.rst``). The whole sign-off of the final layout is
+the release run in ``release.rst``.
