@@ -113,6 +113,13 @@ R3    4ba74db    N5       final         +19.8   0       +9.5    0         0    1
 R4    ad689db    N5       clock tree    +2.6    0       +10.1   --        --   17,706     52.2%
 R4    ad689db    N5       global route  +12.2   0       +8.7    0         --   17,894     52.6%
 R4    ad689db    N5       final         +18.9   0       +7.6    0         0    17,894     52.6%
+R5    42189bc    N6       clock tree    +5.9    0       +10.0   --        --   --         --
+R5    42189bc    N6       global route  +12.8   0       +10.8   0         --   --         --
+R5    42189bc    N6       final         +9.7    0       +4.7    0         0    21,073     53.6%
+C6    930fccc    N6       global route  +14.8   0       +10.3   0         --   --         --
+R6    e5aa852    N7       clock tree    +7.8    0       +10.3   --        --   20,108     --
+R6    e5aa852    N7       global route  +8.6    0       +11.6   0         --   20,344     --
+R6    e5aa852    N7       final         +11.7   0       +3.7    0         0    20,344     53.2%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -120,5 +127,7 @@ clock trees. ``routed_layout.rst`` records R1, the first layout taken to GDS,
 and R2 and R3, which buffer every port, with the sign-off of R3 (S2).
 ``signoff_s1.rst`` records the sign-off of R1 (S1), and ``supply_grid.rst``
 records R4, which rebuilt the layout with a denser supply grid, and its
-sign-off (S3).
+sign-off (S3). ``four_antennas.rst`` records R5 and R6 at four antennas
+(netlists N6 and N7 listed there) and the clock trunk trial C6, which ran
+from R5's placement with commit 930fccc's tree.
 
