@@ -4,7 +4,8 @@ Mutant check of the testbench
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and runs every bench run on each. The bars are 26 of 30 and 14
 of 20 caught. Each run below is ``signoff run signoff/spex.toml --only
-mutants`` with its own ``--out`` folder, at the default of two antennas.
+mutants`` with its own ``--out`` folder. M1 to M7 ran at the default of two
+antennas and M8 on at the default of four, where the draw is new.
 
 =====  =======  =======  ==========  ==========  ==========================================
 Run    Commit   Seed     All         Control     Time
@@ -16,6 +17,9 @@ M4     29159c7  default  24 of 30    17 of 20    1,576 s on two cores
 M5     d6d2efc  7        26 of 30    15 of 20    1,656 s on two cores
 M6     dc6189b  default  24 of 30    17 of 20    1,535 s on two cores
 M7     dc6189b  7        26 of 30    16 of 20    1,661 s on two cores
+M8     34ced02  default  22 of 30    15 of 20    1,440 s, four antennas
+M9     c8939cf  default  23 of 30    13 of 20    1,399 s, four antennas
+M10    04d9727  default  23 of 30    15 of 20    1,314 s, four antennas
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -203,3 +207,111 @@ dc6189b, which passed every run, gave 31.2 s together in its own build,
 against the 40 s that it allows. Every run also passes in the four-state simulator, which
 ``r7_r9_occasion_cuts`` did not before, because the bench released the held
 FFT engine at a clock edge, and every run passes at four antennas.
+
+Four antennas
+-------------
+
+M8 ran the bench of the two-antenna work on the four-antenna RTL. Its
+survivors are those of M9 below without 108 and 109, and with one more PRACH
+queue place, the open count written into entry 15. M9 ran after the PRACH
+queue was cut to four descriptor entries, which moved the draw in the queues,
+and control logic fell below its bar with two new PUSCH queue survivors. M10 ran with the three checks below, which catch mutants
+91 and 108, and meets the control bar at 15 of 20. The numbers in this
+section are those of M9, which M10 keeps.
+
+At this draw no bench can reach 26 of 30. Five of the seven survivors over
+all modules change no port under a legal input, so at most 25 can be caught.
+
+New checks
+~~~~~~~~~~
+
+=========  ===================================================  ================================================
+Mutant     Change and what it does at the ports                 Check (run)
+=========  ===================================================  ================================================
+2          ``packet_queue.sv:301``: ``read_pos[9]`` stuck at 0  PUSCH packets of 19 to 50 beats, odd and even,
+           in ``read_pos + 1``. In a queue whose packets end    with every last-beat keep from one byte to
+           on odd beats, the read side fetches a beat past      eight, sent one at a time and then back to back
+           the written data once the pointer passes 512, and    into a MAC that takes about half of the beats.
+           the next packet starts with it                       Every byte, ``eg_tkeep`` and ``eg_tlast`` is
+                                                                checked. It catches the change in the PUSCH
+                                                                queue (``r1_oversize``)
+91         ``packet_queue.sv:484``: SRS entry 8 keeps its own   The tenth of sixteen waiting SRS packets opens
+           opened flag when the packet behind moves into it,    1,600 ticks after it is complete, long after
+           so a packet not yet open may start                   egress is released. It must not start before
+                                                                its open (``egress_order``)
+108        ``packet_queue.sv:491``: PUSCH entry 13 stops        Fifteen PUSCH packets wait behind held egress
+           counting down to its open, so the packet there       with an open of 64 ticks. Once all have opened
+           opens late and egress idles                          egress is released, and they must leave with no
+                                                                idle cycle (``r1_oversize``)
+=========  ===================================================  ================================================
+
+Mutant 2 sits in the PRACH queue, which none of its packets can reach (see
+below), so the check was seen to fail on a copy of the RTL outside the
+repository with the same change in every queue. There ``r1_oversize`` loses
+PUSCH packet 22. Mutants 91 and 108 fail the runs named above in M10, and
+both runs pass on the RTL, in Verilator and in the four-state simulator.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+======  ==============================================  ======================================================
+Mutant  Change                                          Why no check catches it
+======  ==============================================  ======================================================
+1       ``fir_filter.sv:209``: antenna 2's slot mark    Reachable. The mark comes out of every core reset at
+        flag resets to 1                                ring word 0 with slot key 0. It shows only when the
+                                                        first occasion after a reset is in frame 0, subframe
+                                                        0, slot 0 and antenna 2's own mark arrives after the
+                                                        occasion's lookup and away from word 0. Such an
+                                                        occasion case takes about 440,000 cycles (some 9 s of
+                                                        bench time) and is not written.
+2       PRACH ``read_pos[9]`` stuck at 0 in             Every PRACH packet is 248 beats (interface, PRACH
+        ``read_pos + 1``                                packets), so every packet end in the PRACH queue is
+                                                        even and the term never decides a read.
+6       ``ring_reader.sv:192``: antenna 2's slot mark   Reachable only when antenna 3 is a whole ring lap
+        is extended with antenna 3's lap count          (2,048 words, 131,072 samples) ahead of or behind
+                                                        antenna 2 at antenna 2's mark. The interface allows
+                                                        any antenna order, but a case needs one antenna to
+                                                        run over 130,000 samples ahead of another, and is not
+                                                        written.
+12      ``nco_mixer.sv:63``: bit 0 of one antenna's     As mutant 10 of M4.
+        phase reset value inverted
+17      ``clock_gate.sv:9``: ``reg_clk`` inverted at    As mutant 17 of M4.
+        one table byte's clock gate
+18      ``srs_extractor.sv:158``: PRB count reset to    As mutant 18 of M4.
+        64
+25      ``packet_queue.sv:452``: PRACH entry 3 counts   A PRACH packet is 1,978 bytes and the queue 4 KiB
+        its open with bit 9 stuck at 0                  (specification, sizes), so at most two wait and
+                                                        entries 2 and 3 never hold a packet. A push loads
+                                                        every field of an entry.
+93      ``ring_reader.sv:334``: frame header loaded in  As mutant 93 of M4.
+        every cycle but the frame's start
+97      ``ring_reader.sv:266``: an occasion takes a     A second mark needs the same frame, subframe and slot
+        second mark of the same antenna and slot        on one antenna while the occasion waits. Slot numbers
+                                                        repeat after 5,120 slots (10.24 s), and an occasion
+                                                        waits a few slots at most.
+100     ``packet_queue.sv:484``: PRACH entry 3 loads    As 25: entry 3 is never pushed.
+        an open of 0 on a push
+107     ``fir_filter.sv:98``: antenna 0's step count    As mutant 100 of M4.
+        cleared in every idle cycle
+109     ``packet_queue.sv:484``: PUSCH entry 7 takes    Reachable. A packet committed in the cycle of a start
+        the close of entry 8 when a push meets a pop    with exactly eight packets waiting takes the close of
+                                                        the empty place behind it, which shows only if that
+                                                        close would end its window at another time. The
+                                                        sweep that lands a commit on a start with eight
+                                                        waiting is not written.
+======  ==============================================  ======================================================
+
+Bench time at four antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench still has eleven runs. The new checks raise the simulated cycles of
+all runs together from 2,429,723 to 2,442,189 (0.5%): ``r1_oversize`` from
+3,131 to 10,341 and ``egress_order`` from 201,703 to 206,959. Sign-off's
+bench check at 04d9727 (``--only design,bench``) passed all eleven runs and
+gave 55 s together, with a load average near 11 on the machine, against the
+40 s that it asks for. Its two longest runs are ``r7_r9_occasion_cuts``
+(1,040,141 cycles, 22.7 s) and ``workload`` (566,071 cycles, 13.6 s), both
+grown with the antenna count, and the new checks take under 0.4 s of it. In a
+build of the Makefile's options the eleven runs took 42.1 s at a load average
+near 4. ``r1_oversize`` and ``egress_order`` also pass in the four-state
+simulator. The other runs were not repeated there at four antennas.
