@@ -366,8 +366,10 @@ Queues and the transmit window
 ------------------------------
 
 Packets wait in three queues: PRACH, SRS and PUSCH. Each holds 4 KiB (256
-rows of two beats) and at most 16 packets, and is full when a beat finds no
-free row or a packet's last beat finds 16 packets waiting. A packet becomes a
+rows of two beats). The SRS and PUSCH queues hold at most 16 packets, and the
+PRACH queue four, since its rows hold only two whole PRACH packets. A queue is
+full when a beat finds no free row or a packet's last beat finds its packet
+limit reached. A packet becomes a
 candidate for egress when its last beat is in the queue. Its transmit window
 is set then, from the time T of that last write and the window register of its
 kind (PRACH_WINDOW, SRS_WINDOW, or PUSCH_WINDOW of its symbol):
