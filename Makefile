@@ -24,7 +24,8 @@ BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 # Every test of the bench, and the stuck-bit BIST run with its fault
 BENCH_TESTS ?= $(filter-out bist_stuck,$(shell sed -n 's/^ *"\([a-z0-9_]*\)": test_.*/\1/p' $(BENCH_FILES)))
-BENCH_RUNS ?= $(BENCH_TESTS) bist_stuck,+stuck_macro=fakeram_256x64,+stuck_bit=5,+stuck_value=1
+BENCH_RUNS ?= $(BENCH_TESTS) bist_stuck,+stuck_macro=fakeram7_128x64,+stuck_bit=5,+stuck_value=1 \
+  bist_stuck,+stuck_macro=fakeram_256x64,+stuck_bit=5,+stuck_value=1
 BENCH_MODELS := $(wildcard sim/*.sv) $(filter-out $(BENCH_FILES) tb/xcheck_tb.sv tb/scan_flush_tb.sv tb/netlist_bist_tb.sv,$(wildcard tb/*.sv))
 
 $(BENCH_DIR)/V$(BENCH_TOP): $(RTL_FILES) $(BENCH_FILES) $(BENCH_MODELS)
