@@ -2288,8 +2288,109 @@ module spex_tb;
     expect_equal("PUSCH packets out after waiting for their open", received[PUSCH] - sent, 16);
   endtask
 
+  // A PUSCH packet whose window closes after 4 ticks joins eight that wait
+  // behind a held blocker. It must be discarded, because egress stays held
+  // until it has closed. The first step pushes it behind seven with no start,
+  // and the others sweep its last beat a cycle a step across the start of the
+  // head, so that it is pushed into the eighth place in the cycle of a pop.
+  task automatic pusch_close_behind_eight(output int discards, output int packets_out);
+    localparam int SYMBOL = 12;
+    localparam int CLOSE = 4;
+    localparam int FIRST_STEP = -7;
+    localparam int LAST_STEP = 5;
+    int     sent;
+    int     tag;
+    int     starts;
+    int     gap;
+    int     adjust;
+    int     first_gap;
+    int     last_gap;
+    longint begin_cycle;
+    longint release_cycle;
+    longint push_cycle;
+    bit     released;
+    bit     pushed;
+    sent = received[PUSCH];
+    begin_cycle = cycle;
+    discards = 0;
+    adjust = 0;
+    first_gap = 1 << 30;
+    last_gap = -(1 << 30);
+    reg_write(REG_PUSCH_WINDOW + 12'(4 * SYMBOL), {16'(CLOSE), 16'd0});
+
+    for (int step = FIRST_STEP - 1; step <= LAST_STEP; step++) begin
+      hold_egress_with_blocker();
+      starts = eg_starts;
+
+      // Queue seven or eight, the first long enough to hold in flight
+      for (int k = 0; k < ((step < FIRST_STEP) ? 7 : 8); k++) begin
+        send_pusch(16'h0C00 + (k & 1), 2, (k == 0) ? 240 : 24);
+      end
+      wait_pusch_sent();
+      core_wait(PUSCH_SETTLE);
+
+      if (step < FIRST_STEP) begin
+        send_pusch(16'h0C01, SYMBOL, 40);
+        wait_pusch_sent();
+        mac_ready_mode = 2'd0;
+        while (eg_starts == starts) begin
+          core_edge();
+        end
+        mac_ready_mode = 2'd2;
+      end else begin
+        // Release egress and push the short-window packet near the head's start
+        release_cycle = cycle + 40;
+        push_cycle = release_cycle + 8 + step + adjust;
+        released = 1'b0;
+        pushed = 1'b0;
+        while (!released || !pushed) begin
+          core_edge();
+          if (!pushed && cycle >= push_cycle) begin
+            send_pusch(16'h0C01, SYMBOL, 40);
+            pushed = 1'b1;
+          end
+          if (!released && cycle >= release_cycle) begin
+            mac_ready_mode = 2'd0;
+            released = 1'b1;
+          end
+        end
+        while (eg_starts == starts) begin
+          core_edge();
+        end
+        mac_ready_mode = 2'd2;
+        wait_pusch_sent();
+        gap = int'(pusch_last_cycle - eg_start_cycle);
+        adjust += step - gap;
+        if (gap < first_gap) begin
+          first_gap = gap;
+        end
+        if (gap > last_gap) begin
+          last_gap = gap;
+        end
+      end
+      tag = pusch_tag_next - 1;
+      drop_expected(PUSCH, tag);
+
+      // Hold the head until the last one has closed, then let all drain
+      core_wait(PUSCH_SETTLE + 16 * CLOSE + 120);
+      discards++;
+      mac_ready_mode = 2'd0;
+      wait_packets_out(4000);
+      expect_equal($sformatf("PUSCH packets out after step %0d of a short window behind eight", step),
+                   received[PUSCH] - sent, (step < FIRST_STEP) ? 8 : 9);
+      sent = received[PUSCH];
+    end
+    reg_write(REG_PUSCH_WINDOW + 12'(4 * SYMBOL), 32'h7FFF_0000);
+    $display("short window behind eight: %0d discarded, last beats from %0d to %0d cycles after the head's start, %0d cycles",
+             discards, first_gap, last_gap, cycle - begin_cycle);
+    reg_expect(REG_EG_DISCARD_PUSCH, discards, "EG_DISCARD_PUSCH after short windows behind eight");
+    packets_out = (discards - 1) * 9 + 8;
+  endtask
+
   task automatic test_pusch_oversize();
     counters_t want;
+    int        close_discards;
+    int        close_packets;
     watchdog_limit = 80000;
     power_on_reset();
     map_pusch_entries(2);
@@ -2297,6 +2398,7 @@ module spex_tb;
     pu_ready_check = 1'b1;
     pusch_last_beats();
     pusch_open_wait();
+    pusch_close_behind_eight(close_discards, close_packets);
 
     // A full 273-PRB symbol between two good packets
     send_pusch(16'h0C00, 4, 18 + 28 * 72);
@@ -2326,8 +2428,9 @@ module spex_tb;
     want = counters_zero(received[PUSCH]);
     want[3] = 2;
     want[4] = 3;
+    want[8] = close_discards;
     expect_counters(want);
-    expect_equal("PUSCH packets out", received[PUSCH], 6 + 96 + 16);
+    expect_equal("PUSCH packets out", received[PUSCH], 6 + 96 + 16 + close_packets);
   endtask
 
   //--------------------------------------------------------------------------
