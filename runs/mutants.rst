@@ -293,13 +293,51 @@ Mutant  Change                                          Why no check catches it
         an open of 0 on a push
 107     ``fir_filter.sv:98``: antenna 0's step count    As mutant 100 of M4.
         cleared in every idle cycle
-109     ``packet_queue.sv:484``: PUSCH entry 7 takes    Reachable. A packet committed in the cycle of a start
-        the close of entry 8 when a push meets a pop    with exactly eight packets waiting takes the close of
-                                                        the empty place behind it, which shows only if that
-                                                        close would end its window at another time. The
-                                                        sweep that lands a commit on a start with eight
-                                                        waiting is not written.
+109     ``packet_queue.sv:484``: PUSCH entry 7 takes    Caught since a148e95 by ``r1_oversize``, on a copy of
+        the close of entry 8 when a push meets a pop    the RTL with the same change (see below). Not yet
+                                                        confirmed by a run of the mutant check.
 ======  ==============================================  ======================================================
+
+Mutant 109
+~~~~~~~~~~
+
+A PUSCH packet committed in the cycle of a start with exactly eight packets
+waiting takes the close of the empty place behind it, which shows only if that
+close ends its window at another time. ``r1_oversize`` now queues eight PUSCH
+packets behind a held blocker, and sends one more whose window closes after 4
+ticks, with its last beat swept a cycle a step from 6 cycles before to 5 after
+the start of the head. Egress is then held past that close, so the packet must
+be discarded, every other packet must leave, and EG_DISCARD_PUSCH must count
+each step (interface, queues and the transmit window). A first step pushes the
+packet behind seven with no start.
+
+The check was run against copies of the RTL outside the repository, each with
+the change in the PUSCH queue alone:
+
+=================================================  ===================  ====================================
+Change in ``packet_queue.sv``                       ``r1_oversize``      First failure
+=================================================  ===================  ====================================
+None                                               BENCH PASS           none, 276 checks at 16,329 cycles
+Entry 7's close not loaded on a push (109)         BENCH FAIL, 15       the 40-byte packet of the first
+                                                   errors               swept step is sent
+Entry 7's close not loaded on a push with a pop    BENCH FAIL, 5        one step of the sweep, aimed 5
+                                                   errors               cycles before the head's start
+Every field of entry 7 not loaded on a push        BENCH FAIL, 11       PUSCH packets with wrong eAxC
+                                                   errors               before the new check, then the
+                                                                        watchdog
+=================================================  ===================  ====================================
+
+The second row is mutant 109 as the record describes it. The bench before the
+check passes on it. The third row shows that the sweep lands a commit on a
+start, since nothing else tells that change apart from the RTL. The step with
+no start did not catch 109 on its own in these runs. The fourth row is caught by the existing checks of
+the run.
+
+These runs used the bench's Verilator build. In the four-state simulator
+``r1_oversize`` passes on the RTL and fails on the three copies as well. All
+eleven bench runs pass on the RTL. The check adds about 6,000 cycles to
+``r1_oversize`` (10,341 to 16,329), under 0.1 s of bench time. No sign-off
+mutant run has been made with it.
 
 Bench time at four antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
