@@ -41,12 +41,13 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 	@passed=0; failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  test=$${run%%,*}; arguments=$$(echo $$run | cut -s -d, -f2- | tr , ' '); \
+	  log=$(BENCH_DIR)/$$(echo $$run | tr -c 'A-Za-z0-9_\n' _).log; \
 	  echo "Running bench test $$test $$arguments"; \
-	  if $(BENCH_DIR)/V$(BENCH_TOP) +test=$$test $$arguments > $(BENCH_DIR)/$$test.log 2>&1 \
-	    && grep -q '^BENCH PASS' $(BENCH_DIR)/$$test.log; then \
+	  if $(BENCH_DIR)/V$(BENCH_TOP) +test=$$test $$arguments > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log; then \
 	    passed=$$((passed + 1)); echo "  $$test passed"; \
 	  else \
-	    failed=$$((failed + 1)); echo "  $$test failed"; tail -20 $(BENCH_DIR)/$$test.log; \
+	    failed=$$((failed + 1)); echo "  $$test failed"; tail -20 $$log; \
 	  fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
