@@ -45,7 +45,10 @@ chain runs north and back south through its strip, with the core-tree flops
 first and the register-port flops last, so that it passes between the two
 clock trees at most once. A ``DLLx1`` lockup latch sits at that passage.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of layout R5, the first four-antenna layout.
+latches below are those of layout R5, the first four-antenna layout. The
+second four-antenna layout, after the PRACH queue was made smaller, has 16
+chains of 1,763 flops (chain 0 has 1,764) and 5 lockup latches on chains 6
+to 10. The chain order file of the final layout is the reference.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``

@@ -138,6 +138,28 @@ which every instance of that macro shares. Ring bit 3 stuck at 0 read
 same as at two antennas, because the March covers 2,048 addresses whatever
 the number of rings.
 
+Second four-antenna layout
+--------------------------
+
+The same targets ran on a copy of a second four-antenna layout, built from
+the synthesis after the PRACH queue was cut to four entries (``spex.v``,
+sha256 ``0ae0cd79``, written at 20:42 UTC). It is not the final layout either.
+
+=====================  ==========================================================
+Run                    Result
+=====================  ==========================================================
+``views``              pass in 42 s. The chain order traced 16 chains of 1,763
+                       flops (chain 0 has 1,764), 28,209 flops in all, with 5
+                       lockup latches on chains 6 to 10, and all 2,172 model
+                       arcs met their budgets, the tightest being ``eg_tready``
+                       setup at SS (37.2 ps) and hold at FF (34.1 ps).
+``scan-sim``           pass in 6 s, the same 16 chains and 5 latches
+``bist-netlist``       pass in 36 s, reading ``5010001`` and, with the stuck bit,
+                       ``5010021``
+SVF expecting ring 0   fail, as on layout R5
+to fail
+=====================  ==========================================================
+
 Run times
 ---------
 
@@ -187,7 +209,8 @@ stopped the first BIST run. These were not repeated at four antennas.
 Not covered
 -----------
 
-- Layout R5 is not the final layout. The runs are to be repeated on it.
+- Neither layout R5 nor the second layout is the final layout. The runs are
+  to be repeated on it.
 - Capture (``scan_en`` 0) and test patterns were not simulated, only shift.
 - No run had delays, so no clock skew, race or hold margin was checked here.
 - A fault in a ring or queue model acts in every instance of that macro, so
