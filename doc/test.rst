@@ -45,22 +45,21 @@ chain runs north and back south through its strip, with the core-tree flops
 first and the register-port flops last, so that it passes between the two
 clock trees at most once. A ``DLLx1`` lockup latch sits at that passage.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of layout R5, the first four-antenna layout. The
-second four-antenna layout, after the PRACH queue was made smaller, has 16
-chains of 1,763 flops (chain 0 has 1,764) and 5 lockup latches on chains 6
-to 10. The chain order file of the final layout is the reference.
+latches below are those of the release layout (R6), as its chain order file
+and stitching report give them.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``
                     tree            tree            latches   after a load
 ===========  =====  ==============  ==============  ========  =============
-0 to 5       1,814  core            core            0         true
-6 to 10      1,814  core            register port   1         true
-11           1,813  core            register port   1         inverted
-12 to 15     1,813  core            core            0         inverted
+0            1,764  core            core            0         true
+1 to 5       1,763  core            core            0         inverted
+6 to 10      1,763  core            register port   1         inverted
+11 to 15     1,763  core            core            0         inverted
 ===========  =====  ==============  ==============  ========  =============
 
-The chains hold 29,019 flops, which are all the scan flops of the netlist.
+The chains hold 28,209 flops, which are all the scan flops of the netlist,
+26,954 on the core tree and 1,255 on the register-port tree.
 The last column gives what comes out of ``scan_out`` after as many shifts as
 the chain has flops, against what went into ``scan_in``.
 
@@ -72,12 +71,11 @@ so the flop behind it sees new data only after the falling edge of
 =====  ========  ==========================================  =====================================================
 Chain  Position  Flop ahead (core tree)                      Flop behind (register-port tree)
 =====  ========  ==========================================  =====================================================
-6      1,754     ``u_descriptor_table.tag[13][0]``           ``u_clock_reset.u_reg_reset_sync.stage1``
-7      1,724     ``u_srs_extractor.delay_data[3][24]``       ``u_csr.csr_rdata[27]``
-8      1,556     ``u_srs_extractor.delay_data[6][12]``       ``u_csr.csr_rdata[10]``
-9      1,476     ``u_descriptor_table.compare_data[34]``     ``u_csr.g_word[28].g_table.g_lane[2].g_byte.byte_q[6]``
-10     1,444     ``u_srs_extractor.delay_data[6][15]``       ``u_csr.g_word[30].g_table.g_lane[1].g_byte.byte_q[6]``
-11     1,674     ``u_pusch_ingress.in_data[60]``             ``u_csr.g_word[16].g_table.g_lane[0].g_byte.byte_q[5]``
+6      1,667     ``u_descriptor_table.compare_data[33]``     ``u_clock_reset.u_reg_reset_sync.stage1``
+7      1,707     ``u_srs_extractor.place_data[1]``           ``u_csr.clear_level[1]``
+8      1,401     ``u_descriptor_table.compare_data[24]``     ``u_csr.g_word[26].g_table.g_lane[0].g_byte.byte_q[6]``
+9      1,389     ``u_descriptor_table.sl_desc[12]``          ``u_csr.g_word[19].g_table.g_lane[0].g_byte.byte_q[5]``
+10     1,396     ``u_srs_extractor.next_desc[8]``            ``u_csr.g_word[4].g_table.g_lane[2].g_byte.byte_q[2]``
 =====  ========  ==========================================  =====================================================
 
 The position is that of the flop behind the latch, counted from 0 at
@@ -151,9 +149,9 @@ holds the pins as in the table above, runs ``test_clk`` at 5 ns, and drives
 Each chain c gets its own pattern from a 32-bit xorshift generator (shifts
 13, 17 and 5), seeded with ``32'h9E37_79B9 ^ ((c + 1) * 32'h85EB_CA6B)``. Bit 0
 of the generator's state after each step is the next bit shifted in. The
-bench shifts the longest chain's length plus 272 times, 2,086 times at four
-antennas. It then checks that each chain returns its pattern after exactly
-its length with the polarity given above, that every flop holds the bit of its
+bench shifts the longest chain's length plus 272 times, 2,036 times in the
+release layout. It then checks that each chain returns its pattern after
+exactly its length with the polarity given above, that every flop holds the bit of its
 position, and that the flop behind each lockup latch sees its scan input
 change only while ``test_clk`` is low. A flush is a useful first pattern for
 your program too, because it shows a broken or shortened chain before any
@@ -172,11 +170,11 @@ for each chain and one for each element:
 
 ::
 
-   chain 11 scan_in[11] scan_out[11] 1813 1 core reg inverted
+   chain 6 scan_in[6] scan_out[6] 1763 1 core reg inverted
    ...
-   11 1673 flop u_pusch_ingress.in_data[60]$_DFFE_PP_ core inverted true
-   11 1674 lockup scan_lockup_11_1674 core-reg - -
-   11 1674 flop u_csr.g_word[16].g_table.g_lane[0].g_byte.byte_q[5]$_DFF_P_ reg true inverted
+   6 1666 flop u_descriptor_table.compare_data[33]$_DFF_P_ core true inverted
+   6 1667 lockup scan_lockup_6_1667 core-reg - -
+   6 1667 flop u_clock_reset.u_reg_reset_sync.stage1$_DFF_P_ reg inverted true
 
 ======================  ================================================================
 Field                   Content
@@ -361,22 +359,21 @@ Final-netlist runs
 ``make bist-netlist`` replays the SVF file below on the final netlist with
 cell models that have no delay. It also replays a second SVF, written in the
 same way for a descriptor table with bit 5 of its read data stuck at 1,
-against a netlist whose ``fakeram7_128x64`` model has that fault. Both runs
-and their figures are recorded in *Gate-level simulations of the final
-netlist*.
+against a netlist whose ``fakeram7_128x64`` model has that fault. The
+release run's netlist simulations gave these results on the netlist of the
+release layout (R6):
 
-===================  ==============  ==============  =============================
-Run                  Layout R5       Result          Final layout
-===================  ==============  ==============  =============================
-good                 ``501_0001``    pass            not yet run
-descriptor table,    ``501_0021``    pass            not yet run
-bit 5 stuck at 1
-===================  ==============  ==============  =============================
+===================  ==============  ==============  ==================  ======
+Run                  Expected        Read            Fail bit set        Result
+===================  ==============  ==============  ==================  ======
+good                 ``501_0001``    ``501_0001``    none                pass
+descriptor table,    ``501_0021``    ``501_0021``    bit 5, descriptor   pass
+bit 5 stuck at 1                                     table
+===================  ==============  ==============  ==================  ======
 
-Layout R5 is the first four-antenna layout. Its chains and latches are those
-in the tables above. The final layout comes from a later synthesis of the
-RTL, so its chain lengths and lockup latches may differ, and the chain order
-file of the final layout is the reference.
+In both runs the two status reads matched, IDCODE read ``15E0_1001`` and the
+count read 20,496. The earlier layouts and the runs that were made to fail on
+purpose are recorded in *Gate-level simulations of the final netlist*.
 
 BIST sequence in SVF
 --------------------
