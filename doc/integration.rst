@@ -42,19 +42,20 @@ registers, not from its clock pins. Balance the chip's clock to the block's
 pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
-beside each model:
+beside each model (``spex_slow_clock_arrival.txt`` and
+``spex_fast_clock_arrival.txt``). The release layout (R6) gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
-``core_clk``   350.7 ps            220.8 ps
-``reg_clk``    368.4 ps            224.4 ps
-``tck``        120.2 ps            67.7 ps
+``core_clk``   363.43 ps           228.45 ps
+``reg_clk``    377.03 ps           226.08 ps
+``tck``        160.79 ps           94.45 ps
 =============  ==================  ==================
 
-These arrivals are from layout R5, the first four-antenna layout, and are to
-be replaced by those of the final layout, which writes them into
-``spex_slow_clock_arrival.txt`` and ``spex_fast_clock_arrival.txt``.
+These arrivals are taken with an ideal edge at the clock pin. With the 20 ps
+transition of the port check below, each is 6.9 ps later at SS and about
+6.4 ps later at FF.
 
 Resets
 ------
@@ -158,11 +159,29 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-Layout R5 has a die of 286.416 x 263.520 um with its core 2.16 um inside,
-and puts the ring row from x 34.56 to 137.40 um and ``eg_*`` from y 101.76
-to 161.76 um. These figures are placeholders. The final layout is sized from
-the measured growth of the four-antenna cells and may move them, and the
-final abstract is the reference.
+The release layout (R6) has a die of 285.120 x 263.520 um, with its core of
+280.800 x 259.200 um placed 2.16 um inside every edge. The ring row runs from
+x 34.56 to 137.40 um. The pins are placed as follows, with their centres
+measured from the die's lower left corner:
+
+======================================  ======  =====  ==========================
+Pins                                    Edge    Layer  Span (um)
+======================================  ======  =====  ==========================
+``uf_*``                                west    M4     y 2.27 to 44.70
+``td_*``                                west    M4     y 38.84 to 244.57
+``eg_*``                                east    M4     y 110.27 to 161.72
+``fe_tx_*``                             north   M5     x 133.50 to 137.34
+``fe_rx_*``                             north   M5     x 196.00 to 204.16
+``csr_*``                               south   M5     x 34.62 to 137.34
+``scan_*``                              south   M5     x 42.11 to 130.62
+JTAG, clocks, resets, ``test_mode``     south   M5     x 123.52 to 134.17
+``cp_*``                                south   M5     x 139.45 to 172.76
+``pu_*``                                south   M5     x 162.20 to 236.89
+======================================  ======  =====  ==========================
+
+The middle of the east edge is at y 131.76 um, so ``eg_*`` was allowed from
+y 101.76 to 161.76 um. The layout check of the release run found all 560
+pins on their planned edges.
 
 Power
 -----
@@ -252,8 +271,14 @@ View                        How it is made                        What checks it
 ==========================  ====================================  ==========================================
 
 ASAP7 has one set of extraction rules, so the two SPEF files differ only in
-their session. The constraints source sign-off's helper for the mean clock
-arrival (``at_mean_arrival``), which the chip's sign-off provides.
+their session.
+
+Note that the constraints in ``constraints/`` are not self-contained. Every
+mode's top file sources ``/opt/signoff/sdc.tcl``, the block sign-off's helper,
+for ``at_mean_arrival``, which the port constraints call to place each budget
+at the mean clock arrival. To read the constraints at chip level, you need
+that helper on the same path, or constraints in which the arrivals are
+resolved to the figures of the clock arrival files above.
 
 The timing models are written without the driving cells of the block's own
 constraints, so the chip's real drivers add their delay once. They leave out
@@ -288,7 +313,25 @@ without an arc, on an arc for a port that case analysis holds or that is
 unused, and on a mean arrival outside the model's clock tree paths. It reports
 the worst margin of every port group at each corner.
 
-On the views of layout R5 all 2,172 arcs agree. The tightest margins are on
-``fe_tx_ready`` setup at SS (41.7 ps), ``eg_tready`` setup at SS (50.2 ps)
-and ``td_slot_start`` hold at FF (23.3 ps). These figures will be replaced by
-those of the final layout.
+On the views of the release layout (R6) all 2,172 arcs agree, 1,086 at each
+corner. The worst margin of each check in every port group, over both
+corners, is:
+
+==================  ===============  ===============  ===============  ===============
+Ports               Input setup      Input hold       Output, late     Output, early
+==================  ===============  ===============  ===============  ===============
+``td_*``            189.6 (SS)       44.3 (FF)
+``uf_*``            190.6 (SS)       48.7 (FF)
+``fe_*``            47.6 (SS)        46.3 (FF)        193.8 (SS)       60.7 (FF)
+``cp_*``            148.5 (SS)       41.3 (FF)        289.3 (SS)       64.2 (FF)
+``pu_*``            45.4 (SS)        47.0 (FF)        224.6 (SS)       87.6 (FF)
+``eg_*``            37.2 (SS)        34.1 (FF)        107.8 (SS)       44.2 (FF)
+``csr_*``           339.7 (SS)       82.8 (FF)        418.2 (SS)       58.8 (FF)
+``tms``, ``tdi``    9,454.5 (SS)     92.1 (FF)
+``tdo``                                               4,799.6 (SS)     10,064.1 (FF)
+``scan_*``          156.0 (SS)       40.5 (FF)        171.9 (SS)       44.7 (FF)
+==================  ===============  ===============  ===============  ===============
+
+The margins are in ps. The tightest are on ``eg_tready``, 34.1 ps for hold at
+FF and 37.2 ps for setup at SS, then ``scan_in[5]`` hold at FF (40.5 ps). The
+file ``port_timing.txt`` among the views gives the margin of every arc.
