@@ -11,16 +11,87 @@ a scan flush through every chain (``make scan-sim``) and BIST through the TAP
 ``tools/netlist_sim.mk``. Neither target rebuilds the layout, and a missing
 netlist fails the run.
 
-The runs below took the netlist of layout R5, the first at four antennas
-(``spex.v``, sha256 ``c8f0690a``, written at 19:23 UTC on 23 December, 131,646
-cells with eleven macros), and its stitching report, copied into a scratch
-folder. They ran at two threads under ``nice`` on a machine loaded by other
+The final result is that of the release run's netlist simulations, on the
+release layout (R6), given first below. The benches are then described with
+their runs on layout R5, the first four-antenna layout, which are kept as
+history together with the runs made to fail on purpose.
+
+Release layout (R6)
+-------------------
+
+The release run built the block from a clean clone at commit ``5959bf2``, and
+its routed DEF is identical to that of layout R6 (sha256 ``55881c76``). Its
+netlist (``spex.v``, sha256 ``0ae0cd79``, written at 21:46 UTC, 126,040 cells
+as the chain order script counts them) is the same file as that of the second
+four-antenna layout below. The views, the flush and both BIST runs ran in the
+release run's own build folder, in that order, through ``make views``, ``make
+scan-sim`` and ``make bist-netlist``, with the simulator at two threads under
+``nice``. The release log does not time the targets.
+
+The chain order view traced 16 chains, 28,209 flops and 5 lockup latches
+through the netlist, and the SVF script found the 11 SRAM instances that the
+fail bits name. The flush shifted 2,036 times and passed:
+
+::
+
+   Scan flush: 16 chains, longest 1764 flops, 2036 shifts at 5.0 ns
+   Chain  6: 1763 flops and 1 lockup latches in the report, measured 1763 inverted, 0 wrong and 0 unknown bits out, 0 flops off their position, 184 changes behind a latch
+   SCAN FLUSH PASS: 16 chains of 1763 to 1764 flops, 28209 flops in all, 5 lockup latches held
+
+========  =====  =======  ==========  ==========  ========  ===============
+Chain     Flops  Lockup   Lockup      Measured    Output    Changes behind
+                 latches  position    length                the latch
+========  =====  =======  ==========  ==========  ========  ===============
+0         1,764  0                    1,764       true
+1 to 5    1,763  0                    1,763       inverted
+6         1,763  1        1,667       1,763       inverted  184
+7         1,763  1        1,707       1,763       inverted  152
+8         1,763  1        1,401       1,763       inverted  286
+9         1,763  1        1,389       1,763       inverted  328
+10        1,763  1        1,396       1,763       inverted  304
+11 to 15  1,763  0                    1,763       inverted
+========  =====  =======  ==========  ==========  ========  ===============
+
+Every chain gave 0 wrong and 0 unknown bits out and 0 flops off their
+position. Each lockup latch passes from the core tree to the register-port
+tree, and every change behind a latch came while ``test_clk`` was low.
+
+Both BIST runs replayed all 25 statements of their SVF file, and all 8
+compares of each matched:
+
+=========  ================  ============  ============  ======  ======
+Run        Fault             Expected      Read          Count   Result
+=========  ================  ============  ============  ======  ======
+Clean      none              ``5010001``   ``5010001``   20,496  pass
+Stuck bit  descriptor table  ``5010021``   ``5010021``   20,496  pass
+           bit 5 at 1
+=========  ================  ============  ============  ======  ======
+
+::
+
+   SDR 44 TDI FFFFFFFFFFF read FFFF5010021, expected FFFF5010021 under mask FFFFFFFFFFF at 27290.000 ns: match
+   Mean core_clk period 0.889 ns over 32771 cycles
+   NETLIST BIST PASS: 25 statements of build/netlist_sim/bist_stuck.svf, 8 compares matched
+
+IDCODE read ``15E01001`` in both runs, and the stuck bit set only bit 5, the
+descriptor table's fail bit. The release run made no run that must fail.
+On this same netlist, as the second four-antenna layout, an SVF that expects
+ring 0 to fail was seen to fail. The other bad inputs and the ring and queue
+faults were tried on layout R5 only.
+
+Layout R5
+---------
+
+The runs in this section, and the run times and failing runs further below,
+took the netlist of layout R5 (``spex.v``, sha256 ``c8f0690a``, written at
+19:23 UTC on 23 December, 131,646 cells with eleven macros), and its
+stitching report, copied into a scratch folder. They ran at two threads under ``nice`` on a machine loaded by other
 layout and sign-off runs. The two-antenna netlist of sign-off run S4 also
 passed both BIST runs with the SVF bench, reading ``1404001`` and
 ``1404009``.
 
 Scan flush
-----------
+~~~~~~~~~~
 
 The bench holds ``test_mode`` and ``scan_en`` at 1 and ``trst_n`` low, keeps
 ``core_clk`` and ``reg_clk`` low and shifts on ``test_clk`` at 5 ns. Before
@@ -30,8 +101,8 @@ position of every flop and the flop behind every lockup latch. The script
 fails when a change of clock tree in the report has no latch, or when the
 report's flop count differs from the netlist's scan flops.
 
-Every chain gets its own pseudo-random pattern for 2,086 shifts, which is the
-longest chain plus 272. The bench applies these checks:
+Every chain gets its own pseudo-random pattern for as many shifts as the
+longest chain plus 272, 2,086 on layout R5. The bench applies these checks:
 
 ==============  ==============================================================
 Check           Rule
@@ -55,7 +126,7 @@ leaves between the two clock trees. The bench therefore checks what the latch
 does: it holds the data through the high phase of the shift clock, so that the
 next flop sees it change only after the falling edge.
 
-The flush passed. Every bit that came out after the chain's length was known
+On layout R5 the flush passed. Every bit that came out after the chain's length was known
 and right, and every flop held the bit of its reported position.
 
 =====  =====  =======  ==========  ==========  ========  ===============
@@ -88,7 +159,7 @@ netlist, flop for flop as the stitching report gives them, with the same
 lengths and polarities.
 
 BIST through the TAP
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 The bench holds ``test_mode`` at 0 and runs ``core_clk`` at 888.889 ps,
 ``reg_clk`` at half that rate with its rising edges on every second core edge,
@@ -143,7 +214,8 @@ Second four-antenna layout
 
 The same targets ran on a copy of a second four-antenna layout, built from
 the synthesis after the PRACH queue was cut to four entries (``spex.v``,
-sha256 ``0ae0cd79``, written at 20:42 UTC). It is not the final layout either.
+sha256 ``0ae0cd79``, written at 20:42 UTC). It has the same netlist as the
+release layout (R6), and the release run repeated its figures.
 
 =====================  ==========================================================
 Run                    Result
@@ -163,6 +235,8 @@ to fail
 Run times
 ---------
 
+These times are from layout R5.
+
 ================  ============================================  ==========
 Target            Content                                       Wall time
 ================  ============================================  ==========
@@ -175,9 +249,10 @@ Target            Content                                       Wall time
 Failing runs
 ------------
 
-Each check was seen to fail on a bad input. The netlist copies were written
-into scratch by ``scripts/scan_fault.py`` and run through the same targets,
-for example ``make scan-sim NETLIST_SIM_NETLIST=COPY NETLIST_SIM_DIR=DIR``.
+Each check was seen to fail on a bad input. The inputs below were made from
+the netlist of layout R5. The netlist copies were written into scratch by
+``scripts/scan_fault.py`` and run through the same targets, for example
+``make scan-sim NETLIST_SIM_NETLIST=COPY NETLIST_SIM_DIR=DIR``.
 
 =============================================  ==========================================================
 Input                                          Result
@@ -209,8 +284,10 @@ stopped the first BIST run. These were not repeated at four antennas.
 Not covered
 -----------
 
-- Neither layout R5 nor the second layout is the final layout. The runs are
-  to be repeated on it.
+- Of the runs made to fail on purpose, only the SVF that expects ring 0 to
+  fail was tried on the release netlist, as the second four-antenna layout.
+  The others, and the stuck bits in the ring and queue models, were made on
+  layout R5 only. The release run itself made no run that must fail.
 - Capture (``scan_en`` 0) and test patterns were not simulated, only shift.
 - No run had delays, so no clock skew, race or hold margin was checked here.
 - A fault in a ring or queue model acts in every instance of that macro, so
