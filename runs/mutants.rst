@@ -20,6 +20,7 @@ M7     dc6189b  7        26 of 30    16 of 20    1,661 s on two cores
 M8     34ced02  default  22 of 30    15 of 20    1,440 s, four antennas
 M9     c8939cf  default  23 of 30    13 of 20    1,399 s, four antennas
 M10    04d9727  default  23 of 30    15 of 20    1,314 s, four antennas
+M11    db195d5  default  23 of 30    16 of 20    1,601 s, four antennas, beside the release run
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -294,8 +295,8 @@ Mutant  Change                                          Why no check catches it
 107     ``fir_filter.sv:98``: antenna 0's step count    As mutant 100 of M4.
         cleared in every idle cycle
 109     ``packet_queue.sv:484``: PUSCH entry 7 takes    Caught since a148e95 by ``r1_oversize``, on a copy of
-        the close of entry 8 when a push meets a pop    the RTL with the same change (see below). Not yet
-                                                        confirmed by a run of the mutant check.
+        the close of entry 8 when a push meets a pop    the RTL with the same change (see below), and by
+                                                        sign-off's mutant check in M11.
 ======  ==============================================  ======================================================
 
 Mutant 109
@@ -352,3 +353,14 @@ gave 55 s together, with a load average near 11 on the machine, against the
 grown with the antenna count, and the new checks take under 0.4 s of it. In a
 build of the Makefile's options the eleven runs took 42.1 s at a load average
 near 4. All eleven runs also pass in the four-state simulator.
+
+Run M11
+-------
+
+M11 ran sign-off's mutant check at the default draw on a copy of commit
+db195d5, which adds the check for mutant 109. It caught 23 of 30 over all
+modules and 16 of 20 in control logic, one more than M10: mutant 109 now
+fails ``r1_oversize``. The survivors are those of M10 without 109. Over all
+modules they are numbered 1, 2, 6, 11, 16, 17 and 25 in M11, the same seven
+changes as M10's 1, 2, 6, 12, 17, 18 and 25. The release run at commit 5959bf2
+ran before this check and so gives M10's figures.
