@@ -1,0 +1,65 @@
+Release run
+===========
+
+Release 1.0 is commit 5959bf2. The release run was ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
+project's own checkout, with an empty build folder. It rebuilt synthesis and
+every layout stage (the routed DEF is byte for byte that of R6), wrote the
+hand-off views, ran the project's checks and the whole sign-off, and took
+6,919 s: 22 minutes to GDS, 3 minutes for views and checks, and 96 minutes of
+sign-off, beside other runs on the machine. It wrote ``runs/signoff.csv``.
+
+Project checks
+--------------
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass (outline, orientation, pins, layers, chains)
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+SLVT share                  3.57% synthesized, 2.04% final (at most 28%)
+Four-state reset check      every control output known after reset
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Scan flush                  16 chains of 1,763 to 1,764 flops, 28,209 in all,
+                            5 lockup latches, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``, 20,496 cycles
+BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
+                            only its fail bit set, 8 of 8 compares
+==========================  ====================================================
+
+Sign-off
+--------
+
+::
+
+    PASS  equiv        6 of 6 items passed, 339 s
+    PASS  slack        84 of 84 items passed, 2329 s
+    PASS  ir           2 of 2 items passed, 3576 s
+        1.5831 % (at most 2.4), 11.1 mV at clkbuf_leaf_519__068202_ (196.506, 220.05)
+        1.6501 % (at most 2.4), 11.6 mV at u_descriptor_table.u_sram.g_128x64.u_macro
+    OPEN  mutants      1 of 2 items passed, 1601 s
+    PASS  clocks       38 of 38 items passed, 5459 s
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF OPEN spex (not signed off): 27 passed; open: mutants; not applicable:
+        frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==============  ==============
+Figure                 Release         Limit
+=====================  ==============  ==============
+Setup slack, SS        +11.7 ps        0
+Hold slack             +6.6 ps         0
+Clock slew at TT       55.7 ps         60 ps
+Port skew              22.6 ps         44.4 ps
+Clock latency          383 ps          --
+IR drop VDD, VSS       1.58%, 1.65%    2.4%
+Power                  114.7 mW        --
+Die                    75,135 um2      77,000 um2
+Utilization            52.9%           54%
+Synthesized cells      109,841         147,000
+DRC, router            0, 0            0
+=====================  ==============  ==============
+
+The verdict is SIGNOFF OPEN: every check passed but the mutants, at 23 of 30
+over all modules and 15 of 20 in control logic at this commit (M10's bench).
+The lock passed in this clone. The block is not signed off.
