@@ -373,9 +373,10 @@ strip, whether or not it is chosen, deep enough to cover its read latency at
 one beat a cycle. A packet enters the descriptor FIFO only once it is fully
 written, so it never runs dry once started. The SRS and PUSCH queues have
 16 descriptor entries each, because their smallest packets take only a few
-rows. The PRACH queue has four. A PRACH packet is 1,978 bytes, 124 of the 256
-rows, so the queue holds two whole packets, and with the tail of the packet
-being sent and the start of the one being written no more than four are ever
+rows. A PRACH packet is 1,978 bytes, 124 of the 256 rows, so the PRACH queue
+holds two whole packets and at most two wait to start. It has two descriptor
+entries, and four length entries, because with the tail of the packet being
+sent and the start of the one being written no more than four are ever
 counted in it. The choice is made every cycle
 from registered values. For each queue the candidate is the head packet, or
 the packet behind it when that queue is sending, and its slack is kept as a

@@ -1,7 +1,8 @@
 // Packet queue
 module packet_queue #(
   parameter bit DROP = 1'b0,
-  parameter int PACKETS = 16
+  parameter int PACKETS = 16,
+  parameter int WAITING = PACKETS
 ) (
   input  logic                        clk,
   input  logic                        rst_in,
@@ -114,23 +115,23 @@ module packet_queue #(
   logic [7:0]           current_left;
 
   logic                 pop;
-  logic [PACKETS-1:0]   entry_valid;
-  logic [PACKETS-1:0]   last_valid;
-  logic [PACKETS-1:0]   first_free;
-  logic [PACKETS-1:0]   push;
-  logic [7:0]           entry_length [PACKETS];
-  logic [7:0]           entry_flow [PACKETS];
-  logic [15:0]          entry_open [PACKETS];
-  logic                 entry_opened [PACKETS];
-  logic [15:0]          entry_close [PACKETS];
-  logic                 entry_closed [PACKETS];
-  logic [PACKETS:0]     aged_valid;
-  logic [7:0]           aged_length [PACKETS+1];
-  logic [7:0]           aged_flow [PACKETS+1];
-  logic [15:0]          aged_open [PACKETS+1];
-  logic                 aged_opened [PACKETS+1];
-  logic [15:0]          aged_close [PACKETS+1];
-  logic                 aged_closed [PACKETS+1];
+  logic [WAITING-1:0]   entry_valid;
+  logic [WAITING-1:0]   last_valid;
+  logic [WAITING-1:0]   first_free;
+  logic [WAITING-1:0]   push;
+  logic [7:0]           entry_length [WAITING];
+  logic [7:0]           entry_flow [WAITING];
+  logic [15:0]          entry_open [WAITING];
+  logic                 entry_opened [WAITING];
+  logic [15:0]          entry_close [WAITING];
+  logic                 entry_closed [WAITING];
+  logic [WAITING:0]     aged_valid;
+  logic [7:0]           aged_length [WAITING+1];
+  logic [7:0]           aged_flow [WAITING+1];
+  logic [15:0]          aged_open [WAITING+1];
+  logic                 aged_opened [WAITING+1];
+  logic [15:0]          aged_close [WAITING+1];
+  logic                 aged_closed [WAITING+1];
 
   always_ff @(posedge clk) begin
     rst <= rst_in;
@@ -432,13 +433,21 @@ module packet_queue #(
 
   // Push behind the last valid entry, which moves up one place on a pop
   assign pop = head_start | head_skip;
-  assign last_valid = entry_valid & ~{1'b0, entry_valid[PACKETS-1:1]};
-  assign first_free = ~entry_valid & {entry_valid[PACKETS-2:0], 1'b1};
-  assign push = {PACKETS{commit}} & (pop ? last_valid : first_free);
+  assign last_valid = entry_valid & ~{1'b0, entry_valid[WAITING-1:1]};
+  assign first_free = ~entry_valid & {entry_valid[WAITING-2:0], 1'b1};
+  assign push = {WAITING{commit}} & (pop ? last_valid : first_free);
+
+  // Check that every push finds a free place. A queue with fewer places than length entries
+  // relies on its data holding no more waiting packets than it has places.
+  always_ff @(posedge clk) begin
+    if (!rst && commit && !pop) begin
+      assert (!entry_valid[WAITING-1]);
+    end
+  end
 
   // Count every waiting packet down to its open and close ticks. Counting instead of comparing
   // absolute times keeps slack and eligibility in registers and lets a window span all 16 bits.
-  for (genvar i = 0; i < PACKETS; i++) begin : g_age
+  for (genvar i = 0; i < WAITING; i++) begin : g_age
     always_comb begin
       aged_valid[i] = entry_valid[i];
       aged_length[i] = entry_length[i];
@@ -460,16 +469,16 @@ module packet_queue #(
     end
   end
 
-  assign aged_valid[PACKETS] = 1'b0;
-  assign aged_length[PACKETS] = '0;
-  assign aged_flow[PACKETS] = '0;
-  assign aged_open[PACKETS] = '0;
-  assign aged_opened[PACKETS] = 1'b0;
-  assign aged_close[PACKETS] = '0;
-  assign aged_closed[PACKETS] = 1'b0;
+  assign aged_valid[WAITING] = 1'b0;
+  assign aged_length[WAITING] = '0;
+  assign aged_flow[WAITING] = '0;
+  assign aged_open[WAITING] = '0;
+  assign aged_opened[WAITING] = 1'b0;
+  assign aged_close[WAITING] = '0;
+  assign aged_closed[WAITING] = 1'b0;
 
   // Shift the descriptor FIFO on a pop and push behind the last entry
-  for (genvar i = 0; i < PACKETS; i++) begin : g_entry
+  for (genvar i = 0; i < WAITING; i++) begin : g_entry
     always_ff @(posedge clk) begin
       if (rst) begin
         entry_valid[i] <= 1'b0;
@@ -515,7 +524,7 @@ module packet_queue #(
   end
 
   assign head_settled = entry_valid[1] | (commit_age == SETTLE_CYCLES);
-  assign next_settled = entry_valid[2] | (commit_age == SETTLE_CYCLES);
+  assign next_settled = aged_valid[2] | (commit_age == SETTLE_CYCLES);
 
   // Show the head and the packet after it
   assign head_valid = entry_valid[0];

@@ -547,12 +547,13 @@ module spex #(
   // Packet queues (PRACH, SRS, PUSCH)
   // The PRACH queue stops lane 0 instead of dropping, so its drop output is left open.
   // verilator lint_off PINCONNECTEMPTY
-  // A PRACH packet is 1,978 bytes, 124 of the queue's 256 rows, so two fit whole. With the tail
-  // of the packet being sent and the start of the one being written, four entries cover every
-  // state that the data allows.
+  // A PRACH packet is 1,978 bytes, 124 of the queue's 256 rows, so two fit whole and at most two
+  // wait to start. With the tail of the packet being sent and the start of the one being written,
+  // four length entries cover every state that the data allows.
   packet_queue #(
     .DROP    (0),
-    .PACKETS ((spex_pkg::QUEUE_ROWS * 16) / (spex_pkg::PRACH_PRBS * 28 + 18) + 2)
+    .PACKETS ((spex_pkg::QUEUE_ROWS * 16) / (spex_pkg::PRACH_PRBS * 28 + 18) + 2),
+    .WAITING ((spex_pkg::QUEUE_ROWS * 16) / (spex_pkg::PRACH_PRBS * 28 + 18))
   ) u_queue_prach (
     .clk           (core_clk_tree),
     .rst_in        (core_rst_req),
