@@ -298,9 +298,10 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
        the queue's rows hold only two PRACH packets.
      - medium
      - The bench drives PUSCH packets of 19 to 50 beats with every last-beat
-       keep. The PRACH queue has four descriptor entries instead of 16, which
-       the queue's own count can reach; two of the four still never hold a
-       waiting packet.
+       keep. The PRACH queue has four length entries instead of 16, which the
+       queue's own count can reach, and two descriptor places, which is as
+       many PRACH packets as its rows hold. An assertion in the queue checks
+       that every push finds a free place.
      - r1_oversize; the bench, equivalence and the mutant runs of
        ``runs/mutants.rst``
    * - L6

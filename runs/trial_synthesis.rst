@@ -83,9 +83,13 @@ RTL        Antennas   Cells       Registers  Area (um2)  SLVT share
 =========  =========  ==========  =========  ==========  ===========
 02bb769    4          114,653     29,122     35,032      2.94%
 d454c65    4          109,686     28,312     34,403      3.57%
+af4b9ae    4          109,029     28,210     34,321      3.18%
 =========  =========  ==========  =========  ==========  ===========
 
 The area includes the eleven macros (18,123 um2). Commit d454c65 gives the
 PRACH queue four descriptor entries instead of 16, since its rows hold two
-whole PRACH packets, which takes 810 registers and 4,967 cells out. Both counts
-lie within sign-off's size check (147,000 cells).
+whole PRACH packets, which takes 810 registers and 4,967 cells out. Commit
+af4b9ae gives it two descriptor places where it had four, since no more than
+two PRACH packets ever wait to start, and keeps four length entries. That
+takes 102 registers and 657 cells out. Every count lies within sign-off's size
+check (147,000 cells).

@@ -1157,12 +1157,56 @@ module spex_tb;
     end
   endfunction
 
+  // Slots by which the loaded case is moved, with its expected headers
+  int case_slot_shift = 0;
+
+  function automatic logic [12:0] moved_key(logic [12:0] key);
+    int number;
+    number = slot_index(int'(key[12:5]), int'(key[4:1]), int'(key[0]));
+    number = ((number + case_slot_shift) % 5120 + 5120) % 5120;
+    return {8'(number / 20), 4'((number % 20) / 2), 1'(number % 2)};
+  endfunction
+
+  // Move every slot of the loaded case by the same amount, so that its
+  // first slot on td_* becomes a given one
+  function automatic void move_case_slots(int first_slot);
+    logic [63:0] word;
+    case_slot_shift = first_slot - td_first_slot;
+    td_first_slot = first_slot;
+    foreach (setup_descriptors[k]) begin
+      word = setup_descriptors[k];
+      word[62:50] = moved_key(word[62:50]);
+      setup_descriptors[k] = word;
+    end
+    foreach (setup_timed[k]) begin
+      word = setup_timed[k];
+      word[62:50] = moved_key(word[62:50]);
+      setup_timed[k] = word;
+    end
+    foreach (setup_symbols[k]) begin
+      word = setup_symbols[k];
+      word[59:47] = moved_key(word[59:47]);
+      setup_symbols[k] = word;
+    end
+    $display("case moved by %0d slots to start in frame %0d, subframe %0d, slot %0d", case_slot_shift,
+             first_slot / 20, (first_slot % 20) / 2, first_slot % 2);
+  endfunction
+
   function automatic logic [63:0] expected_beat(expect_t entry, int beat);
     logic [63:0] word;
+    logic [12:0] key;
     if (entry.from_store != 0) begin
       word = pusch_store[(entry.offset + beat) % STORE_BEATS];
     end else begin
       word = vector_beats[entry.offset + beat];
+    end
+
+    // Bytes 9 to 11 hold the frame, subframe and slot
+    if (entry.from_store == 0 && beat == 1 && case_slot_shift != 0) begin
+      key = moved_key({word[15:8], word[23:20], word[30]});
+      word[15:8] = key[12:5];
+      word[23:20] = key[4:1];
+      word[30] = key[0];
     end
     if (queue_stuck) begin
       word[queue_stuck_bit] = queue_stuck_value;
@@ -1182,6 +1226,11 @@ module spex_tb;
 
   // Samples by which antenna a trails antenna 0, a times this
   int td_lag = 0;
+
+  // Samples that one antenna sends before every other sample of a run,
+  // ahead of its first slot start
+  int td_lead = 0;
+  int td_lead_antenna = 0;
 
   // Cycle on td_* of the last sample of antenna 0's first group in a slot
   int     td_group_ends = 0;
@@ -1211,6 +1260,16 @@ module spex_tb;
       td_frame <= noise[15:8];
       td_subframe <= 4'(noise[7:4] % 10);
       td_slot <= noise[1];
+    end else if (td_run && td_lead > 0) begin
+      slot_number = (td_first_slot + 5119) % 5120;
+      td_valid <= 1'b1;
+      td_ant <= 3'(td_lead_antenna);
+      td_data <= td_sample(td_lead_antenna, SLOT_SAMPLES - td_lead, td_tone_base);
+      td_slot_start <= 1'b0;
+      td_frame <= 8'(slot_number / 20);
+      td_subframe <= 4'((slot_number % 20) / 2);
+      td_slot <= 1'(slot_number % 2);
+      td_lead--;
     end else if (td_run) begin
       antenna = td_next;
       td_next = (td_next + 1) % num_antennas;
@@ -2463,8 +2522,11 @@ module spex_tb;
     wait (fe_rx_frame >= frames);
   endtask
 
-  task automatic start_occasion_case(string name);
+  task automatic start_occasion_case(string name, int first_slot = -1);
     load_case(name);
+    if (first_slot >= 0) begin
+      move_case_slots(first_slot);
+    end
     power_on_reset();
     apply_case_registers();
     send_case_descriptors();
@@ -2772,7 +2834,7 @@ module spex_tb;
     int     srs_delay;
     longint symbol_cycle;
     watchdog_limit = 1100000;
-    start_occasion_case("r7_r9_occasion_cuts");
+    start_occasion_case("r7_r9_occasion_cuts", 0);
     map_pusch_entries(2);
     engine_follows_reset = 1'b0;
     engine_hold_after = 3;
@@ -2782,6 +2844,13 @@ module spex_tb;
     // Each antenna trails the one before by 150 samples, so that its slot
     // marks arrive after antenna 0's have created the occasion
     td_lag = 150;
+
+    // A core reset must leave no slot mark behind. A stray one would be at
+    // ring word 0 with the key of frame 0, subframe 0, slot 0, so the case is
+    // moved to that slot and antenna 2 (the last but one) sends ten ring words
+    // before its first slot start, which puts its own mark elsewhere.
+    td_lead_antenna = num_antennas - 2;
+    td_lead = 10 * 64;
     mac_ready_mode = 2'd2;
     td_run = 1'b1;
 
@@ -2878,6 +2947,15 @@ module spex_tb;
     td_restart();
     send_case_descriptors();
     expect_vectors(PRACH, 0, 1);
+
+    // Antenna 2 now runs 128 ring words ahead, so that its mark of the third
+    // slot lands on ring word 2,048 while antenna 3 is still on the first lap.
+    // An occasion in that slot, cut by BIST before it is read, must not count
+    // as overwritten.
+    send_descriptor(descriptor(1'b0, td_first_slot + 2, 0, 12'h9C, 0, 0, 0, 0));
+    td_lead = 128 * 64;
+    $display("note %0d: the occasion again with antenna %0d %0d ring words ahead, and another in slot %0d",
+             cycle, td_lead_antenna, td_lead / 64, td_first_slot + 2);
 
     // Hold fe_tx_ready low until 400 ring writes after the occasion's last
     // sample, short of the 512 that overwrite its first, so nothing is lost
