@@ -172,8 +172,11 @@ if {[has_violations $before {slew capacitance fanout}]} {
 if {[has_violations $before max]} {
   repair_timing -setup -few_cells -skip_pin_swap -skip_cell_moves -skip_placing_again
 }
+# Repair hold on the failing ends alone. The margin of the earlier stages
+# covers routing, which is done here.
+set eco_hold_margin 0
 if {[has_violations $before min]} {
-  repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 }
 
 # Lock every cell that the repair left as it was, so that only new and
@@ -193,12 +196,45 @@ foreach inst [$block getInsts] {
 puts "Locked [llength $locked] unchanged cells"
 detailed_placement
 
-# Pad the hold misses that the repair leaves (RSZ-0064)
-with_output_to_variable text {
-  report_checks -path_delay min -format end -slack_max 0 -group_path_count 1000
+# Pad the hold misses that the repair leaves (RSZ-0064), each only where its
+# setup slack has room for the pad at the slow corner. Inputs whose port
+# budget leaves a narrow window lost setup to a blind pad.
+set pad_setup_room 50
+set miss_pins {}
+foreach scene [get_scenes] {
+  with_output_to_variable text {
+    report_checks -path_delay min -scenes [get_name $scene] -format end -slack_max 0 -group_path_count 1000
+  }
+  lappend miss_pins {*}[regexp -all -inline -line {^\S+/\S+(?= )} $text]
 }
-if {[regexp -line {\(VIOLATED\)$} $text]} {
-  pad_hold_misses
+set padded 0
+set left_misses {}
+foreach pin [lsort -unique $miss_pins] {
+  set load [get_pins [string map {[ \\[ ] \\]} $pin]]
+  set setup_slack ""
+  foreach scene [get_scenes] {
+    with_output_to_variable setup_text {
+      report_checks -path_delay max -scenes [get_name $scene] -to $load -format end -group_path_count 1
+    }
+    foreach {-> slack} [regexp -all -inline -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $setup_text] {
+      if {$setup_slack eq "" || $slack < $setup_slack} {
+        set setup_slack $slack
+      }
+    }
+  }
+  if {$setup_slack eq ""} {
+    error "no setup path found to hold miss $pin"
+  }
+  if {$setup_slack < $pad_setup_room} {
+    lappend left_misses [format "  %-60s setup slack %.1f ps" $pin $setup_slack]
+    continue
+  }
+  insert_buffer -load_pins $load -buffer_cell $hold_pad_cell -buffer_name hold_pad -net_name hold_pad
+  incr padded
+}
+puts "Padded $padded hold misses, left [llength $left_misses] whose setup has no room"
+if {$padded} {
+  detailed_placement
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -276,6 +312,8 @@ lappend lines "Cells added: [llength $added]" {*}$added ""
 lappend lines "Cells resized: [llength $resized]" {*}$resized ""
 lappend lines "Cells removed: [llength $removed]" {*}$removed ""
 lappend lines "Cells moved but not changed: [llength $moved]" {*}$moved ""
+lappend lines "Hold misses padded: $padded" ""
+lappend lines "Hold misses left unpadded, for want of setup slack: [llength $left_misses]" {*}$left_misses ""
 lappend lines "Nets routed again: [llength $rerouted]" {*}[lmap name [lsort $rerouted] { string cat "  " $name }]
 
 set report [open [file join $report_dir eco.rpt] w]
