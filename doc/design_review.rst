@@ -303,13 +303,15 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
        many PRACH packets as its rows hold. An assertion in the queue checks
        that every push finds a free place.
      - r1_oversize; the bench, equivalence and the mutant runs of
-       ``runs/mutants.rst``
+       ``runs/mutants.rst``, M13 meeting both bars
    * - L6
      - The flow had no ECO stage, which the deliverable lists.
      - medium
      - ``flow/eco.tcl`` repairs setup, hold, slew, capacitance and fanout on
        the extracted routed layout, rerouting only the changed nets, and
        reports what it changed. ``make`` runs it between detailed route and
-       the final stage.
-     - R6 (nothing to fix), and a scratch run with a raised hold uncertainty
-       that it repaired with no router violation
+       the final stage. It pads a hold miss only where the setup slack has
+       room for the pad.
+     - R6 (nothing to fix), a scratch run with a raised hold uncertainty
+       that it repaired with no router violation, and R7 (seven hold misses
+       repaired, setup kept)

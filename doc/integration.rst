@@ -43,14 +43,14 @@ pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
 beside each model (``spex_slow_clock_arrival.txt`` and
-``spex_fast_clock_arrival.txt``). The release layout (R6) gives:
+``spex_fast_clock_arrival.txt``). The release layout (R7) gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
-``core_clk``   363.43 ps           228.45 ps
-``reg_clk``    377.03 ps           226.08 ps
-``tck``        160.79 ps           94.45 ps
+``core_clk``   382.06 ps           237.64 ps
+``reg_clk``    400.46 ps           239.02 ps
+``tck``        149.80 ps           89.74 ps
 =============  ==================  ==================
 
 These arrivals are taken with an ideal edge at the clock pin. With the 20 ps
@@ -159,28 +159,28 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-The release layout (R6) has a die of 285.120 x 263.520 um, with its core of
-280.800 x 259.200 um placed 2.16 um inside every edge. The ring row runs from
+The release layout (R7) has a die of 284.688 x 261.360 um, with its core of
+280.368 x 257.040 um placed 2.16 um inside every edge. The ring row runs from
 x 34.56 to 137.40 um. The pins are placed as follows, with their centres
 measured from the die's lower left corner:
 
 ======================================  ======  =====  ==========================
 Pins                                    Edge    Layer  Span (um)
 ======================================  ======  =====  ==========================
-``uf_*``                                west    M4     y 2.27 to 44.70
-``td_*``                                west    M4     y 38.84 to 244.57
-``eg_*``                                east    M4     y 110.27 to 161.72
+``uf_*``                                west    M4     y 2.27 to 33.95
+``td_*``                                west    M4     y 28.67 to 87.71
+``eg_*``                                east    M4     y 113.63 to 160.67
 ``fe_tx_*``                             north   M5     x 133.50 to 137.34
-``fe_rx_*``                             north   M5     x 196.00 to 204.16
+``fe_rx_*``                             north   M5     x 233.72 to 255.13
 ``csr_*``                               south   M5     x 34.62 to 137.34
-``scan_*``                              south   M5     x 42.11 to 130.62
-JTAG, clocks, resets, ``test_mode``     south   M5     x 123.52 to 134.17
-``cp_*``                                south   M5     x 139.45 to 172.76
-``pu_*``                                south   M5     x 162.20 to 236.89
+``scan_*``                              south   M5     x 42.11 to 130.81
+JTAG, clocks, resets, ``test_mode``     south   M5     x 123.52 to 135.61
+``cp_*``                                south   M5     x 150.78 to 169.02
+``pu_*``                                south   M5     x 170.65 to 241.50
 ======================================  ======  =====  ==========================
 
-The middle of the east edge is at y 131.76 um, so ``eg_*`` was allowed from
-y 101.76 to 161.76 um. The layout check of the release run found all 560
+The middle of the east edge is at y 130.68 um, so ``eg_*`` was allowed from
+y 100.68 to 160.68 um. The layout check of the release run found all 560
 pins on their planned edges.
 
 Power
@@ -313,25 +313,26 @@ without an arc, on an arc for a port that case analysis holds or that is
 unused, and on a mean arrival outside the model's clock tree paths. It reports
 the worst margin of every port group at each corner.
 
-On the views of the release layout (R6) all 2,172 arcs agree, 1,086 at each
+On the views of the release layout (R7) all 2,172 arcs agree, 1,086 at each
 corner. The worst margin of each check in every port group, over both
 corners, is:
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            189.6 (SS)       44.3 (FF)
-``uf_*``            190.6 (SS)       48.7 (FF)
-``fe_*``            47.6 (SS)        46.3 (FF)        193.8 (SS)       60.7 (FF)
-``cp_*``            148.5 (SS)       41.3 (FF)        289.3 (SS)       64.2 (FF)
-``pu_*``            45.4 (SS)        47.0 (FF)        224.6 (SS)       87.6 (FF)
-``eg_*``            37.2 (SS)        34.1 (FF)        107.8 (SS)       44.2 (FF)
-``csr_*``           339.7 (SS)       82.8 (FF)        418.2 (SS)       58.8 (FF)
-``tms``, ``tdi``    9,454.5 (SS)     92.1 (FF)
-``tdo``                                               4,799.6 (SS)     10,064.1 (FF)
-``scan_*``          156.0 (SS)       40.5 (FF)        171.9 (SS)       44.7 (FF)
+``td_*``            164.5 (SS)       49.4 (FF)
+``uf_*``            206.8 (SS)       49.9 (FF)
+``fe_*``            57.9 (SS)        44.1 (FF)        226.1 (SS)       50.4 (FF)
+``cp_*``            138.5 (SS)       44.5 (FF)        208.8 (SS)       96.7 (FF)
+``pu_*``            85.6 (SS)        51.9 (FF)        226.6 (SS)       92.7 (FF)
+``eg_*``            36.8 (SS)        30.4 (FF)        129.4 (SS)       36.7 (FF)
+``csr_*``           242.7 (SS)       89.4 (FF)        588.6 (SS)       54.1 (FF)
+``tms``, ``tdi``    9,636.2 (SS)     45.2 (FF)
+``tdo``                                               4,758.8 (SS)     10,079.8 (FF)
+``scan_*``          141.4 (SS)       44.0 (FF)        176.5 (SS)       51.6 (FF)
 ==================  ===============  ===============  ===============  ===============
 
-The margins are in ps. The tightest are on ``eg_tready``, 34.1 ps for hold at
-FF and 37.2 ps for setup at SS, then ``scan_in[5]`` hold at FF (40.5 ps). The
-file ``port_timing.txt`` among the views gives the margin of every arc.
+The margins are in ps. The tightest are all on ``eg_*``: ``eg_tready`` hold at
+FF (30.4 ps), the early output of ``eg_tdata[63]`` at FF (36.7 ps) and
+``eg_tready`` setup at SS (36.8 ps). The file ``port_timing.txt`` among the
+views gives the margin of every arc.

@@ -465,47 +465,48 @@ Floorplan
 The core is sized for 54% utilization around the cells, taps and macros, and
 the cell area is taken from the synthesized netlist. Scan swap, repair, the
 clock tree and hold buffers then add to it, so the synthesized area is
-multiplied by the growth that a final layout has shown: at two antennas the
-cells grew from 14,777 um2 after synthesis to 17,894 um2 in the routed layout
-of sign-off run S4, a factor of 1.21. Because the floorplan run reads the area
+multiplied by the growth that a final layout has shown: at four antennas the
+cells grew from 17,145 um2 after synthesis to 21,073 um2 in routed layout R5,
+a factor of 1.23. Because the floorplan run reads the area
 from the netlist that it is given, the outline follows the antenna count and
 any later change to the RTL. Utilization counts cells, taps and macros over
 the core, as sign-off does. The core aims at an aspect of 1.09 and must stay
 within 1.1:1.
 
-The figures below are those of the floorplan run on the four-antenna netlist.
+The figures below are those of the floorplan run on the four-antenna netlist
+N8.
 
 ==========================  ======================================  ===========================
 Quantity                    Derivation                              Value
 ==========================  ======================================  ===========================
-Cells after synthesis       netlist                                 17,145 um2
-Cells after layout          17,145 x 1.21                           20,745 um2
-Taps and end caps           a tap every 25 um of each row and end   539 um2
+Cells after synthesis       netlist                                 16,433 um2
+Cells after layout          16,433 x 1.23                           20,213 um2
+Taps and end caps           a tap every 25 um of each row and end   533 um2
                             caps at the macros, estimated
 Macros                      4 x 3,387 + 361 + 6 x 702               18,123 um2
-Core area at 54%            (20,745 + 539 + 18,123) / 0.54          72,975 um2
-Core                        rounded up to the 0.432 x 2.16 um grid  282.096 x 259.200 um,
-                                                                    73,119 um2, aspect 1.088
-Die                         core and 2.16 um on each side           286.416 x 263.520 um,
-                                                                    75,476 um2
-Utilization                 (20,745 + 283 + 18,123) / 73,119        53.5%
+Core area at 54%            (20,213 + 533 + 18,123) / 0.54          71,979 um2
+Core                        rounded up to the 0.432 x 2.16 um grid  280.368 x 257.040 um,
+                                                                    72,066 um2, aspect 1.091
+Die                         core and 2.16 um on each side           284.688 x 261.360 um,
+                                                                    74,406 um2
+Utilization                 (20,213 + 281 + 18,123) / 72,066        53.6%
                             with the taps as placed
 Ring row                    4 x 20.33, a 20.7 um channel and two    102.8 x 166.6 um
                             0.4 um gaps on the grid, by 166.6
-North and south channels    259.2 - 166.6, on the row grid          47.2 and 45.4 um
+North and south channels    257.04 - 166.6, on the row grid         47.2 and 43.2 um
 Queue column                2 x 16.72 and a 14.4 um channel         47.8 um wide
 ==========================  ======================================  ===========================
 
-The estimate counts more taps and end caps than the run places (283 um2), so
-the outline lands at 53.5% rather than 54%.
-The die must stay within 77,000 um2 (goal ``die_area_um2``), about 2% above
+The estimate counts more taps and end caps than the run places (281 um2), so
+the outline lands at 53.6% rather than 54%.
+The die must stay within 77,000 um2 (goal ``die_area_um2``), about 3.5% above
 this outline, which leaves room for the final cell area to differ from the
 estimate.
 
 At two antennas the outline was a die of 251.424 x 231.120 um (58,109 um2)
 around a core of 247.104 x 226.800 um. It was sized with a fixed allowance of
-1.25 on the synthesized cells, and its routed layout reached 52.6%, which gave
-the growth of 1.21 used now. That outline is too small for four antennas.
+1.25 on the synthesized cells, and its routed layout reached 52.6% (a growth
+of 1.21). That outline is too small for four antennas.
 
 Coordinates are from the core's south-west corner, which lies at (2.16, 2.16)
 in the die. Each macro is placed by its south-west corner.
@@ -513,14 +514,14 @@ in the die. Each macro is placed by its south-west corner.
 ==================  ===========  ===================  ========
 Macro               Orientation  x (um)               y (um)
 ==================  ===========  ===================  ========
-Ring 0              R0           32.400               45.360
-Ring 1              MY           53.136               45.360
-Ring 2              R0           94.176               45.360
-Ring 3              MY           114.912              45.360
-Descriptor table    R0           174.960              0.000
-PUSCH queue         MY           174.960 and 206.064  47.520
-SRS queue           MY           174.960 and 206.064  118.800
-PRACH queue         MY           174.960 and 206.064  187.920
+Ring 0              R0           32.400               43.200
+Ring 1              MY           53.136               43.200
+Ring 2              R0           94.176               43.200
+Ring 3              MY           114.912              43.200
+Descriptor table    R0           174.096              0.000
+PUSCH queue         MY           174.096 and 205.200  47.520
+SRS queue           MY           174.096 and 205.200  116.640
+PRACH queue         MY           174.096 and 205.200  185.760
 ==================  ===========  ===================  ========
 
 A macro in R0 has its pins on its west edge, and one in MY on its east edge.
@@ -534,14 +535,14 @@ Region          Place (um)                   Contents
 West band       x 0 to 32.4                  ``td_*`` and ``uf_*`` input registers, mixer, decimation
                                              chains, ``srs_extractor``
 Ring row        x 32.4 to 135.2,             ring 0 (pins west) and ring 1 (pins east) back to back, a
-                y 45.4 to 212.0              20.7 um channel, ring 2 (pins west) and ring 3 (pins east)
+                y 43.2 to 209.8              20.7 um channel, ring 2 (pins west) and ring 3 (pins east)
                                              back to back
-North channel   y 212.0 to 259.2             ``ring_reader``, taper, ``fe_tx_*`` registers
-South channel   y 0 to 45.4                  ``csr``, ``tap``, ``mbist``, reset synchronizers, test
+North channel   y 209.8 to 257.0             ``ring_reader``, taper, ``fe_tx_*`` registers
+South channel   y 0 to 43.2                  ``csr``, ``tap``, ``mbist``, reset synchronizers, test
                                              clock muxes
-East region     x 135.2 to 282.1             ``bin_selector`` and lane 0 at the north, lane 1 and
-                                             ``framer`` in the middle, the queue column at x 175.0 to
-                                             222.8 (PRACH north, SRS middle, PUSCH south, descriptor
+East region     x 135.2 to 280.4             ``bin_selector`` and lane 0 at the north, lane 1 and
+                                             ``framer`` in the middle, the queue column at x 174.1 to
+                                             221.9 (PRACH north, SRS middle, PUSCH south, descriptor
                                              table at the south edge), egress strip of about 20 um
                                              along the east edge
 ==============  ===========================  ==========================================================

@@ -45,21 +45,21 @@ chain runs north and back south through its strip, with the core-tree flops
 first and the register-port flops last, so that it passes between the two
 clock trees at most once. A ``DLLx1`` lockup latch sits at that passage.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of the release layout (R6), as its chain order file
+latches below are those of the release layout (R7), as its chain order file
 and stitching report give them.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``
                     tree            tree            latches   after a load
 ===========  =====  ==============  ==============  ========  =============
-0            1,764  core            core            0         true
-1 to 5       1,763  core            core            0         inverted
-6 to 10      1,763  core            register port   1         inverted
-11 to 15     1,763  core            core            0         inverted
+0 to 5       1,757  core            core            0         inverted
+6 to 10      1,757  core            register port   1         inverted
+11 and 12    1,756  core            register port   1         true
+13 to 15     1,756  core            core            0         true
 ===========  =====  ==============  ==============  ========  =============
 
-The chains hold 28,209 flops, which are all the scan flops of the netlist,
-26,954 on the core tree and 1,255 on the register-port tree.
+The chains hold 28,107 flops, which are all the scan flops of the netlist,
+26,852 on the core tree and 1,255 on the register-port tree.
 The last column gives what comes out of ``scan_out`` after as many shifts as
 the chain has flops, against what went into ``scan_in``.
 
@@ -71,11 +71,13 @@ so the flop behind it sees new data only after the falling edge of
 =====  ========  ==========================================  =====================================================
 Chain  Position  Flop ahead (core tree)                      Flop behind (register-port tree)
 =====  ========  ==========================================  =====================================================
-6      1,667     ``u_descriptor_table.compare_data[33]``     ``u_clock_reset.u_reg_reset_sync.stage1``
-7      1,707     ``u_srs_extractor.place_data[1]``           ``u_csr.clear_level[1]``
-8      1,401     ``u_descriptor_table.compare_data[24]``     ``u_csr.g_word[26].g_table.g_lane[0].g_byte.byte_q[6]``
-9      1,389     ``u_descriptor_table.sl_desc[12]``          ``u_csr.g_word[19].g_table.g_lane[0].g_byte.byte_q[5]``
-10     1,396     ``u_srs_extractor.next_desc[8]``            ``u_csr.g_word[4].g_table.g_lane[2].g_byte.byte_q[2]``
+6      1,740     ``u_descriptor_table.tag[120][0]``          ``u_csr.read_addr[6]``
+7      1,728     ``u_descriptor_table.compare_data[32]``     ``u_csr.csr_rdata[17]``
+8      1,717     ``u_descriptor_table.compare_data[29]``     ``u_csr.wdata_q[22]``
+9      1,625     ``u_descriptor_table.compare_data[7]``      ``u_csr.g_word[37].g_table.g_lane[1].g_byte.byte_q[5]``
+10     1,268     ``u_srs_extractor.next_desc[7]``            ``u_csr.csr_rdata[21]``
+11     1,229     ``u_pusch_ingress.in_keep[1]``              ``u_csr.g_word[43].g_table.g_lane[3].g_byte.byte_q[5]``
+12     1,735     ``u_pusch_ingress.in_data[12]``             ``u_csr.g_word[19].g_table.g_lane[2].g_byte.byte_q[6]``
 =====  ========  ==========================================  =====================================================
 
 The position is that of the flop behind the latch, counted from 0 at
@@ -149,7 +151,7 @@ holds the pins as in the table above, runs ``test_clk`` at 5 ns, and drives
 Each chain c gets its own pattern from a 32-bit xorshift generator (shifts
 13, 17 and 5), seeded with ``32'h9E37_79B9 ^ ((c + 1) * 32'h85EB_CA6B)``. Bit 0
 of the generator's state after each step is the next bit shifted in. The
-bench shifts the longest chain's length plus 272 times, 2,036 times in the
+bench shifts the longest chain's length plus 272 times, 2,029 times in the
 release layout. It then checks that each chain returns its pattern after
 exactly its length with the polarity given above, that every flop holds the bit of its
 position, and that the flop behind each lockup latch sees its scan input
@@ -170,11 +172,11 @@ for each chain and one for each element:
 
 ::
 
-   chain 6 scan_in[6] scan_out[6] 1763 1 core reg inverted
+   chain 6 scan_in[6] scan_out[6] 1757 1 core reg inverted
    ...
-   6 1666 flop u_descriptor_table.compare_data[33]$_DFF_P_ core true inverted
-   6 1667 lockup scan_lockup_6_1667 core-reg - -
-   6 1667 flop u_clock_reset.u_reg_reset_sync.stage1$_DFF_P_ reg inverted true
+   6 1739 flop u_descriptor_table.tag[120][0]$_DFFE_PP_ core inverted true
+   6 1740 lockup scan_lockup_6_1740 core-reg - -
+   6 1740 flop u_csr.read_addr[6]$_DFFE_PP_ reg true inverted
 
 ======================  ================================================================
 Field                   Content
@@ -361,7 +363,7 @@ cell models that have no delay. It also replays a second SVF, written in the
 same way for a descriptor table with bit 5 of its read data stuck at 1,
 against a netlist whose ``fakeram7_128x64`` model has that fault. The
 release run's netlist simulations gave these results on the netlist of the
-release layout (R6):
+release layout (R7):
 
 ===================  ==============  ==============  ==================  ======
 Run                  Expected        Read            Fail bit set        Result

@@ -3,7 +3,8 @@ Layout at four antennas
 
 The block went back to the four antennas of the plan. This record covers the
 first four-antenna layout (R5) with its partial sign-off, the clock trunk trial
-(C6) and the layout of the smaller PRACH queue (R6). Every run used the flow's
+(C6), the layout of the smaller PRACH queue (R6) and that of its two
+descriptor places (R7). Every run used the flow's
 fixed thread counts, 4 up to stitching and 8 from the tree on.
 
 Netlists:
@@ -13,6 +14,9 @@ Netlists:
 - **N7**: 109,686 cells without buffers and ties, 28,312 registers, area
   34,403 um2 with the macros, from the RTL of commit d454c65, in which the
   PRACH queue has four descriptor entries instead of 16.
+- **N8**: 109,029 cells without buffers and ties, 28,210 registers, area
+  34,321 um2 with the macros, from the RTL of commit af4b9ae, in which the
+  PRACH queue has two descriptor places and four length entries.
 
 Outline
 -------
@@ -20,7 +24,7 @@ Outline
 The core is sized for 54% from the synthesized cell area times the growth
 that a routed layout measured. R5 used the growth of 1.21 from S4 at two
 antennas. Its routed cells came to 21,073 um2 over 17,145 um2 synthesized, a
-growth of 1.23, which R6 then used.
+growth of 1.23, which R6 and R7 then used.
 
 ====  =======  ===================  =====================  ===========  ===========
 Run   Growth   Core (um)            Die (um)               Die (um2)    Utilization
@@ -28,9 +32,10 @@ Run   Growth   Core (um)            Die (um)               Die (um2)    Utilizat
 ====  =======  ===================  =====================  ===========  ===========
 R5    1.21     282.096 x 259.200    286.416 x 263.520      75,476       53.6%
 R6    1.23     280.800 x 259.200    285.120 x 263.520      75,135       53.2%
+R7    1.23     280.368 x 257.040    284.688 x 261.360      74,406       53.7%
 ====  =======  ===================  =====================  ===========  ===========
 
-Both dies lie under the specification's 77,000 um2. Utilization counts cells,
+Every die lies under the specification's 77,000 um2. Utilization counts cells,
 taps and macros over the core, as sign-off does. R6 is planned at 53.2% and
 not 54.0%, because the core's height snaps up to the next multiple of two rows
 (2.16 um) and the tap estimate counts each row's pieces between macros.
@@ -153,6 +158,57 @@ registers with 42.4 ps of skew, in 9 to 10 levels of 1,219 buffers,
 ``core_clk`` tree on this placement than on R5's, so its mean arrival is
 about the same as R5's despite the wide trunks. Hold buffers fell by 1,047
 against R5.
+
+Layout R7
+---------
+
+R7 took netlist N8 (commit af4b9ae, the PRACH queue with two descriptor
+places: 109,029 cells without buffers and ties, 28,210 registers) through
+every stage with the flow of R6. The smaller cell area gave a smaller outline:
+a core of 280.368 x 257.040 um and a die of 284.688 x 261.360 um (74,406 um2),
+planned at 53.6%. The bump list kept its points.
+
+Detailed routing left seven hold misses that global route had not shown, the
+worst at a scan input and the rest on ``eg_tready`` into the egress
+scheduler's registers:
+
+.. code-block:: text
+
+   fast             hold  -3.78 ps  1 end    scan_in[15] to u_queue_pusch.entry_open[15][3]/SI
+   scan_shift_fast  hold  -5.01 ps  6 ends   the same, and eg_tready to u_egress_scheduler.flow[0,1,3,4,5]/D
+
+The first ECO stage repaired them, but then padded the ends that the repair
+had left with a buffer each, regardless of setup. ``eg_tready`` has a narrow
+window at these registers, whose clock arrives later than the mean at FF and
+earlier at SS, and the pad took setup from +19.1 to -4.3 ps at SS on five of
+them. Sign-off's slack check confirmed it (S7a: -3.7 ps, ``eg_tready`` to
+``flow[5]``). The ECO now repairs hold with no margin, since routing is done,
+and pads a miss only where its setup slack over every scene leaves 50 ps for
+the pad (commit e8ec62a). The repair itself then fixed every miss that it
+could, and sign-off's slack check passed in every mode and corner (S7b).
+
+====================  ========  ========  ========  ==========  ==========  ============
+Stage                 Setup SS  Hold      Overflow  Router      Cell area   Hold buffers
+                      (ps)      (ps)                violations  (um2)       (total)
+====================  ========  ========  ========  ==========  ==========  ============
+Clock tree            +12.6     +10.0     --        --          20,053      4,601
+Global route          +9.0      +5.0      0         --          20,310      7,994
+Detailed route        +19.1     -5.0      --        0           20,310      7,994
+ECO, first            -4.3      +0.1      --        0           --          11,081
+ECO (e8ec62a)         +9.4      -0.3      --        0           20,541      11,129
+====================  ========  ========  ========  ==========  ==========  ============
+
+The figures are the flow's own, from its extraction, with hold over all eight
+scenes. Its last hold miss, -0.3 ps at two ``eg_tready`` ends in the scan
+shift mode at FF, is not one in sign-off, which reads hold in that mode at
++17.2 ps and in the functional mode at +7.4 ps (S7b). Sign-off's setup slack
+is +9.4 ps.
+
+The ECO's hold repair inserted 3,135 buffers and resized 72 cells for six
+failing ends, and 6,396 nets were routed again, with no router violation. Most
+of the buffers sit in front of scan inputs (``SI``) that no miss named. Why
+the repair takes them was not found. R6's ECO had nothing to repair, so the
+count of hold buffers rose from R6's 7,655 to 11,129.
 
 What was not run
 ----------------

@@ -21,6 +21,8 @@ M8     34ced02  default  22 of 30    15 of 20    1,440 s, four antennas
 M9     c8939cf  default  23 of 30    13 of 20    1,399 s, four antennas
 M10    04d9727  default  23 of 30    15 of 20    1,314 s, four antennas
 M11    db195d5  default  23 of 30    16 of 20    1,601 s, four antennas, beside the release run
+M12    af4b9ae  default  24 of 30    16 of 20    1,454 s on three cores, four antennas
+M13    bd565cf  default  26 of 30    16 of 20    1,155 s on four cores, four antennas
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -364,3 +366,65 @@ fails ``r1_oversize``. The survivors are those of M10 without 109. Over all
 modules they are numbered 1, 2, 6, 11, 16, 17 and 25 in M11, the same seven
 changes as M10's 1, 2, 6, 12, 17, 18 and 25. The release run at commit 5959bf2
 ran before this check and so gives M10's figures.
+
+Runs M12 and M13
+----------------
+
+Commit af4b9ae gives the PRACH queue two descriptor places where it had four,
+because its rows hold only two whole PRACH packets (finding L5 of the design
+review). The places that no packet reached are gone, and with them survivor 25
+of M11, the open count of PRACH entry 3. The draw of the changed lines in
+``packet_queue.sv`` moved, and M12 caught 24 of 30 over all modules. Its
+survivors are M11's 1, 2, 6, 11, 16 and 17.
+
+Commit bd565cf answers the two survivors that legal inputs reach, both in
+``r7_r9_occasion_cuts``. The run's case is moved, every slot by the same
+amount, so that it starts in frame 0, subframe 0, slot 0, and the expected
+headers are moved with it.
+
+======  ==============================================  ======================================================
+Mutant  Change                                          Check that now catches it
+======  ==============================================  ======================================================
+1       ``fir_filter.sv:209``: antenna 2's slot mark    After the power-on reset antenna 2 sends 640 samples
+        flag resets to 1                                (ten ring words) before its first slot start, ahead of
+                                                        every other sample, so its own mark is ring word 10.
+                                                        A mark left by the reset would be word 0 with the key
+                                                        of frame 0, subframe 0, slot 0, and antenna 2's
+                                                        ``fe_tx`` frame would then be read ten words early.
+                                                        Every ``fe_tx_*`` sample is compared with the model.
+6       ``ring_reader.sv:192``: antenna 2's slot mark   Antenna 2 sends 8,192 samples (128 ring words) ahead
+        is extended with antenna 3's lap count          of the others after the run's core reset, so that its
+                                                        mark of the third slot lands on ring word 2,048 while
+                                                        antenna 3 is still on its first lap. A PRACH
+                                                        descriptor for that slot makes it an occasion, which
+                                                        BIST cuts before it is read. It must not count in
+                                                        RING_OVERRUN.
+======  ==============================================  ======================================================
+
+The earlier reading of mutant 6, that it needs a whole lap of skew, was wrong.
+The two lap counts differ whenever the two antennas are on either side of the
+ring's wrap at antenna 2's mark, so a mark near the wrap and a small skew are
+enough. The interface document bounds neither the antenna order nor the skew,
+and the leading antenna sends one sample a cycle, which is the block's own
+rate (interface, time-domain IQ).
+
+Both checks were run against copies of the RTL outside the repository, with
+the change in that antenna's instance alone. ``r7_r9_occasion_cuts`` fails
+on each copy, in Verilator and in the four-state simulator, and passes on the
+RTL. On the copy of mutant 1 it reports eleven errors, the first of them a
+wrong ``fe_tx`` sample of frame 2, and on the copy of mutant 6 one error,
+RING_OVERRUN reading 1. Without the added descriptor, mutant 6 passes the run
+in the four-state simulator, so the descriptor is what catches it. Every other
+run passes on both copies. The run grows from 1,040,141 to 1,048,463 cycles
+(0.8%), and the eleven runs together from 2,448,177 to 2,456,499.
+
+M13 ran sign-off's mutant check on a copy of commit bd565cf and caught 26 of
+30 over all modules and 16 of 20 in control logic, which meets both bars.
+Mutants 1 and 6 fail ``r7_r9_occasion_cuts``. The four survivors over all
+modules are PRACH ``read_pos[9]`` in ``read_pos + 1`` (mutant 2 of M11), the
+mixer's phase reset value (12 of M10), the table byte's clock gate (17 of M10)
+and the SRS PRB count reset (18 of M10), none of which a legal input shows, for
+the reasons given above. The control survivors are 93, 97 and 107 as before,
+and 100, a constant in the PRACH queue's push into ``entry_open``, which was
+not analysed with two places.
+

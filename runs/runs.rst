@@ -120,6 +120,9 @@ C6    930fccc    N6       global route  +14.8   0       +10.3   0         --   -
 R6    e5aa852    N7       clock tree    +7.8    0       +10.3   --        --   20,108     --
 R6    e5aa852    N7       global route  +8.6    0       +11.6   0         --   20,344     --
 R6    e5aa852    N7       final         +11.7   0       +3.7    0         0    20,344     53.2%
+R7    e8ec62a    N8       clock tree    +12.6   0       +10.0   --        --   20,053     --
+R7    e8ec62a    N8       global route  +9.0    0       +5.0    0         --   20,310     --
+R7    e8ec62a    N8       final         +9.4    0       -0.3    0         0    20,541     53.7%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -127,7 +130,9 @@ clock trees. ``routed_layout.rst`` records R1, the first layout taken to GDS,
 and R2 and R3, which buffer every port, with the sign-off of R3 (S2).
 ``signoff_s1.rst`` records the sign-off of R1 (S1), and ``supply_grid.rst``
 records R4, which rebuilt the layout with a denser supply grid, and its
-sign-off (S3). ``four_antennas.rst`` records R5 and R6 at four antennas
-(netlists N6 and N7 listed there) and the clock trunk trial C6, which ran
-from R5's placement with commit 930fccc's tree.
+sign-off (S3). ``four_antennas.rst`` records R5, R6 and R7 at four antennas
+(netlists N6 to N8 listed there) and the clock trunk trial C6, which ran
+from R5's placement with commit 930fccc's tree. R7's final hold of -0.3 ps
+is the flow's reading in the scan shift mode at FF, where sign-off reads
++17.2 ps.
 
