@@ -200,15 +200,21 @@ ECO (e8ec62a)         +9.4      -0.3      --        0           20,541      11,1
 
 The figures are the flow's own, from its extraction, with hold over all eight
 scenes. Its last hold miss, -0.3 ps at two ``eg_tready`` ends in the scan
-shift mode at FF, is not one in sign-off, which reads hold in that mode at
-+17.2 ps and in the functional mode at +7.4 ps (S7b). Sign-off's setup slack
-is +9.4 ps.
+shift mode at FF, is not one in sign-off (S7b), whose worst hold is +5.5 ps,
+also from ``eg_tready`` into the egress scheduler in the scan modes at FF,
+and +7.4 ps in the functional mode. Sign-off gives setup +9.9 ps, clock slew
+47.1 ps at TT and port skew 17.6 ps.
 
 The ECO's hold repair inserted 3,135 buffers and resized 72 cells for six
 failing ends, and 6,396 nets were routed again, with no router violation. Most
 of the buffers sit in front of scan inputs (``SI``) that no miss named. Why
 the repair takes them was not found. R6's ECO had nothing to repair, so the
 count of hold buffers rose from R6's 7,655 to 11,129.
+
+S7a ran sign-off's slack and electrical checks on the layout of the first ECO
+(slack failed as above, electrical passed), and S7b its slack and clocks
+checks on R7 (both passed: 84 of 84 and 38 of 38 items). The whole sign-off
+of R7 is the release run in ``release.rst``.
 
 What was not run
 ----------------

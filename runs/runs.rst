@@ -134,5 +134,5 @@ sign-off (S3). ``four_antennas.rst`` records R5, R6 and R7 at four antennas
 (netlists N6 to N8 listed there) and the clock trunk trial C6, which ran
 from R5's placement with commit 930fccc's tree. R7's final hold of -0.3 ps
 is the flow's reading in the scan shift mode at FF, where sign-off reads
-+17.2 ps.
++5.5 ps.
 
