@@ -12,14 +12,68 @@ a scan flush through every chain (``make scan-sim``) and BIST through the TAP
 netlist fails the run.
 
 The final result is that of the release run's netlist simulations, on the
-release layout (R6), given first below. The benches are then described with
-their runs on layout R5, the first four-antenna layout, which are kept as
-history together with the runs made to fail on purpose.
+release layout (R7), given first below. The runs on R6, the layout of release
+1.0, follow it. The benches are then described with their runs on layout R5,
+the first four-antenna layout, which are kept as history together with the
+runs made to fail on purpose.
 
-Release layout (R6)
+Release layout (R7)
 -------------------
 
-The release run built the block from a clean clone at commit ``5959bf2``, and
+The release run built the block from a clean clone at commit ``23e0a9d``, and
+its routed DEF and netlist are byte for byte those of layout R7 (DEF sha256
+``a5f3d339``, netlist ``aae3b027``). The views, the flush and both BIST runs
+ran in the release run's own build folder through ``make views``, ``make
+scan-sim`` and ``make bist-netlist``, with the simulator at two threads under
+``nice``.
+
+The chain order view traced 16 chains, 28,107 flops and 7 lockup latches
+through the netlist, and the SVF script found the 11 SRAM instances that the
+fail bits name. The flush shifted 2,029 times and passed:
+
+::
+
+   Scan flush: 16 chains, longest 1757 flops, 2029 shifts at 5.0 ns
+   Chain 11: 1756 flops and 1 lockup latches in the report, measured 1756 true, 0 wrong and 0 unknown bits out, 0 flops off their position, 411 changes behind a latch
+   SCAN FLUSH PASS: 16 chains of 1756 to 1757 flops, 28107 flops in all, 7 lockup latches held
+
+========  =====  =======  ==========  ==========  ========  ===============
+Chain     Flops  Lockup   Lockup      Measured    Output    Changes behind
+                 latches  position    length                the latch
+========  =====  =======  ==========  ==========  ========  ===============
+0 to 5    1,757  0                    1,757       inverted
+6         1,757  1        1,740       1,757       inverted  148
+7         1,757  1        1,728       1,757       inverted  138
+8         1,757  1        1,717       1,757       inverted  154
+9         1,757  1        1,625       1,757       inverted  200
+10        1,757  1        1,268       1,757       inverted  353
+11        1,756  1        1,229       1,756       true      411
+12        1,756  1        1,735       1,756       true      144
+13 to 15  1,756  0                    1,756       true
+========  =====  =======  ==========  ==========  ========  ===============
+
+Every chain gave 0 wrong and 0 unknown bits out and 0 flops off their
+position, and every change behind a latch came while ``test_clk`` was low.
+
+Both BIST runs replayed all 25 statements of their SVF file, and all 8
+compares of each matched. IDCODE read ``15E01001`` in both, and the stuck bit
+set only bit 5, the descriptor table's fail bit:
+
+=========  ================  ============  ============  ======  ======
+Run        Fault             Expected      Read          Count   Result
+=========  ================  ============  ============  ======  ======
+Clean      none              ``5010001``   ``5010001``   20,496  pass
+Stuck bit  descriptor table  ``5010021``   ``5010021``   20,496  pass
+           bit 5 at 1
+=========  ================  ============  ============  ======  ======
+
+The release run made no run that must fail.
+
+Layout of release 1.0 (R6)
+--------------------------
+
+The release run of release 1.0 built the block from a clean clone at commit
+``5959bf2``, and
 its routed DEF is identical to that of layout R6 (sha256 ``55881c76``). Its
 netlist (``spex.v``, sha256 ``0ae0cd79``, written at 21:46 UTC, 126,040 cells
 as the chain order script counts them) is the same file as that of the second
