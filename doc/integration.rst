@@ -287,6 +287,9 @@ an exception bounds (the resets and the crossings) is judged by the block's
 own sign-off, not by the model. They also leave out the clock uncertainty,
 which the chip adds at its own level. The macros have typical-corner views
 only, so every figure in the models that rests on a macro is an estimate.
+The models' ``area`` is the area of the block's cells and macros (38,147 um2
+in the release layout), not that of its outline. Take the outline from the
+abstract, whose size is the die's.
 
 Port check of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~
