@@ -277,8 +277,11 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
      - low
      - At four antennas the worst pin is still on an SRAM's edge, a leaf net
        that runs along the ring wall, and reads 52.7 ps (S5a). Smaller leaf
-       clusters (C5) cost hold margin, so the tree is unchanged.
-     - the clocks check of S5a and the release run
+       clusters (C5) cost hold margin, so the tree is unchanged. The release
+       layout (R7) reads 47.1 ps, at a register of ``bin_selector``. This
+       margin still rests on the placement of each run.
+     - the clocks checks of S5a and S7b and of the release runs of 1.0 and
+       1.1
    * - L4
      - The trees take about 383 ps at SS on an 889 ps period, so the 5% OCV
        costs about 19 ps each way, and repair added 4,500 to 6,800 hold
@@ -289,8 +292,9 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
        The trunks are routed at double width and spacing (C6: skew at SS
        42.0 to 34.7 ps, hold buffers 8,702 to 7,466 on one placement). The
        depth itself, set by the distance from the south-edge root, was not
-       changed.
-     - runs C6 and R6 in ``runs/four_antennas.rst``
+       changed. R7 has 11,129 hold buffers, 3,135 of them from the ECO
+       stage's repair of six failing ends, whose cause was not found.
+     - runs C6, R6 and R7 in ``runs/four_antennas.rst``
    * - L5
      - Two kinds of mutant survive every test: an adder term of the queue's
        read position that only an odd number of beats or a partial last beat

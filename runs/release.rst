@@ -1,6 +1,87 @@
 Release run
 ===========
 
+Release 1.1 is commit 23e0a9d. The release run was ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
+project's own checkout, with an empty build folder. It rebuilt synthesis and
+every layout stage (the routed DEF and the netlist are byte for byte those of
+R7), wrote the hand-off views, ran the project's checks and the whole
+sign-off, and took 7,574 s: 17 minutes to GDS, 2 minutes for views, checks
+and netlist simulations, and 107 minutes of sign-off, most of it in the
+clocks check. It wrote ``runs/signoff.csv``. The verdict is SIGNOFF PASS.
+
+Project checks
+--------------
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass (outline, orientation, 560 pins on their edges,
+                            layers, chains)
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+SLVT share                  3.18% synthesized, 1.88% final (at most 28%)
+Four-state reset check      every control output known after reset
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Scan flush                  16 chains of 1,756 to 1,757 flops, 28,107 in all,
+                            7 lockup latches, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``, 20,496 cycles
+BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
+                            only its fail bit set, 8 of 8 compares
+==========================  ====================================================
+
+Sign-off
+--------
+
+::
+
+    PASS  equiv        6 of 6 items passed, 1275 s
+    PASS  bench        17 of 17 items passed, 1325 s
+    PASS  slack        84 of 84 items passed, 2462 s
+    PASS  ir           2 of 2 items passed, 2928 s
+        1.4534 % (at most 2.4), 10.2 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.96)
+        1.6193 % (at most 2.4), 11.3 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.576)
+    PASS  drc          3 of 3 items passed, 3828 s
+    PASS  mutants      2 of 2 items passed, 4333 s
+        86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+        80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+    PASS  clocks       38 of 38 items passed, 6418 s
+        47.114 ps (at most 60), u_bin_selector.re[1][32]$_DFFE_PP_/CLK; 0 of 28217 pins over
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS spex: 28 passed; not applicable: frozen, antenna, rebuilt,
+        levels, faults, record
+
+=====================  ==============  ==============
+Figure                 Release 1.1     Limit
+=====================  ==============  ==============
+Setup slack, SS        +9.9 ps         0
+Hold slack             +5.5 ps         0
+Clock slew at TT       47.1 ps         60 ps
+Port skew              17.6 ps         44.4 ps
+Clock latency          407 ps          --
+IR drop VDD, VSS       1.45%, 1.62%    2.4%
+Power                  116.2 mW        --
+Die                    74,406 um2      77,000 um2
+Utilization            53.7%           54%
+Synthesized cells      109,134         147,000
+Mutants                26 of 30,       26 of 30,
+                       16 of 20        14 of 20
+DRC, router            0, 0            0
+=====================  ==============  ==============
+
+The block is signed off at this commit. The lock passed in this clone. The
+bench's simulations took 36.0 s together in sign-off's build. Later commits
+change only run records and documents.
+
+CI (``.ci/run``) ran on a fresh clone of commit 3b3ad28, which adds records
+and documents to the release commit, with an empty home folder, and passed in
+675 s. In its sign-off part the lock was not applicable, since that clone
+had no lock beside it, and the design, bench, coverage and mutant checks
+passed, the mutants at 26 of 30 and 16 of 20 as in the release run.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit 5959bf2. The release run was ``make signoff
 SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
 project's own checkout, with an empty build folder. It rebuilt synthesis and
@@ -10,7 +91,7 @@ hand-off views, ran the project's checks and the whole sign-off, and took
 sign-off, beside other runs on the machine. It wrote ``runs/signoff.csv``.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ==========================  ====================================================
 Check                       Result
@@ -29,7 +110,7 @@ BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
 ==========================  ====================================================
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
