@@ -13,6 +13,8 @@ TEST_PORTS = {'test_clk', 'test_mode', 'scan_en'}
 CLOCK_PORTS = {'core_clk', 'reg_clk', 'core_rst_n', 'reg_rst_n'}
 # A pin is placed by its center, which lies inside the die by half its depth.
 EDGE = 0.5
+# Egress pins lie within this distance of the east edge's middle (um)
+EGRESS_BAND = 30.0
 
 
 class CheckError(Exception):
@@ -364,8 +366,10 @@ class Checker:
             center = (y_lo + y_hi) / 2
             self.note(f'egress pins from y {min(egress):.1f} to {max(egress):.1f}, center {middle:.1f} '
                       f'against the edge center {center:.1f}')
-            if abs(middle - center) > 0.1 * (y_hi - y_lo):
-                self.fail('egress pins are not centered on the east edge')
+            outside = [y for y in egress if abs(y - center) > EGRESS_BAND + 1e-3]
+            if outside:
+                self.fail(f'{len(outside)} egress pins lie more than {EGRESS_BAND:.0f} um from the middle '
+                          f'of the east edge, up to {max(abs(y - center) for y in outside):.2f} um')
         self.note(f'{len(layout["pins"]) - 2} pins, {misplaced} off their planned edge')
 
     def check_layers(self, layout):
