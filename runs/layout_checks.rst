@@ -24,6 +24,14 @@ latch's input net
 file cut after 2 MB                      2     ``ERROR CheckError: ... no COMPONENTS section``
 =======================================  ====  ==================================================================
 
+The rule for ``eg_*`` was later made the specification's: every pin within
+30 um of the east edge's middle. On layout R7 it passes, with the pins from
+y 113.6 to 160.7 um against a middle of 130.7 um. A copy of R7's final DEF
+with ``eg_tready`` moved to y 90.0 um fails it (exit 1, ``FAIL 1 egress pins
+lie more than 30 um from the middle of the east edge, up to 40.68 um``),
+where the earlier rule, the span's centre within a tenth of the die height,
+passed.
+
 Stage checks of the flow
 ------------------------
 
