@@ -293,7 +293,8 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
        42.0 to 34.7 ps, hold buffers 8,702 to 7,466 on one placement). The
        depth itself, set by the distance from the south-edge root, was not
        changed. R7 has 11,129 hold buffers, 3,135 of them from the ECO
-       stage's repair of six failing ends, whose cause was not found.
+       stage's repair of six failing ends, which stalled on one end with
+       no setup room and buffered passing ends meanwhile.
      - runs C6, R6 and R7 in ``runs/four_antennas.rst``
    * - L5
      - Two kinds of mutant survive every test: an adder term of the queue's

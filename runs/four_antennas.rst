@@ -207,9 +207,19 @@ and +7.4 ps in the functional mode. Sign-off gives setup +9.9 ps, clock slew
 
 The ECO's hold repair inserted 3,135 buffers and resized 72 cells for six
 failing ends, and 6,396 nets were routed again, with no router violation. Most
-of the buffers sit in front of scan inputs (``SI``) that no miss named. Why
-the repair takes them was not found. R6's ECO had nothing to repair, so the
-count of hold buffers rose from R6's 7,655 to 11,129.
+of the buffers sit in front of scan inputs (``SI``) that no miss named. A
+probe session afterwards repeated the repair on R7's routed database with the
+repair's own log. It fixed the scan input of ``scan_in[15]`` in two
+iterations, then stalled on ``eg_tready`` to ``flow[1]`` at -0.37 ps, whose
+setup window leaves no room, and in iterations 6 and 14 added 444 and 2,591
+buffers at other ends while the worst slack stayed at -0.37 ps. Three of those
+ends, scan inputs of ``fir_filter`` and PRACH queue flops, had +10.1 to
++10.5 ps of hold before the repair (the margin of the earlier stages) and
++23.6 to +24.1 ps after it. The worst end closed only in the repair's last
+step. R6's ECO had nothing to repair, so the count of hold buffers rose from
+R6's 7,655 to 11,129. The ECO stage was not changed after this probe: a
+repair limited to the failing ends, or one that leaves ends which sign-off
+passes, was not tried.
 
 S7a ran sign-off's slack and electrical checks on the layout of the first ECO
 (slack failed as above, electrical passed), and S7b its slack and clocks
