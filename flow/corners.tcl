@@ -144,7 +144,7 @@ proc pad_hold_misses {} {
     with_output_to_variable text {
       report_checks -path_delay min -format end -slack_max 0 -group_path_count 1000
     }
-    set pins [lsort -unique [regexp -all -inline -line {^\S+/\S+(?= )} $text]]
+    set pins [lsort -unique [regexp -all -inline -line {^\S+/\S+(?=\s.*\(VIOLATED\)$)} $text]]
     if {![llength $pins]} {
       puts "Hold met in every scene after [expr {$round - 1}] rounds of padding"
       return

@@ -205,7 +205,7 @@ foreach scene [get_scenes] {
   with_output_to_variable text {
     report_checks -path_delay min -scenes [get_name $scene] -format end -slack_max 0 -group_path_count 1000
   }
-  lappend miss_pins {*}[regexp -all -inline -line {^\S+/\S+(?= )} $text]
+  lappend miss_pins {*}[regexp -all -inline -line {^\S+/\S+(?=\s.*\(VIOLATED\)$)} $text]
 }
 set padded 0
 set left_misses {}
