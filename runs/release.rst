@@ -70,8 +70,13 @@ DRC, router            0, 0            0
 =====================  ==============  ==============
 
 The block is signed off at this commit. The lock passed in this clone. The
-bench's simulations took 36.0 s together in sign-off's build. Later commits
-change only run records and documents.
+bench's simulations took 36.0 s together in sign-off's build.
+
+Later commits change run records and documents, make the layout check hold
+every ``eg_*`` pin within 30 um of the east edge's middle, and correct how
+the hold padding of global route and the ECO reads its report (commit
+17fa678). The padding found no miss to act on in R7, and the layout rebuilt
+at that commit is byte for byte the release's (DEF sha256 ``a5f3d339``).
 
 CI (``.ci/run``) ran on a fresh clone of commit 3b3ad28, which adds records
 and documents to the release commit, with an empty home folder, and passed in
