@@ -217,9 +217,29 @@ ends, scan inputs of ``fir_filter`` and PRACH queue flops, had +10.1 to
 +10.5 ps of hold before the repair (the margin of the earlier stages) and
 +23.6 to +24.1 ps after it. The worst end closed only in the repair's last
 step. R6's ECO had nothing to repair, so the count of hold buffers rose from
-R6's 7,655 to 11,129. The ECO stage was not changed after this probe: a
-repair limited to the failing ends, or one that leaves ends which sign-off
-passes, was not tried.
+R6's 7,655 to 11,129.
+
+Trial E1 then ran the whole flow on a copy with the ECO's hold repair taken
+out, so that only the setup-aware pads act. It first stopped in the ECO,
+because the padding took the report's group header for a pin, which commit
+17fa678 corrects in both padding steps (R7 rebuilt with the correction is
+byte for byte the same). With it, E1 padded ``scan_in[15]`` alone, left the
+five ``eg_tready`` ends at -0.4 ps in the flow's reading, and routed two nets
+again. Sign-off's slack check of E1 passed in every mode and corner:
+
+===============  ============  ============
+Figure           R7            E1
+===============  ============  ============
+Setup, sign-off  +9.9 ps       +19.0 ps
+Hold, sign-off   +5.5 ps       +5.6 ps
+Hold buffers     11,129        7,995
+ECO changes      3,135 added,  1 added
+                 72 resized
+===============  ============  ============
+
+E1 was judged by the slack check alone. The clocks, drop, DRC, LVS and the
+other checks were not run on it, so it is not the release layout, and the
+ECO stage keeps its hold repair.
 
 S7a ran sign-off's slack and electrical checks on the layout of the first ECO
 (slack failed as above, electrical passed), and S7b its slack and clocks
