@@ -83,6 +83,8 @@ and documents to the release commit, with an empty home folder, and passed in
 675 s. In its sign-off part the lock was not applicable, since that clone
 had no lock beside it, and the design, bench, coverage and mutant checks
 passed, the mutants at 26 of 30 and 16 of 20 as in the release run.
+CI of commit 132ea52, after the layout check and padding changes, passed the
+same way in 720 s.
 
 Release 1.0
 -----------
