@@ -172,12 +172,9 @@ if {[has_violations $before {slew capacitance fanout}]} {
 if {[has_violations $before max]} {
   repair_timing -setup -few_cells -skip_pin_swap -skip_cell_moves -skip_placing_again
 }
-# Repair hold on the failing ends alone. The margin of the earlier stages
-# covers routing, which is done here.
-set eco_hold_margin 0
-if {[has_violations $before min]} {
-  repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
-}
+# Leave hold to the pads below. The resizer's hold repair stalled on an end
+# with no setup room and buffered ends that passed meanwhile, over 3,000
+# buffers for six misses of a few picoseconds.
 
 # Lock every cell that the repair left as it was, so that only new and
 # resized cells move in legalization and hold padding
@@ -196,9 +193,9 @@ foreach inst [$block getInsts] {
 puts "Locked [llength $locked] unchanged cells"
 detailed_placement
 
-# Pad the hold misses that the repair leaves (RSZ-0064), each only where its
-# setup slack has room for the pad at the slow corner. Inputs whose port
-# budget leaves a narrow window lost setup to a blind pad.
+# Pad each hold miss only where its setup slack has room for the pad at the
+# slow corner. Inputs whose port budget leaves a narrow window lost setup to
+# a blind pad.
 set pad_setup_room 50
 set miss_pins {}
 foreach scene [get_scenes] {
