@@ -96,6 +96,29 @@ $(VIEWS_DIR)/spex_fast.spef $(VIEWS_DIR)/spex_fast_clock_arrival.txt: $(VIEWS_DI
 
 views: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib
 
+# Constraints of every mode with the port budgets resolved to their reference
+# registers. One session reads the mode's own files and writes them resolved,
+# and another times the layout again with the written file alone.
+VIEW_MODES := $(shell sed -n 's/^set modes {\(.*\)}$$/\1/p' flow/corners.tcl)
+VIEW_SDC_DIR := $(VIEWS_DIR)/constraints
+VIEW_TIMING_DIR := $(LAYOUT_DIR)/reports/view_sdc
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEW_SDC_DIR)/spex_$(mode).sdc)
+VIEW_WRITTEN_TIMINGS := $(foreach mode,$(VIEW_MODES),$(VIEW_TIMING_DIR)/$(mode)_written.txt)
+VIEW_TIMINGS := $(VIEW_WRITTEN_TIMINGS:_written.txt=_source.txt) $(VIEW_WRITTEN_TIMINGS)
+VIEW_SDC_INPUTS := flow/view_sdc.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/6_final.odb $(VIEWS_DIR)/spex_slow.spef
+
+define view_sdc
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) VIEW_MODE=$(1) $(3) $(LAYPNR) -exit flow/view_sdc.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/view_sdc_$(1)_$(2).log
+endef
+
+$(VIEW_SDC_DIR)/spex_%.sdc $(VIEW_TIMING_DIR)/%_source.txt: $(call hashed,$(VIEW_SDC_INPUTS))
+	$(call view_sdc,$*,source)
+
+$(VIEW_WRITTEN_TIMINGS): $(VIEW_TIMING_DIR)/%_written.txt: $(call hashed,$(VIEW_SDC_INPUTS) $(VIEW_SDC_DIR)/spex_%.sdc)
+	$(call view_sdc,$*,written,VIEW_SDC=$(VIEW_SDC_DIR)/spex_$*.sdc)
+
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb
 $(LAYOUT_DIR)/2_pdn.def: $(LAYOUT_DIR)/2_pdn.odb
 $(LAYOUT_DIR)/spex_placed.def $(LAYOUT_DIR)/spex_placed.v: $(LAYOUT_DIR)/3_place.odb
