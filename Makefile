@@ -112,21 +112,20 @@ routed-picture: $(LAYOUT_DIR)/6_final.odb
 	  LAYOUT_DIR=$(LAYOUT_DIR) openroad -no_splash -exit flow/routed_picture.tcl
 
 # The hand-off views beside the router's: the final netlist and GDS, the
-# constraints of every mode, the scan chain order, the BIST sequence, and the
-# timing models held against the port budgets
+# resolved constraints held against the modes' own, the scan chain order, the
+# BIST sequence, and the timing models held against the port budgets
 SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.txt
-VIEW_SDCS := $(patsubst constraints/%,$(VIEWS_DIR)/constraints/%,$(wildcard constraints/*.sdc))
 
-views: $(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds $(VIEW_SDCS) $(VIEWS_DIR)/spex_scan_chains.txt \
-  $(VIEWS_DIR)/spex_bist.svf $(VIEWS_DIR)/port_timing.txt
+views: $(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds $(VIEW_SDCS) $(VIEWS_DIR)/constraints_check.txt \
+  $(VIEWS_DIR)/spex_scan_chains.txt $(VIEWS_DIR)/spex_bist.svf $(VIEWS_DIR)/port_timing.txt
 
 $(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds: $(VIEWS_DIR)/%: $(LAYOUT_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(VIEWS_DIR)/constraints_check.txt: $(VIEW_SDCS) $(VIEW_TIMINGS) scripts/check_view_sdc.py
+	python3 scripts/check_view_sdc.py --timing $(VIEW_TIMING_DIR) --constraints $(VIEW_SDC_DIR) \
+	  --modes $(VIEW_MODES) --report $@
 
 $(VIEWS_DIR)/spex_scan_chains.txt: $(SCAN_CHAIN_REPORT) $(LAYOUT_DIR)/spex.v scripts/chain_order.py scripts/chain_map.py
 	@mkdir -p $(@D)
