@@ -428,3 +428,48 @@ the reasons given above. The control survivors are 93, 97 and 107 as before,
 and 100, a constant in the PRACH queue's push into ``entry_open``, which was
 not analysed with two places.
 
+
+PRACH open windows
+------------------
+
+Survivor 100 of M13 changes the constant index of ``push[i]`` in the logic of
+the PRACH queue's ``entry_open``, so that one descriptor place takes its open
+count on the other place's push, while every other field is loaded right. The
+open count matters only while a packet waits for its open, and no run set a
+PRACH open other than 0, although the interface allows any open up to the
+close (interface, queues and the transmit window). So the mutant is reachable,
+and ``r7_r9_occasion_cuts`` now drives it.
+
+The run holds egress while the PRACH queue fills with two packets, as before.
+PRACH_WINDOW now opens the first packet 128 ticks after its last write, and is
+rewritten before the first in-band bin of the second frame to open the second
+packet 96 ticks after its own. The first packet thus waits in place 0 with its
+open counting while the second is pushed into place 1, and the second opens
+only after the first has left. Each packet must start no earlier than 16
+cycles before its open, counted from the frame's last in-band bin (bin 1,187),
+and no later than 16 cycles after the later of its open, counted from the
+frame's last bin, and the cycle at which egress is free. The run also checks
+that the case is what it means to be: the second packet queued while the
+first waits, the second opening after the first has left, and a frame left in
+the FFT engine at the following core reset.
+
+The check was run against two copies of the RTL outside the repository, each
+with the change in the PRACH queue alone, for place 0 and for place 1:
+
+=================================  =======================  ==========================================
+Copy                               ``r7_r9_occasion_cuts``  First failure
+=================================  =======================  ==========================================
+RTL                                BENCH PASS               none; the packets start 2,058 and 1,537
+                                                            cycles after bin 1,187
+Place 0 loads on place 1's push    BENCH FAIL               the first packet, open 128 ticks, has not
+                                                            started by its latest cycle
+Place 1 loads on place 0's push    BENCH FAIL               the second packet, open 96 ticks, starts
+                                                            229 cycles before its earliest cycle
+=================================  =======================  ==========================================
+
+These are Verilator runs of the bench's own build. In the four-state
+simulator the run also passes on the RTL and fails on both copies: place 0's
+copy as above, and place 1's because its packet has not started by its latest
+cycle, since there the stale open count is larger. All eleven runs pass on the
+RTL in Verilator. The run grows from 1,048,463 to 1,048,645 cycles, and its time in that
+build from 13.9 to about 14.5 s.

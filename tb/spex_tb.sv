@@ -1628,6 +1628,7 @@ module spex_tb;
   bit          idle_check = 1'b0;
   int          idle_errors = 0;
   longint      prach_end_cycles [$];
+  longint      prach_start_cycles [$];
 
   function automatic string kind_name(int kind);
     case (kind)
@@ -1766,6 +1767,9 @@ module spex_tb;
           started[eg_kind]++;
           kind_start_cycle[eg_kind] = cycle;
         end
+        if (eg_kind == PRACH) begin
+          prach_start_cycles.push_back(cycle);
+        end
       end
 
       // Egress may idle only in the first three cycles after a packet is eligible
@@ -1858,6 +1862,7 @@ module spex_tb;
   int     fe_rx_stalls = 0;
   int     prach_frames_expected = 0;
   longint band_last_cycle [16];
+  longint frame_end_cycle [16];
 
   // Power window: one frame's in-band bins, with every other stream busy
   int     power_frame = -1;
@@ -1895,6 +1900,9 @@ module spex_tb;
       if (fe_rx_last) begin
         if (fe_rx_frame < prach_frames_expected) begin
           known_complete(PRACH, cycle);
+        end
+        if (fe_rx_frame < 16) begin
+          frame_end_cycle[fe_rx_frame] = cycle;
         end
         fe_rx_frame++;
         fe_rx_bin = 0;
@@ -2826,7 +2834,42 @@ module spex_tb;
   // Core reset in mid-occasion, with an FFT engine that is not reset
   //--------------------------------------------------------------------------
 
+  // Wait for the nth PRACH start on eg_* and hold it to its window. The last
+  // write is no earlier than bin 1,187 of the frame and no later than its last
+  // bin, and the open is counted in ticks from it.
+  localparam int PRACH_START_SLACK = 16;
+
+  task automatic expect_prach_start(int nth, int frame, int open_ticks, longint free_from);
+    longint earliest;
+    longint latest;
+    earliest = band_last_cycle[frame] + 16 * open_ticks - 16;
+    latest = frame_end_cycle[frame] + 16 * open_ticks;
+    if (free_from > latest) begin
+      latest = free_from;
+    end
+    latest += PRACH_START_SLACK;
+    waiting_for = $sformatf("PRACH start %0d on eg_*", nth);
+    while (prach_start_cycles.size() <= nth && cycle <= latest) begin
+      core_edge();
+    end
+    checks++;
+    if (prach_start_cycles.size() <= nth) begin
+      fail($sformatf("the PRACH packet of frame %0d, open %0d ticks, has not started by cycle %0d (bin 1,187 at %0d, egress free from %0d)",
+                     frame, open_ticks, latest, band_last_cycle[frame], free_from));
+    end else if (prach_start_cycles[nth] < earliest || prach_start_cycles[nth] > latest) begin
+      fail($sformatf("the PRACH packet of frame %0d, open %0d ticks, started at cycle %0d, expected %0d to %0d",
+                     frame, open_ticks, prach_start_cycles[nth], earliest, latest));
+    end else begin
+      $display("note %0d: the PRACH packet of frame %0d, open %0d ticks, started %0d cycles after bin 1,187",
+               cycle, frame, open_ticks, prach_start_cycles[nth] - band_last_cycle[frame]);
+    end
+  endtask
+
   task automatic test_occasion_cuts();
+    localparam int FIRST_OPEN = 128;
+    localparam int SECOND_OPEN = 96;
+    logic [31:0] prach_window;
+    longint egress_free;
     longint release_edge;
     int     stalls_before;
     int     occasion_end;
@@ -2851,6 +2894,11 @@ module spex_tb;
     // before its first slot start, which puts its own mark elsewhere.
     td_lead_antenna = num_antennas - 2;
     td_lead = 10 * 64;
+
+    // The first PRACH packet opens during the egress hold, after the second is
+    // queued behind it. The second opens only once the first has left.
+    prach_window = 32'(case_register(REG_PRACH_WINDOW));
+    reg_write(REG_PRACH_WINDOW, {prach_window[31:16], 16'(FIRST_OPEN)});
     mac_ready_mode = 2'd2;
     td_run = 1'b1;
 
@@ -2884,6 +2932,16 @@ module spex_tb;
       fail($sformatf("the bench could not start the SRS symbol at cycle %0d, to meet the PRACH lookup", symbol_cycle));
     end
 
+    // Set the second open before any in-band bin of frame 1
+    waiting_for = "the first frame back on fe_rx";
+    wait (fe_rx_frame >= 1);
+    reg_write(REG_PRACH_WINDOW, {prach_window[31:16], 16'(SECOND_OPEN)});
+    checks++;
+    if (fe_rx_frame != 1 || fe_rx_bin >= 349) begin
+      fail($sformatf("the second PRACH open was written at frame %0d bin %0d, after in-band bins of frame 1", fe_rx_frame,
+                     fe_rx_bin));
+    end
+
     // With egress held the PRACH queue fills after two packets, and only
     // then may fe_rx_ready fall
     waiting_for = "fe_rx_ready to fall with two PRACH packets queued";
@@ -2894,6 +2952,28 @@ module spex_tb;
     end
     core_wait(200);
     mac_ready_mode = 2'd0;
+
+    // Check each queued packet against its own open
+    expect_prach_start(0, 0, FIRST_OPEN, cycle);
+    waiting_for = "the first queued PRACH packet";
+    wait (received[PRACH] >= 1);
+    checks++;
+    if (prach_start_cycles[0] <= frame_end_cycle[1]) begin
+      fail("the test meant the second PRACH packet to be queued while the first waits for its open");
+    end
+    egress_free = eg_end_cycle + 1;
+    expect_prach_start(1, 1, SECOND_OPEN, egress_free);
+
+    // At two antennas the third frame, and so the release, comes a slot later
+    checks++;
+    if (band_last_cycle[1] + 16 * SECOND_OPEN - 16 <= egress_free) begin
+      if (fe_tx_frames_expected > num_antennas) begin
+        $display("note %0d: the second PRACH packet opened during the egress hold, so its start does not test its open",
+                 cycle);
+      end else begin
+        fail("the test meant the second PRACH packet to open after the first had left");
+      end
+    end
     waiting_for = "the two queued PRACH packets";
     wait (received[PRACH] >= 2);
     pusch_busy_entries = 2;
@@ -2909,6 +2989,10 @@ module spex_tb;
     end
     $display("note %0d: core reset with %0d frames in the engine, %0d returned, a PUSCH packet open",
              cycle, engine_frames_in, engine_frames_out);
+    checks++;
+    if (engine_frames_out >= engine_frames_in) begin
+      fail("the test meant a frame to be left in the FFT engine at the core reset");
+    end
     @(posedge core_clk);
     core_rst_n <= 1'b0;
     td_run = 1'b0;
@@ -2935,6 +3019,9 @@ module spex_tb;
     for (int kind = PRACH; kind <= PUSCH; kind++) begin
       received[kind] = 0;
     end
+
+    // The BIST cut needs the first packet on eg_* while frame 1 is on fe_tx_*
+    reg_write(REG_PRACH_WINDOW, prach_window);
 
     // The same occasion again from a fresh stream, cut this time by BIST
     engine_follows_reset = 1'b1;
