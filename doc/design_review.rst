@@ -277,8 +277,8 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
      - low
      - At four antennas the worst pin is still on an SRAM's edge, a leaf net
        that runs along the ring wall, and reads 52.7 ps (S5a). Smaller leaf
-       clusters (C5) cost hold margin, so the tree is unchanged. The release
-       layout (R7) reads 47.1 ps, at a register of ``bin_selector``. This
+       clusters (C5) cost hold margin, so the tree is unchanged. Release
+       1.1 (R7) reads 47.1 ps, at a register of ``bin_selector``. This
        margin still rests on the placement of each run.
      - the clocks checks of S5a and S7b and of the release runs of 1.0 and
        1.1
@@ -294,8 +294,9 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
        depth itself, set by the distance from the south-edge root, was not
        changed. R7 has 11,129 hold buffers, 3,135 of them from the ECO
        stage's repair of six failing ends, which stalled on one end with
-       no setup room and buffered passing ends meanwhile.
-     - runs C6, R6 and R7 in ``runs/four_antennas.rst``
+       no setup room and buffered passing ends meanwhile. The ECO now
+       leaves hold to setup-aware pads, and R8 has 7,995 hold buffers.
+     - runs C6, R6, R7 and R8 in ``runs/four_antennas.rst``
    * - L5
      - Two kinds of mutant survive every test: an adder term of the queue's
        read position that only an odd number of beats or a partial last beat
@@ -315,8 +316,9 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
      - ``flow/eco.tcl`` repairs setup, hold, slew, capacitance and fanout on
        the extracted routed layout, rerouting only the changed nets, and
        reports what it changed. ``make`` runs it between detailed route and
-       the final stage. It pads a hold miss only where the setup slack has
-       room for the pad.
+       the final stage. It repairs hold by padding a miss, only where the
+       setup slack has room for the pad.
      - R6 (nothing to fix), a scratch run with a raised hold uncertainty
-       that it repaired with no router violation, and R7 (seven hold misses
-       repaired, setup kept)
+       that it repaired with no router violation, R7 (seven hold misses
+       repaired by the resizer, setup kept) and R8 (one miss padded, five
+       left without setup room, which sign-off passes)

@@ -43,14 +43,14 @@ pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
 beside each model (``spex_slow_clock_arrival.txt`` and
-``spex_fast_clock_arrival.txt``). The release layout (R7) gives:
+``spex_fast_clock_arrival.txt``). The release layout (R8) gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
 ``core_clk``   382.06 ps           237.64 ps
-``reg_clk``    400.46 ps           239.02 ps
-``tck``        149.80 ps           89.74 ps
+``reg_clk``    400.44 ps           239.01 ps
+``tck``        149.82 ps           89.75 ps
 =============  ==================  ==================
 
 These arrivals are taken with an ideal edge at the clock pin. With the 20 ps
@@ -159,7 +159,7 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-The release layout (R7) has a die of 284.688 x 261.360 um, with its core of
+The release layout (R8) has a die of 284.688 x 261.360 um, with its core of
 280.368 x 257.040 um placed 2.16 um inside every edge. The ring row runs from
 x 34.56 to 137.40 um. The pins are placed as follows, with their centres
 measured from the die's lower left corner:
@@ -257,10 +257,18 @@ View                        How it is made                        What checks it
                             without taps and fillers              flush and BIST runs on the netlist
 ``spex_slow.spef``,         extraction of the routed wires in     read back for the model in its session;
 ``spex_fast.spef``          each corner's session                 sign-off extracts its own
-``constraints/``            the block's constraints of the modes  sign-off's timing checks of every mode
-                            ``func``, ``bist``, ``scan_shift``
-                            and ``scan_capture``, with the files
-                            that they source
+``constraints/``            one file for each mode, named         ``constraints_check.txt``, at every
+                            ``spex_MODE.sdc`` for ``func``,       ``make views``
+                            ``bist``, ``scan_shift`` and
+                            ``scan_capture``, written by the
+                            router from the block's own
+                            constraints with each port budget
+                            counted from one register's clock
+                            pin
+``constraints_check.txt``   the final layout timed with each      itself
+                            written file and with the block's
+                            own constraints, group by group and
+                            port by port
 ``spex_scan_chains.txt``    ``scripts/chain_order.py`` from the   the script traces every chain through the
                             stitching report and the final        netlist against the report; the scan
                             netlist                               flush simulation
@@ -273,12 +281,29 @@ View                        How it is made                        What checks it
 ASAP7 has one set of extraction rules, so the two SPEF files differ only in
 their session.
 
-Note that the constraints in ``constraints/`` are not self-contained. Every
-mode's top file sources ``/opt/signoff/sdc.tcl``, the block sign-off's helper,
-for ``at_mean_arrival``, which the port constraints call to place each budget
-at the mean clock arrival. To read the constraints at chip level, you need
-that helper on the same path, or constraints in which the arrivals are
-resolved to the figures of the clock arrival files above.
+The files in ``constraints/`` are self-contained. Each holds the clocks, case
+analysis, exceptions, derates, driving cells and loads of one mode as plain
+SDC commands, and sources no other file. The block's own constraints count
+every port budget from the mean clock arrival at the registers, which
+sign-off's helper measures on the layout. In the written files each budget
+counts instead from the clock pin of one register (``-reference_pin``), the
+register whose arrival lies nearest that mean at both SS and FF, so one file
+serves both corners. The files propagate their clocks, so you must time them
+with the block's parasitics. ``spex_slow.spef`` serves both corners.
+
+``make views`` times the final layout twice for each mode, once with the
+block's own constraints and once with the written file alone, with the same
+libraries and parasitics. It compares the required time, arrival and slack at
+every end of every path group, and the slacks at every port, at SS and at FF.
+The check fails on any difference over 0.0015 ps, on a missing or incomplete
+timing report, on a report line that it cannot read, and on a written file
+that sources another file or calls the helper. ``constraints_check.txt`` gives
+the ends and worst slack of each group with the largest change, and the
+register that each clock's budgets count from. On layout R8 no end and no
+port changed, in any mode or corner. Slew, capacitance and fanout are not
+compared, since the constraints set no such limits. Sign-off times each
+corner in a session of its own, so it may count a budget from another
+register than the file does.
 
 The timing models are written without the driving cells of the block's own
 constraints, so the chip's real drivers add their delay once. They leave out
@@ -287,7 +312,7 @@ an exception bounds (the resets and the crossings) is judged by the block's
 own sign-off, not by the model. They also leave out the clock uncertainty,
 which the chip adds at its own level. The macros have typical-corner views
 only, so every figure in the models that rests on a macro is an estimate.
-The models' ``area`` is the area of the block's cells and macros (38,147 um2
+The models' ``area`` is the area of the block's cells and macros (37,917 um2
 in the release layout), not that of its outline. Take the outline from the
 abstract, whose size is the die's.
 
@@ -316,26 +341,29 @@ without an arc, on an arc for a port that case analysis holds or that is
 unused, and on a mean arrival outside the model's clock tree paths. It reports
 the worst margin of every port group at each corner.
 
-On the views of the release layout (R7) all 2,172 arcs agree, 1,086 at each
+On the views of the release layout (R8) all 2,172 arcs agree, 1,086 at each
 corner. The worst margin of each check in every port group, over both
 corners, is:
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            164.5 (SS)       49.4 (FF)
-``uf_*``            206.8 (SS)       49.9 (FF)
-``fe_*``            57.9 (SS)        44.1 (FF)        226.1 (SS)       50.4 (FF)
-``cp_*``            138.5 (SS)       44.5 (FF)        208.8 (SS)       96.7 (FF)
-``pu_*``            85.6 (SS)        51.9 (FF)        226.6 (SS)       92.7 (FF)
-``eg_*``            36.8 (SS)        30.4 (FF)        129.4 (SS)       36.7 (FF)
-``csr_*``           242.7 (SS)       89.4 (FF)        588.6 (SS)       54.1 (FF)
+``td_*``            164.5 (SS)       41.2 (FF)
+``uf_*``            209.3 (SS)       39.3 (FF)
+``fe_*``            57.6 (SS)        44.1 (FF)        226.1 (SS)       50.4 (FF)
+``cp_*``            158.2 (SS)       43.5 (FF)        209.6 (SS)       96.3 (FF)
+``pu_*``            88.0 (SS)        44.4 (FF)        226.6 (SS)       92.7 (FF)
+``eg_*``            47.0 (SS)        28.4 (FF)        129.4 (SS)       36.8 (FF)
+``csr_*``           242.7 (SS)       88.4 (FF)        588.6 (SS)       54.1 (FF)
 ``tms``, ``tdi``    9,636.2 (SS)     45.2 (FF)
 ``tdo``                                               4,758.8 (SS)     10,079.8 (FF)
-``scan_*``          141.4 (SS)       44.0 (FF)        176.5 (SS)       51.6 (FF)
+``scan_*``          165.2 (SS)       35.8 (FF)        176.5 (SS)       51.6 (FF)
 ==================  ===============  ===============  ===============  ===============
 
-The margins are in ps. The tightest are all on ``eg_*``: ``eg_tready`` hold at
-FF (30.4 ps), the early output of ``eg_tdata[63]`` at FF (36.7 ps) and
-``eg_tready`` setup at SS (36.8 ps). The file ``port_timing.txt`` among the
+The margins are in ps. The tightest are ``eg_tready`` hold at FF (28.4 ps),
+``scan_in[15]`` hold at FF (35.8 ps) and the early output of ``eg_tdata[63]``
+at FF (36.8 ps). Against R7 the input hold margins fell by up to 10.6 ps
+(``uf_*``), because R8 has none of the hold buffers that the ECO's hold
+repair put in front of passing ends in R7, and ``eg_tready`` setup rose from
+36.8 to 47.0 ps. The file ``port_timing.txt`` among the
 views gives the margin of every arc.

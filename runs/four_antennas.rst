@@ -3,9 +3,9 @@ Layout at four antennas
 
 The block went back to the four antennas of the plan. This record covers the
 first four-antenna layout (R5) with its partial sign-off, the clock trunk trial
-(C6), the layout of the smaller PRACH queue (R6) and that of its two
-descriptor places (R7). Every run used the flow's
-fixed thread counts, 4 up to stitching and 8 from the tree on.
+(C6), the layout of the smaller PRACH queue (R6), that of its two descriptor
+places (R7), and R7 with the ECO's hold left to pads (R8). Every run used the
+flow's fixed thread counts, 4 up to stitching and 8 from the tree on.
 
 Netlists:
 
@@ -237,9 +237,51 @@ ECO changes      3,135 added,  1 added
                  72 resized
 ===============  ============  ============
 
-E1 was judged by the slack check alone. The clocks, drop, DRC, LVS and the
-other checks were not run on it, so it is not the release layout, and the
-ECO stage keeps its hold repair.
+E1 was judged by the slack check alone, so it did not replace R7 as the
+release layout of release 1.1.
+
+Layout R8
+---------
+
+Commit a612667 takes the resizer's hold repair out of the ECO stage, as E1
+did. Hold misses after routing are then only padded, and only where setup has
+room. The stages up to detailed routing are unchanged, and the layout rebuilt
+from R7's routed database is byte for byte E1's (DEF sha256 ``f547a28e``).
+The ECO's report on the extracted routed layout, before and after:
+
+.. code-block:: text
+
+   Scene                  Setup   Ends      Hold   Ends
+   fast                  129.79      0     -3.78      1    before
+   scan_shift_fast       812.07      0     -5.01      6    before
+   fast                  129.79      0      0.86      0    after
+   scan_shift_fast       812.07      0     -0.37      5    after
+   Hold misses padded: 1
+   Hold misses left unpadded, for want of setup slack: 5
+     u_egress_scheduler.flow[0,1,3,4,5]$_DFFE_PP_/D    setup slack 27.2 to 30.0 ps
+
+The five ends left are ``eg_tready`` into the egress scheduler at FF in the
+scan modes. The flow reads them at -0.37 ps with both corners loaded in one
+session. Sign-off, which times one corner at a time, reads +5.6 ps as the
+worst hold of the layout (S8a).
+
+====================  ========  ========  ==========  ============
+Figure                R7        R8        Limit       Source
+====================  ========  ========  ==========  ============
+Setup, sign-off       +9.9 ps   +19.0 ps  0           S8a
+Hold, sign-off        +5.5 ps   +5.6 ps   0           S8a
+Electrical            pass      pass      --          S8a
+Hold buffers          11,129    7,995     --          clock report
+ECO cells added       3,135     1         --          ECO report
+Liberty area, SS      38,147    37,917    --          ``make views``
+Port arcs in budget   2,172     2,172     all         ``make views``
+====================  ========  ========  ==========  ============
+
+S8a ran sign-off's slack and electrical checks on R8 (84 of 84 and 25 of 25
+items passed, 15 minutes with ``-j 4``). The clock trees are R7's, since no
+stage before the ECO changed. The clock tree report of ``6_final`` counts
+7,995 hold buffers, 7,994 from the repairs of the earlier stages and one pad. The whole sign-off of R8 is
+the release run of release 1.2 in ``release.rst``.
 
 S7a ran sign-off's slack and electrical checks on the layout of the first ECO
 (slack failed as above, electrical passed), and S7b its slack and clocks
