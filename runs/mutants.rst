@@ -23,6 +23,7 @@ M10    04d9727  default  23 of 30    15 of 20    1,314 s, four antennas
 M11    db195d5  default  23 of 30    16 of 20    1,601 s, four antennas, beside the release run
 M12    af4b9ae  default  24 of 30    16 of 20    1,454 s on three cores, four antennas
 M13    bd565cf  default  26 of 30    16 of 20    1,155 s on four cores, four antennas
+M14    fba4dc9  default  26 of 30    17 of 20    778 s in CI on a fresh clone, four antennas
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -471,5 +472,11 @@ These are Verilator runs of the bench's own build. In the four-state
 simulator the run also passes on the RTL and fails on both copies: place 0's
 copy as above, and place 1's because its packet has not started by its latest
 cycle, since there the stale open count is larger. All eleven runs pass on the
-RTL in Verilator. The run grows from 1,048,463 to 1,048,645 cycles, and its time in that
-build from 13.9 to about 14.5 s.
+RTL in Verilator. The run grows from 1,048,463 to 1,048,645 cycles, and its
+time in that build from 13.9 to about 14.5 s.
+
+M14, sign-off's mutant check in a CI run of commit fba4dc9 on a fresh clone,
+caught mutant 100 and 17 of 20 in control logic. Its survivors are M13's
+without 100: 2, 11, 16 and 17 over all modules, 93, 97 and 107 in control
+logic.
+
