@@ -1,6 +1,98 @@
 Release run
 ===========
 
+Release 1.2 is commit fba4dc9. The release run was ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
+project's own checkout, with an empty build folder. It rebuilt synthesis and
+every layout stage (the routed DEF is byte for byte that of R8, sha256
+``f547a28e``), wrote the hand-off views, ran the project's checks and the
+whole sign-off, and took 6,727 s: 23 minutes to GDS, views, project checks
+and netlist simulations, with a CI run beside it for the first 13 minutes,
+and 89 minutes of sign-off, most of it in the exceptions, constraints, SDC
+and clocks checks. It
+wrote ``runs/signoff.csv``. The verdict is SIGNOFF PASS.
+
+Release 1.2 differs from 1.1 in three ways: the ECO stage leaves hold to
+setup-aware pads (layout R8), the hand-off constraints are written resolved
+and checked against the block's own, and the bench holds the PRACH packets
+to non-zero opens, which catches control mutant 100.
+
+Project checks
+--------------
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass (outline, orientation, 560 pins on their edges,
+                            layers, chains)
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+SLVT share                  3.18% synthesized, 1.92% final (at most 28%)
+Four-state reset check      every control output known after reset
+View constraints            four modes time alike, 229,562 to 229,650 ends and
+                            1,104 to 1,106 port slacks each, no change
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Scan flush                  16 chains of 1,756 to 1,757 flops, 28,107 in all,
+                            7 lockup latches, 2,029 shifts at 5 ns, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``, 20,496 cycles
+BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
+                            only its fail bit set, 8 of 8 compares
+==========================  ====================================================
+
+Sign-off
+--------
+
+::
+
+    PASS  equiv        6 of 6 items passed, 351 s
+    PASS  bench        17 of 17 items passed, 504 s
+    PASS  slack        84 of 84 items passed, 1991 s
+    PASS  ir           2 of 2 items passed, 3686 s
+        1.4533 % (at most 2.4), 10.2 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.96)
+        1.6189 % (at most 2.4), 11.3 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.576)
+    PASS  drc          3 of 3 items passed, 3891 s
+    PASS  mutants      2 of 2 items passed, 4246 s
+        86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+        85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    PASS  clocks       38 of 38 items passed, 5328 s
+        47.114 ps (at most 60), u_bin_selector.re[1][32]$_DFFE_PP_/CLK; 0 of 28217 pins over
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS spex: 28 passed; not applicable: frozen, antenna, rebuilt,
+        levels, faults, record
+
+=====================  ==============  ==============  ==============
+Figure                 Release 1.2     Release 1.1     Limit
+=====================  ==============  ==============  ==============
+Setup slack, SS        +19.0 ps        +9.9 ps         0
+Hold slack             +5.6 ps         +5.5 ps         0
+Clock slew at TT       47.1 ps         47.1 ps         60 ps
+Port skew              17.6 ps         17.6 ps         44.4 ps
+Clock latency          407 ps          407 ps          --
+IR drop VDD, VSS       1.45%, 1.62%    1.45%, 1.62%    2.4%
+Power                  116.0 mW        116.2 mW        --
+Cell area              20,029 um2      20,260 um2      --
+Die                    74,406 um2      74,406 um2      77,000 um2
+Utilization            53.3%           53.7%           54%
+Synthesized cells      109,134         109,134         147,000
+Mutants                26 of 30,       26 of 30,       26 of 30,
+                       17 of 20        16 of 20        14 of 20
+Bench time             38.8 s          36.0 s          40 s
+DRC, router            0, 0            0, 0            0
+=====================  ==============  ==============  ==============
+
+The block is signed off at this commit. The lock passed in this clone.
+Coverage was 99.7% of lines and 98.9% of branches. The bench's simulations
+took 38.8 s together in sign-off's build, 2.8 s more than in release 1.1 for
+182 more simulated cycles, so most of the rise is the machine's load, and the
+margin to 40 s is small.
+
+CI (``.ci/run``) ran on a fresh clone of the release commit with an empty home
+folder, beside the release run's synthesis and layout, and passed in 782 s.
+Its mutant check is M14 of ``mutants.rst``.
+
+Release 1.1
+-----------
+
 Release 1.1 is commit 23e0a9d. The release run was ``make signoff
 SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
 project's own checkout, with an empty build folder. It rebuilt synthesis and
@@ -8,10 +100,10 @@ every layout stage (the routed DEF and the netlist are byte for byte those of
 R7), wrote the hand-off views, ran the project's checks and the whole
 sign-off, and took 7,574 s: 17 minutes to GDS, 2 minutes for views, checks
 and netlist simulations, and 107 minutes of sign-off, most of it in the
-clocks check. It wrote ``runs/signoff.csv``. The verdict is SIGNOFF PASS.
+clocks check. The verdict was SIGNOFF PASS.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ==========================  ====================================================
 Check                       Result
@@ -31,7 +123,7 @@ BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
 ==========================  ====================================================
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 

@@ -123,6 +123,7 @@ R6    e5aa852    N7       final         +11.7   0       +3.7    0         0    2
 R7    e8ec62a    N8       clock tree    +12.6   0       +10.0   --        --   20,053     --
 R7    e8ec62a    N8       global route  +9.0    0       +5.0    0         --   20,310     --
 R7    e8ec62a    N8       final         +9.4    0       -0.3    0         0    20,541     53.7%
+R8    a612667    N8       final         +19.1   0       -0.4    0         0    20,310     53.3%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -134,5 +135,8 @@ sign-off (S3). ``four_antennas.rst`` records R5, R6 and R7 at four antennas
 (netlists N6 to N8 listed there) and the clock trunk trial C6, which ran
 from R5's placement with commit 930fccc's tree. R7's final hold of -0.3 ps
 is the flow's reading in the scan shift mode at FF, where sign-off reads
-+5.5 ps.
++5.5 ps. R8 is R7's routed database through the ECO stage without the
+resizer's hold repair, so its earlier stages are R7's, and its final hold of
+-0.4 ps, the flow's reading at five ``eg_tready`` ends, is +5.6 ps in
+sign-off.
 
