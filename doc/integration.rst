@@ -312,9 +312,10 @@ an exception bounds (the resets and the crossings) is judged by the block's
 own sign-off, not by the model. They also leave out the clock uncertainty,
 which the chip adds at its own level. The macros have typical-corner views
 only, so every figure in the models that rests on a macro is an estimate.
-The models' ``area`` is the area of the block's cells and macros (37,917 um2
-in the release layout), not that of its outline. Take the outline from the
-abstract, whose size is the die's.
+The models' ``area`` is the outline's (the die, as in the abstract).
+``flow/views.tcl`` sets it after writing each model, in place of the cells'
+and macros' area that the model writer gives, and stops if the model has no
+single area attribute.
 
 Port check of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -55,7 +55,24 @@ foreach clock {core_clk reg_clk tck} {
 close $arrival_file
 
 # Write the timing model, and the abstract once
-write_timing_model -library_name ${top}_$corner [file join $view_dir ${top}_$corner.lib]
+set model_file [file join $view_dir ${top}_$corner.lib]
+write_timing_model -library_name ${top}_$corner $model_file
+
+# Give the model the outline's area. The model writes that of the cells and
+# macros, which a chip's floorplan would take for the block's footprint.
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set die_area [expr {double([$die dx]) * [$die dy] / $micron / $micron}]
+set model [open $model_file]
+set text [read $model]
+close $model
+if {[regsub -all -line {^(\s*area\s*:\s*)[0-9.eE+-]+(\s*;)} $text "\\1[format %.3f $die_area]\\2" text] != 1} {
+  error "the model $model_file has no single area attribute to set"
+}
+set model [open $model_file w]
+puts -nonewline $model $text
+close $model
+puts [format "Model area set to the outline's %.3f um2" $die_area]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $view_dir $top.lef]
 }
