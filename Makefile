@@ -114,7 +114,8 @@ routed-picture: $(LAYOUT_DIR)/6_final.odb
 # The hand-off views beside the router's: the final netlist and GDS, the
 # resolved constraints held against the modes' own, the scan chain order, the
 # BIST sequence, and the timing models held against the port budgets
-SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.txt
+SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains_cts.txt
+$(LAYOUT_DIR)/reports/scan_chains_cts.txt: $(LAYOUT_DIR)/4_cts.odb
 
 views: $(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds $(VIEW_SDCS) $(VIEWS_DIR)/constraints_check.txt \
   $(VIEWS_DIR)/spex_scan_chains.txt $(VIEWS_DIR)/spex_bist.svf $(VIEWS_DIR)/port_timing.txt

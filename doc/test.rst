@@ -44,6 +44,13 @@ strip of the block, west to east, so that chain 0 lies at the west edge. A
 chain runs north and back south through its strip, with the core-tree flops
 first and the register-port flops last, so that it passes between the two
 clock trees at most once. A ``DLLx1`` lockup latch sits at that passage.
+Once the clock tree is built, each chain's run on one tree is regrouped so
+that the flops on one leaf buffer of the tree follow each other, with the
+leaves in the order in which the stitched chain reached them. A shift from
+one flop to the next then crosses between leaves only where the leaf
+changes, which keeps the skew off most shift paths. The chain keeps its
+flops and its lockup latch, so the lengths and inversions are those of the
+stitching.
 The TAP's flops and the lockup latches are not scanned. The lengths and
 latches below are those of the release layout (R7), as its chain order file
 and stitching report give them.
@@ -143,7 +150,7 @@ Flush
 
 The netlist simulation shifts a pseudo-random pattern through every chain
 (``make scan-sim``, bench ``tb/scan_flush_tb.sv``). Before the run,
-``scripts/chain_map.py`` turns the stitching report into the chain lengths,
+``scripts/chain_map.py`` turns the chain report of the clock tree stage into the chain lengths,
 the position of every flop and the flop behind every lockup latch. The bench
 holds the pins as in the table above, runs ``test_clk`` at 5 ns, and drives
 ``scan_in`` and samples ``scan_out`` at each falling edge.
@@ -162,7 +169,7 @@ ATPG pattern is applied.
 Chain order file
 ~~~~~~~~~~~~~~~~
 
-``make views`` runs ``scripts/chain_order.py`` on the stitching report and the
+``make views`` runs ``scripts/chain_order.py`` on the clock tree stage's chain report and the
 final netlist. The script follows every chain through the netlist from its
 ``scan_in`` pin to its ``scan_out`` pin, across buffers, inverters and lockup
 latches. It fails if the netlist and the report disagree on any flop or

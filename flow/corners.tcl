@@ -28,6 +28,7 @@ set clock_delay_limit 20
 
 # Timing repair
 set hold_margin 10
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_pad_cell BUFx2_ASAP7_75t_R
 set hold_pad_rounds 6
 
@@ -133,6 +134,17 @@ proc report_scenes {stage} {
     }
   }
   close $summary
+}
+
+# Repair hold with the RVT delay cells too, which the platform's bar on small
+# drives also takes out. They add more delay a cell than buffers, but are
+# freed only here: as buffers on a net of several loads they broke the slew
+# limit.
+proc repair_hold {args} {
+  global hold_delay_cells
+  unset_dont_use $hold_delay_cells
+  repair_timing -hold {*}$args
+  set_dont_use $hold_delay_cells
 }
 
 # Pad the hold misses that repair_timing leaves (RSZ-0064) with a delay cell

@@ -128,6 +128,10 @@ foreach entry $hung_macros {
   puts "SRAM [$inst getName] on [$leaf getName]"
 }
 
+# Regroup the scan chains by clock leaf, and report their new order
+source [file join [file dirname [info script]] scan_reorder.tcl]
+reorder_scan_chains [file join $report_dir scan_chains.txt] [file join $report_dir scan_chains_cts.txt]
+
 # Delay the earlier of the two trees at its root until its registers' mean
 # arrival at the slow corner matches the other's. Paths between core_clk and
 # reg_clk are timed as one synchronous pair, and in the scan modes test_clk
@@ -188,7 +192,8 @@ report_scenes cts_tree
 
 # Repair slew and load, then setup and hold in every scene
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+repair_hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

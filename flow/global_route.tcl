@@ -12,9 +12,13 @@ global_route -congestion_report_file [file join $report_dir congestion.rpt] -ver
 estimate_parasitics -global_routing
 report_scenes global_route_before_repair
 
-# Repair on the routes, then legalize and route the moved cells again
+# Repair on the routes, then legalize and route the moved cells again. Hold
+# repair pads only the ends under the margin. By default it also keeps slack
+# in hand at ends that meet it, which took about 4,000 buffers, most on scan
+# shift paths, for 131 failing ends.
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup
+repair_hold -hold_margin $hold_margin -hold_missed_only
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $report_dir congestion_repaired.rpt]
