@@ -46,7 +46,7 @@ $(LAYOUT_DIR)/3_place.odb: $(call hashed,flow/scan_stitch.tcl $(LAYOUT_COMMON) $
 # Clock tree, routing and the final views, at the slow and fast corners of every mode
 ROUTED_COMMON := flow/corners.tcl $(LAYOUT_COMMON)
 
-$(LAYOUT_DIR)/4_cts.odb: $(call hashed,flow/cts.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/3_place.odb)
+$(LAYOUT_DIR)/4_cts.odb: $(call hashed,flow/cts.tcl flow/scan_reorder.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/3_place.odb)
 	$(call layout_stage,cts)
 
 $(LAYOUT_DIR)/5_1_grt.odb: $(call hashed,flow/global_route.tcl $(ROUTED_COMMON) $(LAYOUT_DIR)/4_cts.odb)
