@@ -290,13 +290,20 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
      - ``make clock-report`` gives each tree's insertion, skew, buffers and
        levels in every mode and corner, and the hold buffers of the layout.
        The trunks are routed at double width and spacing (C6: skew at SS
-       42.0 to 34.7 ps, hold buffers 8,702 to 7,466 on one placement). The
-       depth itself, set by the distance from the south-edge root, was not
-       changed. R7 has 11,129 hold buffers, 3,135 of them from the ECO
-       stage's repair of six failing ends, which stalled on one end with
-       no setup room and buffered passing ends meanwhile. The ECO now
-       leaves hold to setup-aware pads, and R8 has 7,995 hold buffers.
-     - runs C6, R6, R7 and R8 in ``runs/four_antennas.rst``
+       42.0 to 34.7 ps, hold buffers 8,702 to 7,466 on one placement). R7
+       has 11,129 hold buffers, 3,135 of them from the ECO stage's repair
+       of six failing ends, which stalled on one end with no setup room and
+       buffered passing ends meanwhile. The ECO now leaves hold to
+       setup-aware pads, and R8 has 7,995 hold buffers. A looser skew limit
+       or slew aim took about 35 ps off the trees' mean arrival (C8, C10),
+       but saved only 65 hold buffers (R9), because 4,850 of R8's hold
+       buffers pad scan shift paths between flops on two leaves of the tree,
+       whose need comes from skew, not from insertion delay. R12 regroups the
+       chains by clock leaf after the tree, lets hold repair (and only hold
+       repair) use the RVT delay cells, and has the route stage pad only the
+       ends under its margin: 1,811 hold buffers.
+     - runs C6, R6, R7 and R8 in ``runs/four_antennas.rst``, C7 to C10 and
+       R9 to R12 in ``runs/clock_tree.rst``, and the release run of R12
    * - L5
      - Two kinds of mutant survive every test: an adder term of the queue's
        read position that only an odd number of beats or a partial last beat

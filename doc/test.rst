@@ -52,8 +52,8 @@ changes, which keeps the skew off most shift paths. The chain keeps its
 flops and its lockup latch, so the lengths and inversions are those of the
 stitching.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of the release layout (R7), as its chain order file
-and stitching report give them.
+latches below are those of the release layout (R12), as its chain order
+file gives them.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``
@@ -78,10 +78,10 @@ so the flop behind it sees new data only after the falling edge of
 =====  ========  ==========================================  =====================================================
 Chain  Position  Flop ahead (core tree)                      Flop behind (register-port tree)
 =====  ========  ==========================================  =====================================================
-6      1,740     ``u_descriptor_table.tag[120][0]``          ``u_csr.read_addr[6]``
+6      1,740     ``u_descriptor_table.tag[108][3]``          ``u_csr.read_addr[6]``
 7      1,728     ``u_descriptor_table.compare_data[32]``     ``u_csr.csr_rdata[17]``
-8      1,717     ``u_descriptor_table.compare_data[29]``     ``u_csr.wdata_q[22]``
-9      1,625     ``u_descriptor_table.compare_data[7]``      ``u_csr.g_word[37].g_table.g_lane[1].g_byte.byte_q[5]``
+8      1,717     ``u_descriptor_table.tag[70][20]``          ``u_csr.wdata_q[22]``
+9      1,625     ``u_descriptor_table.compare_data[36]``     ``u_csr.g_word[37].g_table.g_lane[1].g_byte.byte_q[5]``
 10     1,268     ``u_srs_extractor.next_desc[7]``            ``u_csr.csr_rdata[21]``
 11     1,229     ``u_pusch_ingress.in_keep[1]``              ``u_csr.g_word[43].g_table.g_lane[3].g_byte.byte_q[5]``
 12     1,735     ``u_pusch_ingress.in_data[12]``             ``u_csr.g_word[19].g_table.g_lane[2].g_byte.byte_q[6]``
@@ -181,7 +181,7 @@ for each chain and one for each element:
 
    chain 6 scan_in[6] scan_out[6] 1757 1 core reg inverted
    ...
-   6 1739 flop u_descriptor_table.tag[120][0]$_DFFE_PP_ core inverted true
+   6 1739 flop u_descriptor_table.tag[108][3]$_DFFE_PP_ core inverted true
    6 1740 lockup scan_lockup_6_1740 core-reg - -
    6 1740 flop u_csr.read_addr[6]$_DFFE_PP_ reg true inverted
 
@@ -370,7 +370,7 @@ cell models that have no delay. It also replays a second SVF, written in the
 same way for a descriptor table with bit 5 of its read data stuck at 1,
 against a netlist whose ``fakeram7_128x64`` model has that fault. The
 release run's netlist simulations gave these results on the netlist of the
-release layout (R7):
+release layout (R12):
 
 ===================  ==============  ==============  ==================  ======
 Run                  Expected        Read            Fail bit set        Result

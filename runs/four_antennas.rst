@@ -265,6 +265,22 @@ scan modes. The flow reads them at -0.37 ps with both corners loaded in one
 session. Sign-off, which times one corner at a time, reads +5.6 ps as the
 worst hold of the layout (S8a).
 
+Probe P8 timed the same routed R8 database in sessions with the fast
+libraries alone, each with one mode's constraints and the same extraction,
+and read the same ends at +6.54 ps (func) and +3.40 ps (scan_shift), all
+met:
+
+.. code-block:: text
+
+   u_egress_scheduler.flow[1]$_DFFE_PP_/D  274.11  280.65   6.54 (MET)   func, FF only
+   u_egress_scheduler.flow[1]$_DFFE_PP_/D  276.69  280.09   3.40 (MET)   scan_shift, FF only
+
+So at least 3.8 ps of the gap between the flow's -0.37 ps and sign-off's
++5.6 ps comes from loading both corners in one session. Which part of the
+timer's two-corner state causes it, and the remaining 2.2 ps, were not
+traced. The flow's reading of these ends is pessimistic, so leaving them
+unpadded stands.
+
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source
 ====================  ========  ========  ==========  ============
