@@ -369,14 +369,33 @@ Packets wait in three queues: PRACH, SRS and PUSCH. Each holds 4 KiB (256
 rows of two beats). The SRS and PUSCH queues hold at most 16 packets, and the
 PRACH queue four, since its rows hold only two whole PRACH packets. A queue is
 full when a beat finds no free row or a packet's last beat finds its packet
-limit reached. A packet becomes a
-candidate for egress when its last beat is in the queue. Its transmit window
-is set then, from the time T of that last write and the window register of its
-kind (PRACH_WINDOW, SRS_WINDOW, or PUSCH_WINDOW of its symbol):
-the packet may start when ``T + open <= now <= T + close``. Time counts in
-ticks of 16 core cycles (14.2 ns) on a 16-bit counter that wraps, and times are
-compared modulo 2^16, so ``close`` must be at most 32,767 ticks (0.466 ms) and
-``open`` at most ``close``.
+limit reached. A packet becomes a candidate for egress when its last beat is
+in the queue, at time T, and it may start when ``T + open <= now <= T +
+close``. Time counts in ticks of 16 core cycles (14.2 ns) on a 16-bit counter
+that wraps, and times are compared modulo 2^16, so ``close`` must be at most
+32,767 ticks (0.466 ms) and ``open`` at most ``close``.
+
+The block takes ``open`` and ``close`` earlier than T, from the window
+register of the packet's kind as it stands when the packet is begun:
+
+=======  ======================  ================================================
+Kind     Register                Taken when
+=======  ======================  ================================================
+PRACH    PRACH_WINDOW            the packet's header is built, about 5 cycles
+                                 after bin 360, the last bin of its first PRB,
+                                 is taken on ``fe_rx_*``
+SRS      SRS_WINDOW              the packet's header is built, about 18 cycles
+                                 after the last RE of its first PRB is taken on
+                                 ``uf_*``
+PUSCH    PUSCH_WINDOW of the     the packet's symbol is read, one cycle after its
+         packet's symbol         second beat (bytes 8 to 15) is taken on ``pu_*``
+=======  ======================  ================================================
+
+A write that takes effect before that point reaches the packet, and a later
+one reaches only the packets begun after it, even while the packet's last
+beat is still to come. To set the window of a packet, write the register
+before bin 349 of its frame (PRACH), before the first RE of its first PRB
+(SRS) or before its second beat (PUSCH).
 
 In every cycle the head packet of each queue is a candidate. A candidate whose
 window is open is eligible. Egress starts the eligible candidate with the least

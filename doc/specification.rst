@@ -346,9 +346,11 @@ PUSCH packets are forwarded unchanged, up to 2,048 bytes.
 Egress
 ------
 
-A packet becomes a candidate when its last beat is in its queue. At that time
-T its transmit window is set from the window register of its kind, and it may
-start while ``T + open <= now <= T + close``, in ticks of 16 cycles. In every
+A packet becomes a candidate when its last beat is in its queue, at time T,
+and it may start while ``T + open <= now <= T + close``, in ticks of 16
+cycles. Its ``open`` and ``close`` come from the window register of its kind
+as it stands when the packet is begun (the header of a PRACH or SRS packet,
+the symbol of a PUSCH packet), which the interface document gives exactly. In every
 cycle the head of each queue is a candidate, and the scheduler starts the
 eligible candidate with the least slack (``T + close - now``).
 

@@ -145,10 +145,10 @@ module spex_tb;
   logic [31:0] csr_rdata;
   logic [1:0]  csr_rresp;
 
-  // Inputs reach the block a little after each edge, as from a neighbour's
-  // flops, so that no simulator lets the block take a value driven at the
-  // same edge through its clock muxes and gates
-  localparam real INPUT_DELAY = 0.05;
+  // Inputs reach the block at the falling edge, half a cycle after they are
+  // driven, so that no simulator lets the block take a value driven at the
+  // same rising edge through its clock muxes and gates. Passing them there
+  // rather than just after the rising edge saves a time step in every cycle.
   logic late_core_rst_n = '0;
   logic late_reg_rst_n = '0;
   logic late_td_valid = '0;
@@ -372,10 +372,9 @@ module spex_tb;
       cycle++;
       core_clk = 1'b1;
       reg_clk = !reg_clk;
-      #(INPUT_DELAY);
-      pass_inputs();
-      #(period_ns / 2.0 - INPUT_DELAY);
+      #(period_ns / 2.0);
       core_clk = 1'b0;
+      pass_inputs();
     end
   end
 
@@ -417,10 +416,11 @@ module spex_tb;
     $finish;
   endtask
 
-  // Wake after an edge once every process of that edge has acted
+  // Wake after an edge once every process of that edge has acted and its
+  // inputs have passed to the block
   task automatic core_edge();
     @(posedge core_clk);
-    #(period_ns / 4.0);
+    @(negedge core_clk);
   endtask
 
   task automatic core_wait(int count);
@@ -518,6 +518,19 @@ module spex_tb;
     return word;
   endfunction
 
+  // An uplink FFT symbol as the case files give it, played with no wait
+  function automatic logic [63:0] symbol_word(int slot_number, int symbol, int antenna, int seed_value);
+    logic [63:0] word;
+    word = '0;
+    word[59:52] = 8'(slot_number / 20);
+    word[51:48] = 4'((slot_number % 20) / 2);
+    word[47] = 1'(slot_number % 2);
+    word[46:43] = 4'(symbol);
+    word[42:40] = 3'(antenna);
+    word[31:0] = 32'(seed_value);
+    return word;
+  endfunction
+
   //--------------------------------------------------------------------------
   // AXI4-Lite master on reg_clk
   //--------------------------------------------------------------------------
@@ -538,7 +551,7 @@ module spex_tb;
   // rising edge, whichever order a simulator runs the processes of an edge in
   task automatic reg_sample();
     @(negedge reg_clk);
-    #(period_ns / 4.0);
+    @(negedge core_clk);
   endtask
 
   task automatic csr_write(input logic [11:0] address, input logic [31:0] data,
@@ -1232,6 +1245,13 @@ module spex_tb;
   int td_lead = 0;
   int td_lead_antenna = 0;
 
+  // Samples that one antenna sends next, alone, on from its own count
+  int td_solo = 0;
+  int td_solo_antenna = 0;
+
+  // Samples after which an antenna leaves its turns to the others
+  int td_share [MAX_ANTENNAS] = '{default: 32'h7FFF_FFFF};
+
   // Cycle on td_* of the last sample of antenna 0's first group in a slot
   int     td_group_ends = 0;
   longint td_group_end_cycle = 0;
@@ -1240,8 +1260,21 @@ module spex_tb;
     for (int a = 0; a < MAX_ANTENNAS; a++) begin
       td_count[a] = 0;
       td_slots[a] = 0;
+      td_share[a] = 32'h7FFF_FFFF;
     end
     td_next = 0;
+  endfunction
+
+  // Count of the antenna furthest behind among those still sending
+  function automatic int td_trailing();
+    int least;
+    least = td_count[0];
+    for (int a = 1; a < num_antennas; a++) begin
+      if (td_count[a] < td_share[a] && td_count[a] < least) begin
+        least = td_count[a];
+      end
+    end
+    return least;
   endfunction
 
   always @(posedge core_clk) begin
@@ -1271,12 +1304,21 @@ module spex_tb;
       td_slot <= 1'(slot_number % 2);
       td_lead--;
     end else if (td_run) begin
-      antenna = td_next;
-      td_next = (td_next + 1) % num_antennas;
+      if (td_solo > 0) begin
+        antenna = td_solo_antenna;
+        td_solo--;
+      end else begin
+        // Pass over antennas that have sent their share
+        for (int k = 0; k < num_antennas && td_count[td_next] >= td_share[td_next]; k++) begin
+          td_next = (td_next + 1) % num_antennas;
+        end
+        antenna = td_next;
+        td_next = (td_next + 1) % num_antennas;
 
-      // Give the turn of an antenna that trails too little to antenna 0
-      if (td_count[antenna] + td_lag * antenna > td_count[0]) begin
-        antenna = 0;
+        // Give the turn of an antenna that trails too little to antenna 0
+        if (td_count[antenna] + td_lag * antenna > td_count[0]) begin
+          antenna = 0;
+        end
       end
       index = td_count[antenna];
       start = index >= td_pre_samples && (index - td_pre_samples) % SLOT_SAMPLES == 0;
@@ -2239,7 +2281,7 @@ module spex_tb;
 
     // trst_n stops a running BIST and releases the core
     bist_control(1'b1, 1'b1);
-    core_wait(5000);
+    core_wait(1000);
     trst_n <= 1'b0;
     #(20.0);
     trst_n <= 1'b1;
@@ -2834,6 +2876,12 @@ module spex_tb;
   // Core reset in mid-occasion, with an FFT engine that is not reset
   //--------------------------------------------------------------------------
 
+  function automatic void limit_unread_antennas();
+    for (int a = 3; a < num_antennas; a++) begin
+      td_share[a] = 16 * 64;
+    end
+  endfunction
+
   // Wait for the nth PRACH start on eg_* and hold it to its window. The last
   // write is no earlier than bin 1,187 of the frame and no later than its last
   // bin, and the open is counted in ticks from it.
@@ -2895,6 +2943,11 @@ module spex_tb;
     td_lead_antenna = num_antennas - 2;
     td_lead = 10 * 64;
 
+    // Neither cut reads a frame of antenna 3 or above, so those antennas send
+    // their first 16 ring words, their first slot marks among them, and then
+    // leave the time-domain port to the others
+    limit_unread_antennas();
+
     // The first PRACH packet opens during the egress hold, after the second is
     // queued behind it. The second opens only once the first has left.
     prach_window = 32'(case_register(REG_PRACH_WINDOW));
@@ -2930,6 +2983,18 @@ module spex_tb;
     checks++;
     if (prach_delay <= srs_delay || uf_start_cycle[1] != symbol_cycle) begin
       fail($sformatf("the bench could not start the SRS symbol at cycle %0d, to meet the PRACH lookup", symbol_cycle));
+    end
+
+    // PRACH_WINDOW is taken when a packet's header is built, at its first
+    // PRB. Halve the open later in frame 0, before the packet's last write,
+    // and the first packet must still keep its own open.
+    waiting_for = "bin 700 of frame 0 on fe_rx";
+    wait (fe_rx_frame >= 1 || fe_rx_bin >= 700);
+    reg_write(REG_PRACH_WINDOW, {prach_window[31:16], 16'(FIRST_OPEN / 2)});
+    checks++;
+    if (fe_rx_frame != 0 || fe_rx_bin >= 1187) begin
+      fail($sformatf("the halved PRACH open was written at frame %0d bin %0d, not inside frame 0's in-band bins",
+                     fe_rx_frame, fe_rx_bin));
     end
 
     // Set the second open before any in-band bin of frame 1
@@ -3032,6 +3097,7 @@ module spex_tb;
     fe_tx_sample = 0;
     fe_tx_frames_started = 0;
     td_restart();
+    limit_unread_antennas();
     send_case_descriptors();
     expect_vectors(PRACH, 0, 1);
 
@@ -3045,18 +3111,35 @@ module spex_tb;
              cycle, td_lead_antenna, td_lead / 64, td_first_slot + 2);
 
     // Hold fe_tx_ready low until 400 ring writes after the occasion's last
-    // sample, short of the 512 that overwrite its first, so nothing is lost
+    // sample, short of the 512 that overwrite its first, so nothing is lost.
+    // Once the antennas still sending hold the occasion, antenna 0 runs on
+    // alone past its mark of the third slot, which looks up the added
+    // descriptor, and then the leading antenna alone past its own mark to the
+    // 400 writes. The others wait, since nothing in their rings is read or
+    // near overwrite.
     occasion_end = td_pre_samples + (case_register(REG_PRACH_OFFSET) + 198 + 1536) * 64;
     engine_hold = 1'b1;
     td_run = 1'b1;
+    waiting_for = "the occasion on every antenna still sending";
+    while (td_trailing() < occasion_end) begin
+      @(posedge core_clk);
+    end
+    td_solo_antenna = 0;
+    td_solo = td_pre_samples + 2 * SLOT_SAMPLES + 128 - td_count[0];
+    waiting_for = "antenna 0's mark of the third slot";
+    while (td_solo > 0) begin
+      @(posedge core_clk);
+    end
+    td_solo_antenna = td_lead_antenna;
+    td_solo = occasion_end + 400 * 64 - td_count[td_lead_antenna];
     waiting_for = "400 ring writes after the occasion";
-    while (td_count[num_antennas - 1] < occasion_end + 400 * 64) begin
+    while (td_solo > 0) begin
       @(posedge core_clk);
     end
 
     // Release the hold before the inputs pass to the block, so that the block
     // and the bench's checks see fe_tx_ready rise at the same edge
-    #(INPUT_DELAY / 2.0);
+    #(period_ns / 4.0);
     engine_hold = 1'b0;
     reg_expect(REG_RING_OVERRUN, 0, "RING_OVERRUN after fe_tx_ready was held low for 400 ring writes");
     bist_mid_packet();
@@ -3221,6 +3304,8 @@ module spex_tb;
     int     srs_before;
     int     pusch_before;
     int     closing [4] = '{0, 2, 12, 14};
+    int     slot_number;
+    logic [63:0] last_symbol;
     counters_t want;
     watchdog_limit = 300000;
     load_case("r5_window_edge");
@@ -3451,10 +3536,76 @@ module spex_tb;
     wait_packets_out(5000);
     expect_equal("PUSCH packets out, the blocker and the eleven of fifteen still open", received[PUSCH] - pusch_before, 12);
 
+    // PUSCH takes its window at the second beat and SRS at the first PRB.
+    // Behind held egress, begin a packet of each with a window that closes
+    // at once and finish it with one that stays open. Both must be discarded,
+    // since a window taken earlier or at the last write would send them. The
+    // PUSCH packet waits behind the blocker in its own queue, so it is
+    // discarded only once the blocker has left.
+    hold_egress_with_blocker();
+    tag = pusch_tag_next;
+    send_pusch(16'h0C01, 6, 18 + 28 * 6, 40);
+    waiting_for = "the first beat of the PUSCH packet";
+    while (!(pusch_active && pusch_current.tag == tag && pusch_beat >= 1)) begin
+      core_edge();
+    end
+    reg_write(REG_PUSCH_WINDOW + 12'd24, {16'd4, 16'd0});
+    checks++;
+    if (pusch_beat >= 2) begin
+      fail("the closing PUSCH window was written after the packet's second beat");
+    end
+    waiting_for = "the third beat of the PUSCH packet";
+    while (pusch_beat < 3) begin
+      core_edge();
+    end
+    reg_write(REG_PUSCH_WINDOW + 12'd24, {16'h7FFF, 16'd0});
+    checks++;
+    if (!pusch_active || pusch_beat >= pusch_current.beats - 1) begin
+      fail("the open PUSCH window was written after the packet's last beat");
+    end
+    wait_pusch_sent();
+    drop_expected(PUSCH, tag);
+
+    // The SRS packet is 40 PRBs from PRB 100 of symbol 3 in the case's last slot
+    last_symbol = setup_symbols[setup_symbols.size() - 1];
+    slot_number = slot_index(int'(last_symbol[59:52]), int'(last_symbol[51:48]), int'(last_symbol[47]));
+    send_descriptor(descriptor(1'b1, slot_number, 3, 12'h530, 0, 100, 40, 12'hFFF));
+    reg_write(REG_SRS_WINDOW, {16'h7FFF, 16'd0});
+    setup_symbols.push_back(symbol_word(slot_number, 3, 0, 430));
+    uf_allowed = setup_symbols.size();
+    waiting_for = "RE 600 of the SRS symbol";
+    while (!(uf_active && uf_re >= 600)) begin
+      core_edge();
+    end
+    reg_write(REG_SRS_WINDOW, {16'd4, 16'd0});
+    checks++;
+    if (uf_re >= 12 * 100) begin
+      fail("the closing SRS window was written after the packet's first PRB");
+    end
+    waiting_for = "RE 1,400 of the SRS symbol";
+    while (uf_re < 1400) begin
+      core_edge();
+    end
+    reg_write(REG_SRS_WINDOW, {16'h7FFF, 16'd0});
+    checks++;
+    if (uf_re >= 12 * 140) begin
+      fail("the open SRS window was written after the packet's last PRB");
+    end
+    while (uf_done < setup_symbols.size()) begin
+      core_edge();
+    end
+    core_wait(SRS_SETTLE + 16 * 4 + 100);
+    reg_expect(REG_EG_DISCARD_SRS, 3, "EG_DISCARD_SRS after a packet begun with a window that closes at once");
+    mac_ready_mode = 2'd0;
+    wait_packets_out(2000);
+    core_wait(16);
+    reg_expect(REG_EG_DISCARD_PUSCH, discard_count + 5,
+               "EG_DISCARD_PUSCH after a packet begun with a window that closes at once");
+
     want = counters_zero(packets_counted);
     want[2] = 2;
-    want[7] = 2;
-    want[8] = discard_count + 4;
+    want[7] = 3;
+    want[8] = discard_count + 5;
     expect_counters(want);
   endtask
 
@@ -3863,8 +4014,9 @@ module spex_tb;
     core_wait(20);
     reg_expect(REG_DESC_REJECT, rejects, "DESC_REJECT after 128 descriptors and one more");
 
-    // A counter holds at 16'hFFFF and a write clears it
-    filler = pusch_build(16'h0D00, 0, 16);
+    // A counter holds at 16'hFFFF and a write clears it. One-beat packets
+    // carry no symbol, so each is unmapped and takes a single cycle.
+    filler = pusch_build(16'h0D00, 0, 8);
     for (int k = 0; k < 65540; k++) begin
       pusch_queue.push_back(filler);
     end
