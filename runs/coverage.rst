@@ -14,6 +14,7 @@ C1     5b57651  98.998% (1,778 of 1,796)   96.389% (774 of 803)       206 s
 C2     16ca60d  99.109% (1,780 of 1,796)   97.634% (784 of 803)       310 s
 C3     cab34e4  99.109% (1,780 of 1,796)   97.758% (785 of 803)       285 s
 C4     04d9727  99.666% (1,790 of 1,796)   98.879% (794 of 803)       357 s
+C5     d28be0c  99.666% (1,793 of 1,799)   98.882% (796 of 805)       980 s
 =====  =======  =========================  =========================  ======
 
 C2 gains the TAP's Pause-IR, Exit2-IR and the Capture-to-Exit1 and
@@ -24,6 +25,10 @@ machine with a load average near 16, so their times are high. C4 runs the
 four-antenna RTL with the bench of the mutant run M10, and of the places
 below only ``fir_filter.sv:179-183``, ``ring_reader.sv:244``
 and ``ring_reader.sv:512-513`` are still not reached. C4 ran beside M10.
+C5 is the coverage check of the front run M15 (``mutants.rst``), on the bench
+that passes inputs at the falling edge. Its uncovered places are C4's. In the
+same run the bench check took 31.6 s for the eleven runs together, on a
+machine busy with layout runs, against 38.8 s in the release run of 1.2.
 
 What stays uncovered
 --------------------

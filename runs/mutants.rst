@@ -24,6 +24,7 @@ M11    db195d5  default  23 of 30    16 of 20    1,601 s, four antennas, beside 
 M12    af4b9ae  default  24 of 30    16 of 20    1,454 s on three cores, four antennas
 M13    bd565cf  default  26 of 30    16 of 20    1,155 s on four cores, four antennas
 M14    fba4dc9  default  26 of 30    17 of 20    778 s in CI on a fresh clone, four antennas
+M15    d28be0c  default  26 of 30    17 of 20    1,734 s on four cores, beside layout runs
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -480,3 +481,11 @@ caught mutant 100 and 17 of 20 in control logic. Its survivors are M13's
 without 100: 2, 11, 16 and 17 over all modules, 93, 97 and 107 in control
 logic.
 
+
+M15 ran sign-off's front checks (``--only lock,design,bench,coverage,mutants``)
+on the bench of commit d28be0c, which passes the inputs at the falling edge
+and shortens three runs (``coverage.rst``). It caught 26 of 30 and 17 of 20,
+with M14's survivors: 2, 11, 16 and 17 over all modules, 93, 97 and 107 in
+control logic. The new window checks were each seen to fail on a local copy
+of the RTL that takes the window register at the packet's last write (the
+SRS check only by its discard count).
