@@ -43,14 +43,14 @@ pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
 beside each model (``spex_slow_clock_arrival.txt`` and
-``spex_fast_clock_arrival.txt``). The release layout (R8) gives:
+``spex_fast_clock_arrival.txt``). The release layout (R12) gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
-``core_clk``   382.06 ps           237.64 ps
-``reg_clk``    400.44 ps           239.01 ps
-``tck``        149.82 ps           89.75 ps
+``core_clk``   380.81 ps           236.80 ps
+``reg_clk``    400.46 ps           239.16 ps
+``tck``        149.86 ps           89.83 ps
 =============  ==================  ==================
 
 These arrivals are taken with an ideal edge at the clock pin. With the 20 ps
@@ -159,7 +159,7 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-The release layout (R8) has a die of 284.688 x 261.360 um, with its core of
+The release layout (R12) has a die of 284.688 x 261.360 um, with its core of
 280.368 x 257.040 um placed 2.16 um inside every edge. The ring row runs from
 x 34.56 to 137.40 um. The pins are placed as follows, with their centres
 measured from the die's lower left corner:
@@ -299,7 +299,7 @@ The check fails on any difference over 0.0015 ps, on a missing or incomplete
 timing report, on a report line that it cannot read, and on a written file
 that sources another file or calls the helper. ``constraints_check.txt`` gives
 the ends and worst slack of each group with the largest change, and the
-register that each clock's budgets count from. On layout R8 no end and no
+register that each clock's budgets count from. On layout R12 no end and no
 port changed, in any mode or corner. Slew, capacitance and fanout are not
 compared, since the constraints set no such limits. Sign-off times each
 corner in a session of its own, so it may count a budget from another
@@ -342,29 +342,30 @@ without an arc, on an arc for a port that case analysis holds or that is
 unused, and on a mean arrival outside the model's clock tree paths. It reports
 the worst margin of every port group at each corner.
 
-On the views of the release layout (R8) all 2,172 arcs agree, 1,086 at each
+On the views of the release layout (R12) all 2,172 arcs agree, 1,086 at each
 corner. The worst margin of each check in every port group, over both
 corners, is:
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            164.5 (SS)       41.2 (FF)
-``uf_*``            209.3 (SS)       39.3 (FF)
-``fe_*``            57.6 (SS)        44.1 (FF)        226.1 (SS)       50.4 (FF)
-``cp_*``            158.2 (SS)       43.5 (FF)        209.6 (SS)       96.3 (FF)
-``pu_*``            88.0 (SS)        44.4 (FF)        226.6 (SS)       92.7 (FF)
-``eg_*``            47.0 (SS)        28.4 (FF)        129.4 (SS)       36.8 (FF)
-``csr_*``           242.7 (SS)       88.4 (FF)        588.6 (SS)       54.1 (FF)
-``tms``, ``tdi``    9,636.2 (SS)     45.2 (FF)
-``tdo``                                               4,758.8 (SS)     10,079.8 (FF)
-``scan_*``          165.2 (SS)       35.8 (FF)        176.5 (SS)       51.6 (FF)
+``td_*``            177.3 (SS)       35.3 (FF)
+``uf_*``            222.4 (SS)       41.2 (FF)
+``fe_*``            79.3 (SS)        41.3 (FF)        227.3 (SS)       50.8 (FF)
+``cp_*``            170.3 (SS)       38.9 (FF)        204.3 (SS)       99.7 (FF)
+``pu_*``            77.3 (SS)        39.1 (FF)        214.1 (SS)       94.7 (FF)
+``eg_*``            41.7 (SS)        34.3 (FF)        137.8 (SS)       35.8 (FF)
+``csr_*``           353.2 (SS)       69.5 (FF)        568.4 (SS)       50.9 (FF)
+``tms``, ``tdi``    9,624.0 (SS)     44.1 (FF)
+``tdo``                                               4,737.9 (SS)     10,087.8 (FF)
+``scan_*``          166.0 (SS)       33.2 (FF)        188.8 (SS)       53.1 (FF)
 ==================  ===============  ===============  ===============  ===============
 
-The margins are in ps. The tightest are ``eg_tready`` hold at FF (28.4 ps),
-``scan_in[15]`` hold at FF (35.8 ps) and the early output of ``eg_tdata[63]``
-at FF (36.8 ps). Against R7 the input hold margins fell by up to 10.6 ps
-(``uf_*``), because R8 has none of the hold buffers that the ECO's hold
-repair put in front of passing ends in R7, and ``eg_tready`` setup rose from
-36.8 to 47.0 ps. The file ``port_timing.txt`` among the
+The margins are in ps. The tightest are ``scan_in[15]`` hold at FF
+(33.2 ps), ``eg_tready`` hold at FF (34.3 ps) and the early output of
+``eg_tkeep[6]`` at FF (35.8 ps). Against R8 most input hold margins fell,
+by up to 5.9 ps (``td_*``) and 18.9 ps on ``csr_*``, because R12 pads only
+the ends under the hold margin, with a fifth of R8's hold buffers. The
+``eg_tready`` hold margin rose from 28.4 to 34.3 ps and its setup margin fell
+from 47.0 to 41.7 ps. The file ``port_timing.txt`` among the
 views gives the margin of every arc.

@@ -255,4 +255,4 @@ of 25 items, with setup +11.8 ps and hold +5.5 ps::
 On R12 ``make views scan-sim`` passed: the view constraints check, the chain
 order file against the final netlist, 2,172 port arcs within their budgets,
 and the scan flush of all 16 chains through the regrouped order. R12 is the
-layout of the release run of commit 7f74081 (``release.rst``).
+layout of the release run of commit bbf247f (``release.rst``).

@@ -12,13 +12,36 @@ a scan flush through every chain (``make scan-sim``) and BIST through the TAP
 netlist fails the run.
 
 The final result is that of the release run's netlist simulations, on the
-release layout (R7), given first below. The runs on R6, the layout of release
-1.0, follow it. The benches are then described with their runs on layout R5,
+release layout (R12), given first below. The runs on R7, the layout of
+release 1.1, and on R6, the layout of release 1.0, follow it. The benches are then described with their runs on layout R5,
 the first four-antenna layout, which are kept as history together with the
 runs made to fail on purpose.
 
-Release layout (R7)
--------------------
+Release layout (R12)
+--------------------
+
+The release run of release 1.3 built the block from a clean clone at commit
+7f74081. Its sign-off was killed when the machine ran out of memory, so the
+clone was moved to commit bbf247f, which changes no layout input, and ``make
+signoff`` ran the flush, both BIST runs and the sign-off again on the same
+build (``release.rst``). The routed DEF and netlist are byte for byte those of layout R12 (DEF sha256
+``7a125830``, netlist ``90daff51``). R12 regroups the chains by clock leaf,
+so the chain order view and the flush followed the clock tree stage's chain
+report. The flush shifted 2,029 times and passed, with every chain of its
+length, 0 wrong and 0 unknown bits out, 0 flops off their position, and the
+same lengths, lockup positions, polarities and changes behind each latch as
+R7 below::
+
+   Scan flush: 16 chains, longest 1757 flops, 2029 shifts at 5.0 ns
+   SCAN FLUSH PASS: 16 chains of 1756 to 1757 flops, 28107 flops in all, 7 lockup latches held
+
+Both BIST runs replayed all 25 statements of their SVF file with 8 of 8
+compares matched. IDCODE read ``15E01001``, the clean run's status
+``5010001`` and the stuck-bit run's ``5010021``, only the descriptor table's
+fail bit set.
+
+Layout of release 1.1 (R7)
+--------------------------
 
 The release run built the block from a clean clone at commit ``23e0a9d``, and
 its routed DEF and netlist are byte for byte those of layout R7 (DEF sha256
