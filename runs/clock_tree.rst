@@ -50,7 +50,7 @@ so the derates on every port path.
 
 ====  ==================  ==========  ==========  ==========  ==========  ============  ==========
 Run   Tree                Setup SS    Hold SS     Hold FF     Hold scan   Hold buffers  Cell area
-                          (ps)        (ps)        (ps)        SS (ps)                   (um2)
+                          (ps)        (ps)        (ps)        SS (ps)             (um2)
 ====  ==================  ==========  ==========  ==========  ==========  ============  ==========
 C1    RVT, unbalanced     -29.1       +10.6       +3.8        +10.6       8,880         --
 C3    RVT, balanced       +2.6        -56.3       -39.3       -60.3       10,188        --
@@ -112,16 +112,16 @@ alone on R8's placed database, with one option changed each, at four
 threads and the placement estimate, without repair. Hold TNS is that of the
 functional mode before repair.
 
-====  ==================================  ======  ======  ========  ============  =========  ===========
-Run   Option                              Leaves  Levels  Latest    Mean SS / FF  Reg slew   Hold TNS SS
-                                                          (ps)      (ps)          (ps)       / FF (ns)
-====  ==================================  ======  ======  ========  ============  =========  ===========
-R8    as built (flow, eight threads)      1,072   12      436.7     --            33.2       --
-C7    ``-distance_between_buffers 80``    1,074   13      439.7     402.7 / 240.5 33.4       -9.0 / -15.1
-C8    ``-max_skew 60``                    1,244   11      409.6     364.3 / 217.8 33.6       -8.4 / -12.8
-C9    clusters of 64 sinks, 60 um         739     13      445.7     411.3 / 245.4 37.9       -10.5 / -14.2
-C10   ``-max_slew 40``                    1,068   11      411.5     369.5 / 221.8 39.5       -7.9 / -12.7
-====  ==================================  ======  ======  ========  ============  =========  ===========
+====  ==================================  ======  ======  ========  ==============  =========  =============
+Run   Option                              Leaves  Levels  Latest    Mean SS / FF    Reg slew   Hold TNS SS
+                                                          (ps)      (ps)            (ps)       / FF (ns)
+====  ==================================  ======  ======  ========  ==============  =========  =============
+R8    as built (flow, eight threads)      1,072   12      436.7     --              33.2       --
+C7    ``-distance_between_buffers 80``    1,074   13      439.7     402.7 / 240.5   33.4       -9.0 / -15.1
+C8    ``-max_skew 60``                    1,244   11      409.6     364.3 / 217.8   33.6       -8.4 / -12.8
+C9    clusters of 64 sinks, 60 um         739     13      445.7     411.3 / 245.4   37.9       -10.5 / -14.2
+C10   ``-max_slew 40``                    1,068   11      411.5     369.5 / 221.8   39.5       -7.9 / -12.7
+====  ==================================  ======  ======  ========  ==============  =========  =============
 
 C7 changed nothing, so it stands for the tree as built. The looser skew
 limit (C8) and the looser slew aim (C10) each take about 35 ps off the mean

@@ -1,6 +1,94 @@
 Release run
 ===========
 
+Release 1.3 is commit bbf247f. The release run began as ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of commit 7f74081 beside the
+project's own checkout, with an empty build folder. It rebuilt synthesis and
+every layout stage (the routed DEF is byte for byte that of R12, sha256
+``7a125830``), wrote the hand-off views and ran the project's checks, but its
+sign-off was killed by the kernel when the machine ran out of memory, with a
+gate-level run and a CI run of the project's own beside it. The clone was
+then moved to commit bbf247f, which adds only the faster bench and documents
+and changes no layout input, and the same command ran the views' checks, the
+netlist simulations and the whole sign-off again on that build, alone on the
+machine, in 6093 s. It wrote ``runs/signoff.csv``. The verdict is
+SIGNOFF PASS.
+
+Release 1.3 differs from 1.2 in three ways: layout R12 regroups the scan
+chains by clock leaf and cuts the hold buffers from 7,995 to 1,811
+(``clock_tree.rst``), the bench is about 20% cheaper and checks when each
+kind of packet takes its window register, and the timing models carry the
+outline's area.
+
+Project checks
+~~~~~~~~~~~~~~
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+SLVT share                  3.18% synthesized, 2.36% final (at most 28%)
+View constraints            four modes time alike, 229,562 to 229,650 ends and
+                            1,104 to 1,106 port slacks each, no change
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Scan flush                  16 chains of 1,756 to 1,757 flops, 28,107 in all,
+                            7 lockup latches, 2,029 shifts at 5 ns, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``
+BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
+                            only its fail bit set, 8 of 8 compares
+==========================  ====================================================
+
+Sign-off
+~~~~~~~~
+
+::
+
+    PASS  slack        84 of 84 items passed, 2348 s
+    PASS  gatesim      22 of 22 items passed, 3274 s
+    PASS  ir           2 of 2 items passed, 3737 s
+        1.4513 % (at most 2.4), 10.2 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.96)
+        1.6156 % (at most 2.4), 11.3 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.576)
+    PASS  drc          3 of 3 items passed, 4073 s
+    PASS  mutants      2 of 2 items passed, 4471 s
+        86.667 % (at least 85), 26 of 30 caught
+        85 % (at least 70), 17 of 20 caught
+    PASS  clocks       38 of 38 items passed, 5991 s
+        47.315 ps (at most 60), u_bin_selector.re[1][32]$_DFFE_PP_/CLK; 0 of 28217 pins over
+    SIGNOFF PASS spex: 28 passed; not applicable: frozen, antenna, rebuilt,
+        levels, faults, record
+
+=====================  ==============  ==============  ==============
+Figure                 Release 1.3     Release 1.2     Limit
+=====================  ==============  ==============  ==============
+Setup slack, SS        +11.8 ps        +19.0 ps        0
+Hold slack             +5.5 ps         +5.6 ps         0
+Clock slew at TT       47.3 ps         47.1 ps         60 ps
+Port skew              17.1 ps         17.6 ps         44.4 ps
+Clock latency          407 ps          407 ps          --
+IR drop VDD, VSS       1.45%, 1.62%    1.45%, 1.62%    2.4%
+Power                  115.5 mW        116.0 mW        --
+Cell area              19,529 um2      20,029 um2      --
+Die                    74,406 um2      74,406 um2      77,000 um2
+Utilization            52.6%           53.3%           54%
+Synthesized cells      109,134         109,134         147,000
+Hold buffers           1,811           7,995           --
+Mutants                26 of 30,       26 of 30,       26 of 30,
+                       17 of 20        17 of 20        14 of 20
+Bench time             36.2 s          38.8 s          40 s
+DRC, router            0, 0            0, 0            0
+=====================  ==============  ==============  ==============
+
+The block is signed off at this commit. Coverage passed, and the gate-level
+check passed the new bench on the synthesized and final netlists.
+
+CI (``.ci/run``) ran on a fresh clone of commit bbf247f with an empty home
+folder and passed in 795 s, beside the first attempt of the release run.
+
+Release 1.2
+-----------
+
 Release 1.2 is commit fba4dc9. The release run was ``make signoff
 SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
 project's own checkout, with an empty build folder. It rebuilt synthesis and
@@ -18,7 +106,7 @@ and checked against the block's own, and the bench holds the PRACH packets
 to non-zero opens, which catches control mutant 100.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 ==========================  ====================================================
 Check                       Result
@@ -40,7 +128,7 @@ BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
 ==========================  ====================================================
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 

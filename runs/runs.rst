@@ -124,6 +124,9 @@ R7    e8ec62a    N8       clock tree    +12.6   0       +10.0   --        --   2
 R7    e8ec62a    N8       global route  +9.0    0       +5.0    0         --   20,310     --
 R7    e8ec62a    N8       final         +9.4    0       -0.3    0         0    20,541     53.7%
 R8    a612667    N8       final         +19.1   0       -0.4    0         0    20,310     53.3%
+R12   fd25c23    N8       clock tree    +2.7    0       +10.2   --        --   19,794     --
+R12   fd25c23    N8       global route  +5.7    0       +7.0    0         --   19,809     --
+R12   fd25c23    N8       final         +5.8    0       +2.3    0         0    19,810     52.6%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -138,5 +141,10 @@ is the flow's reading in the scan shift mode at FF, where sign-off reads
 +5.5 ps. R8 is R7's routed database through the ECO stage without the
 resizer's hold repair, so its earlier stages are R7's, and its final hold of
 -0.4 ps, the flow's reading at five ``eg_tready`` ends, is +5.6 ps in
+sign-off.
+R12 rebuilds from R8's placement with the scan chains regrouped by clock
+leaf, hold repair with delay cells and the route stage padding only misses
+(``clock_tree.rst``, with the trials R9 to R11): 1,811 hold buffers against
+R8's 7,995. Its final setup of +5.8 ps is the flow's reading, +11.8 ps in
 sign-off.
 
