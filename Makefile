@@ -10,11 +10,19 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
-# Model self-checks and the testbench
-test: model-test bench
+# Model self-checks, the testbench and the documents' markup
+test: model-test bench docs-check
+
+# Markup of every reStructuredText document: the two cases must fail the
+# check, and every document must pass it
+DOCS := README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst)
+
+docs-check:
+	python3 scripts/check_docs.py --expect-fail $(wildcard tests/cases/docs/*.rst)
+	python3 scripts/check_docs.py $(DOCS)
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v

@@ -50,7 +50,7 @@ so the derates on every port path.
 
 ====  ==================  ==========  ==========  ==========  ==========  ============  ==========
 Run   Tree                Setup SS    Hold SS     Hold FF     Hold scan   Hold buffers  Cell area
-                          (ps)        (ps)        (ps)        SS (ps)             (um2)
+                          (ps)        (ps)        (ps)        SS (ps)                   (um2)
 ====  ==================  ==========  ==========  ==========  ==========  ============  ==========
 C1    RVT, unbalanced     -29.1       +10.6       +3.8        +10.6       8,880         --
 C3    RVT, balanced       +2.6        -56.3       -39.3       -60.3       10,188        --

@@ -18,8 +18,8 @@ Fault in the DEF                         Exit  Report
 ``eg_tvalid`` moved to the west edge     1     ``FAIL pin eg_tvalid at (0.042, 125.628) is off its right edge``
 ring 0 mirrored, pins east               1     ``FAIL ring 0 has its pins east, planned west`` and its pins
                                                less than 14 um from ring 1
-lockup latch of chain 6 removed, the     1     ``FAIL chain 6 changes tree at u_csr.csr_rdata[22]$_DFFE_PP_
-next flop's scan input joined to the           without a lockup latch``
+lockup latch of chain 6 removed, the     1     ``FAIL chain 6 changes tree at u_csr.csr_rdata[22]$_DFFE_PP_``
+next flop's scan input joined to the           ``without a lockup latch``
 latch's input net
 file cut after 2 MB                      2     ``ERROR CheckError: ... no COMPONENTS section``
 =======================================  ====  ==================================================================
@@ -41,17 +41,17 @@ faults (netlist N2, flow of commit d3b293d):
 =====================================================  =====================================================
 Fault                                                  Where it stopped
 =====================================================  =====================================================
-``set_false_path -from [get_ports td_valid_missing]``  floorplan: ``[WARNING STA-0366] port 'td_valid_missing'
-added to the functional constraints                    not found``, then the stage's error on the warning
-``unset_output_delay -clock core_clk                   scan stitching: ``Warning: There are 3 unconstrained
-[get_ports eg_tvalid]`` added                          endpoints. eg_tvalid`` (the two reset synchronizers
+``set_false_path -from [get_ports td_valid_missing]``  floorplan: ``[WARNING STA-0366] port 'td_valid_missing'``
+added to the functional constraints                    ``not found``, then the stage's error on the warning
+``unset_output_delay -clock core_clk``                 scan stitching: ``Warning: There are 3 unconstrained``
+``[get_ports eg_tvalid]`` added                        ``endpoints. eg_tvalid`` (the two reset synchronizers
                                                        are bounded by ``set_max_delay`` and not counted)
-ring channel set to -5 um                              floorplan: ``[ERROR MPL-0041] Couldn't place
-                                                       g_ring[2]... Found overlap``
-egress strip set to -100 um, queues off the core       floorplan: ``[ERROR MPL-0034] Cannot place
-                                                       u_queue_pusch.u_low... outside of the core``
-power grid without the macro straps                    power grid: ``[ERROR PSM-0069] Check connectivity
-                                                       failed on VDD``, every macro supply pin cut off
+ring channel set to -5 um                              floorplan: ``[ERROR MPL-0041] Couldn't place``
+                                                       ``g_ring[2]... Found overlap``
+egress strip set to -100 um, queues off the core       floorplan: ``[ERROR MPL-0034] Cannot place``
+                                                       ``u_queue_pusch.u_low... outside of the core``
+power grid without the macro straps                    power grid: ``[ERROR PSM-0069] Check connectivity``
+                                                       ``failed on VDD``, every macro supply pin cut off
 =====================================================  =====================================================
 
 Four-state reset check
