@@ -98,7 +98,11 @@ proc open_modes {db} {
 }
 
 # Read every mode's constraints again once the tree is built, so that clocks
-# are propagated and port delays count from the registers' mean arrival
+# are propagated and port delays count from the registers' mean arrival.
+# Call it again whenever a session's wires first get parasitics: the port
+# budgets take as reference the register nearest the mean arrival on the
+# wires of the moment, and one chosen before the wires had any ran 4.3 ps
+# early at the fast corner on the routed layout (probe P9).
 proc read_modes_after_tree {} {
   global modes
   set ::clock_tree_built 1

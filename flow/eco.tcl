@@ -142,8 +142,10 @@ proc violation_rows {counts} {
   return $rows
 }
 
-# Time the routed layout in every scene
+# Time the routed layout in every scene, with the port budgets counted from
+# the register nearest the mean arrival on the extracted wires
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_modes_after_tree
 set before [count_violations]
 set lines [list "ECO of 5_route" ""]
 set header [format "%-18s %9s %6s %9s %6s %6s %6s %6s" Scene "Setup" Ends "Hold" Ends Slew Cap Fanout]
@@ -281,6 +283,7 @@ write_def [file join $layout_dir 5_2_eco.def]
 
 # Time the patched layout
 extract_parasitics -ext_model_file $rcx_rules -for_timing
+read_modes_after_tree
 set after [count_violations]
 lappend lines "Violations after the ECO:" "" {*}$table_head {*}[violation_rows $after] ""
 

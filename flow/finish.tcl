@@ -21,6 +21,7 @@ write_verilog -remove_cells [list $tap_master {*}$filler_masters] [file join $la
 
 # Time the extracted layout in every scene
 extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+read_modes_after_tree
 report_clock_skew > [file join $report_dir final_skew.rpt]
 report_checks -path_delay max -sort_by_slack -group_path_count 20 -fields {slew cap fanout input_pin} -digits 1 \
   > [file join $report_dir final_setup.rpt]

@@ -10,6 +10,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # Route, stopping on any overflow
 global_route -congestion_report_file [file join $report_dir congestion.rpt] -verbose
 estimate_parasitics -global_routing
+read_modes_after_tree
 report_scenes global_route_before_repair
 
 # Repair on the routes, then legalize and route the moved cells again. Hold

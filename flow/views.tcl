@@ -24,7 +24,15 @@ source $rc_script
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 
-# Read the functional mode with propagated clocks, and without the chip's
+# Extract the routed wires and time with them
+set spef [file join $view_dir ${top}_$corner.spef]
+extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
+write_spef $spef
+read_spef $spef
+
+# Read the functional mode once the wires have their parasitics, so that the
+# port budgets count from the register nearest the mean arrival on them, with
+# propagated clocks, and without the chip's
 # drivers. A driving cell on a clock port adds its own delay to every arc of
 # the model, which the chip then counts again.
 set ::clock_tree_built 1
@@ -33,12 +41,6 @@ proc set_driving_cell {args} {}
 read_sdc $func_sdc
 rename set_driving_cell {}
 rename set_driving_cell_of_chip set_driving_cell
-
-# Extract the routed wires and time with them
-set spef [file join $view_dir ${top}_$corner.spef]
-extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] -for_timing
-write_spef $spef
-read_spef $spef
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 
