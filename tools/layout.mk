@@ -136,3 +136,25 @@ xcheck: $(XCHECK_FILES)
 	@mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
 	set -o pipefail; $(POPPY) sim -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+
+# Probes of the flow's timer on the final layout, run by hand (runs/four_antennas.rst,
+# probes P9 and P10). Each session writes reports/probe_*_LABEL.txt. They
+# rebuild no stage, and fail when the final database is missing.
+# Each run is LABEL|CORNERS|PARASITICS, with + between the corners
+PROBE_CORNER_RUNS := A|slow+fast|extract B|fast|spef_first C|slow+fast|spef_first
+
+probe-corners:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	@for run in $(foreach run,$(PROBE_CORNER_RUNS),'$(run)'); do \
+	  IFS='|' read -r label corners parasitics <<< "$${run//+/ }"; \
+	  echo "Probe $$label: corners $$corners, parasitics $$parasitics"; \
+	  set -o pipefail; $(LAYOUT_ENV) PROBE_CORNERS="$$corners" PROBE_PARASITICS=$$parasitics PROBE_LABEL=$$label \
+	    $(LAYPNR) -exit flow/probe_corners.tcl 2>&1 | tee $(LAYOUT_LOGS)/probe_corners_$$label.log > /dev/null || exit 1; \
+	done
+
+probe-gated:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) PROBE_LABEL=final $(LAYPNR) -exit flow/probe_gated.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/probe_gated.log > /dev/null
