@@ -9,14 +9,24 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
 
+# The ECO pads every hold end under this margin, not only those under zero.
+# The flow picks the register that the port budgets count from once for both
+# corners, sign-off once for each, and on R13 that moved one scan input's end
+# from +1.70 ps in the flow to -1.24 ps in sign-off.
+set eco_hold_margin 5
+# Least delay that one hold pad adds at FF: R13's ECO pad moved its end by 9.65 ps.
+set hold_pad_delay 8
+
 # Save the routed layout as the result first, since extraction drops the
 # router's patches. It stands when nothing needs a repair.
 write_db [file join $layout_dir 5_2_eco.odb]
 write_def [file join $layout_dir 5_2_eco.def]
 
-# Count the failing setup and hold ends of each scene, with the worst slack,
-# and the pins over their slew, capacitance and fanout limits
+# Count the failing setup ends and the hold ends under the ECO's hold margin
+# in each scene, with the worst slack, and the pins over their slew,
+# capacitance and fanout limits
 proc count_violations {} {
+  global eco_hold_margin
   set counts [dict create]
   foreach scene [get_scenes] {
     set name [get_name $scene]
@@ -30,7 +40,7 @@ proc count_violations {} {
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }
-        if {$slack < 0} {
+        if {$slack < ($check eq "min" ? $eco_hold_margin : 0)} {
           incr failing
         }
       }
@@ -150,7 +160,7 @@ set before [count_violations]
 set lines [list "ECO of 5_route" ""]
 set header [format "%-18s %9s %6s %9s %6s %6s %6s %6s" Scene "Setup" Ends "Hold" Ends Slew Cap Fanout]
 set table_head [list $header [string repeat - [string length $header]]]
-lappend lines "Violations on the extracted routed layout (worst slack in ps, failing ends, pins over limit):" ""
+lappend lines "Violations on the extracted routed layout (worst slack in ps, failing setup ends, hold ends under $eco_hold_margin ps, pins over limit):" ""
 lappend lines {*}$table_head {*}[violation_rows $before] ""
 
 if {![has_violations $before]} {
@@ -195,20 +205,29 @@ foreach inst [$block getInsts] {
 puts "Locked [llength $locked] unchanged cells"
 detailed_placement
 
-# Pad each hold miss only where its setup slack has room for the pad at the
-# slow corner. Inputs whose port budget leaves a narrow window lost setup to
-# a blind pad.
+# Pad each hold end under the margin only where its setup slack has room for
+# the pads at the slow corner. Inputs whose port budget leaves a narrow window
+# lost setup to a blind pad. An end gets as many pads in a row as its
+# shortfall needs at the least delay of a pad.
 set pad_setup_room 50
-set miss_pins {}
+set miss_slacks [dict create]
 foreach scene [get_scenes] {
   with_output_to_variable text {
-    report_checks -path_delay min -scenes [get_name $scene] -format end -slack_max 0 -group_path_count 1000
+    report_checks -path_delay min -scenes [get_name $scene] -format end -slack_max $eco_hold_margin -group_path_count 1000
   }
-  lappend miss_pins {*}[regexp -all -inline -line {^\S+/\S+(?=\s.*\(VIOLATED\)$)} $text]
+  foreach {-> pin slack} [regexp -all -inline -line {^(\S+/\S+)\s.*\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+    if {$slack < $eco_hold_margin && (![dict exists $miss_slacks $pin] || $slack < [dict get $miss_slacks $pin])} {
+      dict set miss_slacks $pin $slack
+    }
+  }
 }
 set padded 0
+set pads 0
+set padded_ends {}
 set left_misses {}
-foreach pin [lsort -unique $miss_pins] {
+foreach pin [lsort [dict keys $miss_slacks]] {
+  set hold_slack [dict get $miss_slacks $pin]
+  set count [expr {max(1, int(ceil(($eco_hold_margin - $hold_slack) / double($hold_pad_delay))))}]
   set load [get_pins [string map {[ \\[ ] \\]} $pin]]
   set setup_slack ""
   foreach scene [get_scenes] {
@@ -224,14 +243,18 @@ foreach pin [lsort -unique $miss_pins] {
   if {$setup_slack eq ""} {
     error "no setup path found to hold miss $pin"
   }
-  if {$setup_slack < $pad_setup_room} {
-    lappend left_misses [format "  %-60s setup slack %.1f ps" $pin $setup_slack]
+  if {$setup_slack < $pad_setup_room * $count} {
+    lappend left_misses [format "  %-60s hold slack %.2f ps, setup slack %.1f ps" $pin $hold_slack $setup_slack]
     continue
   }
-  insert_buffer -load_pins $load -buffer_cell $hold_pad_cell -buffer_name hold_pad -net_name hold_pad
+  for {set pad 0} {$pad < $count} {incr pad} {
+    insert_buffer -load_pins $load -buffer_cell $hold_pad_cell -buffer_name hold_pad -net_name hold_pad
+  }
+  lappend padded_ends [format "  %-60s hold slack %.2f ps, %d pads" $pin $hold_slack $count]
   incr padded
+  incr pads $count
 }
-puts "Padded $padded hold misses, left [llength $left_misses] whose setup has no room"
+puts "Padded $padded hold ends under the margin with $pads cells, left [llength $left_misses] whose setup has no room"
 if {$padded} {
   detailed_placement
 }
@@ -312,8 +335,8 @@ lappend lines "Cells added: [llength $added]" {*}$added ""
 lappend lines "Cells resized: [llength $resized]" {*}$resized ""
 lappend lines "Cells removed: [llength $removed]" {*}$removed ""
 lappend lines "Cells moved but not changed: [llength $moved]" {*}$moved ""
-lappend lines "Hold misses padded: $padded" ""
-lappend lines "Hold misses left unpadded, for want of setup slack: [llength $left_misses]" {*}$left_misses ""
+lappend lines "Hold ends under $eco_hold_margin ps padded: $padded, with $pads cells" {*}$padded_ends ""
+lappend lines "Hold ends under $eco_hold_margin ps left unpadded, for want of setup slack: [llength $left_misses]" {*}$left_misses ""
 lappend lines "Nets routed again: [llength $rerouted]" {*}[lmap name [lsort $rerouted] { string cat "  " $name }]
 
 set report [open [file join $report_dir eco.rpt] w]
