@@ -43,14 +43,14 @@ pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
 beside each model (``spex_slow_clock_arrival.txt`` and
-``spex_fast_clock_arrival.txt``). The release layout (R12) gives:
+``spex_fast_clock_arrival.txt``). The release layout (R14) gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
-``core_clk``   380.81 ps           236.80 ps
-``reg_clk``    400.46 ps           239.16 ps
-``tck``        149.86 ps           89.83 ps
+``core_clk``   380.69 ps           236.69 ps
+``reg_clk``    400.68 ps           239.28 ps
+``tck``        149.80 ps           89.76 ps
 =============  ==================  ==================
 
 These arrivals are taken with an ideal edge at the clock pin. With the 20 ps
@@ -159,7 +159,7 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-The release layout (R12) has a die of 284.688 x 261.360 um, with its core of
+The release layout (R14, with the floorplan of R12) has a die of 284.688 x 261.360 um, with its core of
 280.368 x 257.040 um placed 2.16 um inside every edge. The ring row runs from
 x 34.56 to 137.40 um. The pins are placed as follows, with their centres
 measured from the die's lower left corner:
@@ -299,7 +299,7 @@ The check fails on any difference over 0.0015 ps, on a missing or incomplete
 timing report, on a report line that it cannot read, and on a written file
 that sources another file or calls the helper. ``constraints_check.txt`` gives
 the ends and worst slack of each group with the largest change, and the
-register that each clock's budgets count from. On layout R12 no end and no
+register that each clock's budgets count from. On layout R14 no end and no
 port changed, in any mode or corner. Slew, capacitance and fanout are not
 compared, since the constraints set no such limits. Sign-off times each
 corner in a session of its own, so it may count a budget from another
@@ -342,30 +342,33 @@ without an arc, on an arc for a port that case analysis holds or that is
 unused, and on a mean arrival outside the model's clock tree paths. It reports
 the worst margin of every port group at each corner.
 
-On the views of the release layout (R12) all 2,172 arcs agree, 1,086 at each
+On the views of the release layout (R14) all 2,172 arcs agree, 1,086 at each
 corner. The worst margin of each check in every port group, over both
 corners, is:
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            177.3 (SS)       35.3 (FF)
-``uf_*``            222.4 (SS)       41.2 (FF)
-``fe_*``            79.3 (SS)        41.3 (FF)        227.3 (SS)       50.8 (FF)
-``cp_*``            170.3 (SS)       38.9 (FF)        204.3 (SS)       99.7 (FF)
-``pu_*``            77.3 (SS)        39.1 (FF)        214.1 (SS)       94.7 (FF)
-``eg_*``            41.7 (SS)        34.3 (FF)        137.8 (SS)       35.8 (FF)
-``csr_*``           353.2 (SS)       69.5 (FF)        568.4 (SS)       50.9 (FF)
-``tms``, ``tdi``    9,624.0 (SS)     44.1 (FF)
-``tdo``                                               4,737.9 (SS)     10,087.8 (FF)
-``scan_*``          166.0 (SS)       33.2 (FF)        188.8 (SS)       53.1 (FF)
+``td_*``            179.3 (SS)       34.8 (FF)
+``uf_*``            223.1 (SS)       40.9 (FF)
+``fe_*``            47.8 (SS)        40.1 (FF)        225.5 (SS)       51.1 (FF)
+``cp_*``            172.7 (SS)       39.2 (FF)        210.5 (SS)       97.0 (FF)
+``pu_*``            65.8 (SS)        40.4 (FF)        225.4 (SS)       90.9 (FF)
+``eg_*``            41.1 (SS)        30.6 (FF)        137.3 (SS)       35.7 (FF)
+``csr_*``           355.3 (SS)       71.4 (FF)        562.7 (SS)       51.0 (FF)
+``tms``, ``tdi``    9,621.5 (SS)     45.3 (FF)
+``tdo``                                               4,742.6 (SS)     10,085.2 (FF)
+``scan_*``          190.7 (SS)       33.2 (FF)        189.5 (SS)       53.5 (FF)
 ==================  ===============  ===============  ===============  ===============
 
-The margins are in ps. The tightest are ``scan_in[15]`` hold at FF
-(33.2 ps), ``eg_tready`` hold at FF (34.3 ps) and the early output of
-``eg_tkeep[6]`` at FF (35.8 ps). Against R8 most input hold margins fell,
-by up to 5.9 ps (``td_*``) and 18.9 ps on ``csr_*``, because R12 pads only
-the ends under the hold margin, with a fifth of R8's hold buffers. The
-``eg_tready`` hold margin rose from 28.4 to 34.3 ps and its setup margin fell
-from 47.0 to 41.7 ps. The file ``port_timing.txt`` among the
+The margins are in ps. The tightest are ``eg_tready`` hold at FF
+(30.6 ps), ``scan_in[5]`` hold at FF (33.2 ps) and ``td_frame[2]`` hold at
+FF (34.8 ps). Against R12, whose tree and placement R14 keeps, most margins
+moved by under 3 ps. The input setup margins of
+``fe_*`` and ``pu_*`` fell, from 79.3 to 47.8 ps (``fe_tx_ready``) and from
+77.3 to 65.8 ps (``pu_tvalid``), and ``eg_tready``'s hold margin from 34.3 to
+30.6 ps; R14's global route stage repairs with the port budgets counted from
+the register nearest the mean on its wires (``runs/clock_tree.rst``), and
+which of its changes moved these ports was not traced. The file
+``port_timing.txt`` among the
 views gives the margin of every arc.

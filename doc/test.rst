@@ -52,8 +52,8 @@ changes, which keeps the skew off most shift paths. The chain keeps its
 flops and its lockup latch, so the lengths and inversions are those of the
 stitching.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of the release layout (R12), as its chain order
-file gives them.
+latches below are those of the release layout (R14), whose chain order
+file gives them; it is byte for byte that of R12.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``
@@ -370,7 +370,7 @@ cell models that have no delay. It also replays a second SVF, written in the
 same way for a descriptor table with bit 5 of its read data stuck at 1,
 against a netlist whose ``fakeram7_128x64`` model has that fault. The
 release run's netlist simulations gave these results on the netlist of the
-release layout (R12):
+release layout (R14):
 
 ===================  ==============  ==============  ==================  ======
 Run                  Expected        Read            Fail bit set        Result

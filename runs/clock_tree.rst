@@ -241,8 +241,14 @@ R12's setup repair, run on its own, resized 4,011 cells at the tree stage
 and 3,910 at global route (3,498 and 3,039 of them to another threshold
 voltage), where R11's combined repair resized 626 at global route. R12 reads
 7.4 ps less setup slack than R11 after the ECO; why the separate call ends
-lower was not traced. Its worst setup path is inside a FIR multiplier
-(``g_fir[3]`` ``tap[6]`` to ``part_q[1][21]``), as in R8.
+lower was not traced. Both repairs size every cell for slack and area
+together before detailed routing, on paths that met too (the timer's note
+RSZ-9969; R8's combined call at the tree stage resized 15,044 cells). In
+sign-off's reports the worst setup path of R12 is inside a FIR multiplier
+(``g_fir[3]`` ``tap[6]`` to ``part_q[1][21]``, +11.8 ps), then ``eg_tready``
+into the egress scheduler (+13.0 ps). R8's worst was ``eg_tready`` to
+``stage_data[0]`` (+19.0 ps), and no FIR path was among its five worst core
+clock paths, the last of them at +23.1 ps.
 
 S12a ran sign-off's slack and electrical checks on R12 (``--only
 slack,electrical``, 19 minutes with ``-j 4``): both passed, 84 of 84 and 25
@@ -256,3 +262,74 @@ On R12 ``make views scan-sim`` passed: the view constraints check, the chain
 order file against the final netlist, 2,172 port arcs within their budgets,
 and the scan flush of all 16 chains through the regrouped order. R12 is the
 layout of the release run of commit bbf247f (``release.rst``).
+
+Layout R13: port budgets counted on the present wires
+-----------------------------------------------------
+
+Probe P9 (``four_antennas.rst``) found that a session which reads the
+constraints before its wires have parasitics takes as reference of the port
+budgets a register that, once the wires are extracted, arrives 4.3 ps early
+at FF. Commit aa89881 reads the constraints again once the wires have
+parasitics, in the global route, ECO and final stages and in the views. Two
+trials ran the global route stage on R12's tree (its ``4_cts.odb``): G1 with
+that change alone, G2 with a setup margin of 10 ps in its setup repair as
+well.
+
+=====================================  ==========  ==========  ==========
+Global route stage                     R12         G1          G2
+=====================================  ==========  ==========  ==========
+Before repair: setup SS                +2.70 ps    +4.52 ps    +4.52 ps
+Before repair: hold FF (func)          -12.12 ps   -9.37 ps    -9.37 ps
+Before repair: hold TNS FF (func)      -24.1 ps    -13.6 ps    -13.6 ps
+Before repair: hold FF (scan shift)    -13.03 ps   -11.51 ps   -11.51 ps
+After repair: setup SS                 +5.67 ps    +5.25 ps    +3.19 ps
+After repair: hold FF (func)           +7.90 ps    +10.27 ps   +10.27 ps
+After repair: hold FF (scan shift)     +6.98 ps    +8.39 ps    +10.17 ps
+Delay cells (HB) in the layout         1,696       1,714       1,681
+Cells in the layout                    129,185     129,111     129,115
+Design area                            37,932 um2  37,923 um2  37,940 um2
+=====================================  ==========  ==========  ==========
+
+G1 starts with half the hold TNS, since the input ends are no longer read
+4.3 ps short. G2's margin made the worst setup end worse, not better
+(``eg_tready`` to ``read_lap[2]`` at +3.19 ps against +5.25 ps), so it was
+not taken. G1 went on through detailed routing, the ECO and the final stage
+in its scratch folder; its ECO read the extracted routed layout at +10.00 ps
+of setup at SS (R12: +5.79 ps), found one hold miss at FF (R12: three) and
+padded it, and the final DRC report was empty. Layout R13 is G1 as the
+first release run of commit 0ba087b rebuilt it from a clean checkout, byte
+for byte (DEF sha256 ``c7887ff9``).
+
+That run's sign-off failed the slack check on one end, in both scan modes at
+FF, and was stopped after its gate-level check (``release.rst``)::
+
+    FAIL  slack        82 of 84 items passed, 2543 s
+        fail hold/scan_shift/FF: -0.001238 ns (at least 0), scan_in[1] to u_srs_extractor.delay_data[2][23]$_DFF_P_/SI; 1 of 57194 endpoints miss, by 0.001238 ns in all
+
+The flow had read that end at +1.70 ps after the ECO, and a session with the
+fast corner alone (probe P9, session B on G1) at +1.51 ps. The ECO padded
+only ends under zero, so an end that the flow read a few picoseconds above
+zero kept no room for the difference between the flow's and sign-off's
+choice of the register that the port budgets count from: the flow takes one
+register for both corners, sign-off one for each. Its setup at sign-off was
++13.4 ps (``eg_tready`` to ``read_lap[2]``), against R12's +11.8 ps.
+
+Layout R14: ECO pads to a margin
+--------------------------------
+
+Commit 05ede02 has the ECO pad every hold end under 5 ps, not only those
+under zero, with as many pads in a row as the shortfall needs at 8 ps a pad
+(one pad moved R13's end by 9.65 ps), and only where setup has 50 ps of room
+a pad. On R13's routed layout it padded two ends with three cells, where R13
+had one cell:
+
+.. code-block:: text
+
+   Hold ends under 5 ps padded: 2, with 3 cells
+     u_queue_pusch.entry_open[15][3]$_DFFE_PP_/SI                 hold slack -7.95 ps, 2 pads
+     u_srs_extractor.delay_data[2][23]$_DFF_P_/SI                 hold slack 1.70 ps, 1 pads
+
+and read hold at FF after it as +6.67 ps (func) and +5.72 ps (scan modes),
+against R13's +3.59 and +1.70. The stages before the ECO are R13's. Layout
+R14 is the layout of the release run of commit 05ede02 (``release.rst``).
+

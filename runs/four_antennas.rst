@@ -276,10 +276,72 @@ met:
    u_egress_scheduler.flow[1]$_DFFE_PP_/D  276.69  280.09   3.40 (MET)   scan_shift, FF only
 
 So at least 3.8 ps of the gap between the flow's -0.37 ps and sign-off's
-+5.6 ps comes from loading both corners in one session. Which part of the
-timer's two-corner state causes it, and the remaining 2.2 ps, were not
-traced. The flow's reading of these ends is pessimistic, so leaving them
-unpadded stands.
++5.6 ps seemed to come from loading both corners in one session. Probe P9
+below found the cause elsewhere: the order in which the session read the
+constraints and the parasitics. The flow's reading of these ends was
+pessimistic, so leaving them unpadded stood.
+
+Probe P9: the reference register of the port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets count from the register nearest the mean clock arrival,
+which the constraints pick as they are read (``at_mean_arrival``). The ECO
+and final stages read the constraints when they open the database, before
+extraction, so the register was picked on wires without parasitics. Probe
+P9 (``flow/probe_corners.tcl``, ``make probe-corners``) timed R12's final
+database (the release build of 1.3) in three sessions: A as the ECO stage
+did (both corners, constraints then extraction), B with the fast corner
+alone and the extracted SPEF read before the constraints, as sign-off does,
+and C with both corners and the SPEF first. Each took down the register
+that the constraints picked and the hold ends of ``eg_tready``:
+
+.. code-block:: text
+
+   Session  Corners    Order               Reference register (func)                       Early arrival at FF  eg_tready hold, func FF  scan_shift FF
+   A        slow fast  constraints first   u_egress_scheduler.stage_data[0]$_DFFE_PP_/CLK  217.13 ps            +3.86 ps                 +2.25 ps
+   B        fast       parasitics first    u_lane0.buffer[4][32]$_DFFE_PP_/CLK             221.66 ps            +8.39 ps                 +6.12 ps
+   C        slow fast  parasitics first    u_front_end.g_fir[2].u_fir_filter.wr_ptr[6]...  221.40 ps            +8.13 ps                 +6.26 ps
+
+The data paths are the same in all three (60.0 ps from the port to the
+register). With the parasitics read first, two corners read what one corner
+reads, within 0.3 ps; with the constraints read first, the register picked
+arrives 4.3 ps early at FF, which moves every input's hold end 4.3 ps worse
+and its setup end as much better. The corner count was not the cause. The
+rest of P8's gap to sign-off (sign-off reads R8's ends at +5.6 ps, the
+one-corner session at +6.5) is the helper's choice of register: sign-off's
+timer picks another register at each corner (at FF
+``u_pusch_ingress.beat_data[6][8]$_DFFE_PP_/CLK`` on R12), each within its
+own measure of the mean.
+
+Commit aa89881 reads every mode's constraints again as soon as a session's
+wires have parasitics: at global route after the first estimate, in the ECO
+after each extraction, in the final report and in the views. Layout R13
+(``clock_tree.rst``) is the first built so. On the final database of its
+trial G1, the flow's final report, with both corners, read the worst hold at
+FF as +3.59 ps (func) and +1.70 ps (scan shift), and session B of the probe
+on the same database, with the fast corner alone, +3.57 ps and +1.51 ps.
+
+Probe P10: registers behind the clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate whose test enable is held at 1, as ``scan_en`` is in the
+shift mode, passes no rising edge in some timers, which would leave its
+registers untimed in the flow while sign-off times them. Probe P10
+(``flow/probe_gated.tcl``, ``make probe-gated``) counted, on R12's final
+database at FF, the gates whose output and the registers behind them (found
+through the tree's buffers) that get a rising edge of the mode's clocks:
+
+.. code-block:: text
+
+   func          core_clk reg_clk  gates passing a rising edge  178 of 178, registers behind them clocked   6043 of 6043
+   bist          core_clk reg_clk  gates passing a rising edge  178 of 178, registers behind them clocked   6043 of 6043
+   scan_shift    test_clk          gates passing a rising edge  178 of 178, registers behind them clocked   6043 of 6043
+   scan_capture  test_clk          gates passing a rising edge  178 of 178, registers behind them clocked   6043 of 6043
+
+The flow's timer clocks every gated register in every mode, so the flow
+repairs their paths as sign-off times them. Hold into the first register
+behind three of the register file's gates read +18.9 to +24.1 ps in each
+mode.
 
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source

@@ -12,13 +12,40 @@ a scan flush through every chain (``make scan-sim``) and BIST through the TAP
 netlist fails the run.
 
 The final result is that of the release run's netlist simulations, on the
-release layout (R12), given first below. The runs on R7, the layout of
+release layout (R14), given first below, then those on R12, the layout of
+release 1.3. The runs on R7, the layout of
 release 1.1, and on R6, the layout of release 1.0, follow it. The benches are then described with their runs on layout R5,
 the first four-antenna layout, which are kept as history together with the
 runs made to fail on purpose.
 
-Release layout (R12)
+Release layout (R14)
 --------------------
+
+The release run of release 1.4 built the block from a clean clone at commit
+05ede02, with nothing built before (``release.rst``). Its final DEF is byte
+for byte that of the ECO trial on R13's routed layout, which became layout
+R14 (DEF sha256 ``6ef0fd33``, netlist ``b1ef78ed``). R14 keeps R12's tree and
+chain order: the chain order view is byte for byte R12's. The first release
+run, of commit 0ba087b on layout R13, gave the same flush and BIST results
+before its sign-off failed on slack. The flush shifted 2,029 times
+and passed, with every chain of its length, 0 wrong and 0 unknown bits out
+and 0 flops off their position::
+
+   Scan flush: 16 chains, longest 1757 flops, 2029 shifts at 5.0 ns
+   SCAN FLUSH PASS: 16 chains of 1756 to 1757 flops, 28107 flops in all, 7 lockup latches held
+
+Both BIST runs replayed all 25 statements of their SVF file with 8 of 8
+compares matched. IDCODE read ``15E01001``, the clean run's status
+``5010001`` and the stuck-bit run's ``5010021``, only the descriptor table's
+fail bit set::
+
+   SDR 44 TDI FFFFFFFFFFF read FFFF5010001, expected FFFF5010001 under mask FFFFFFFFFFF at 27290.000 ns: match
+   NETLIST BIST PASS: 25 statements of build/layout/views/spex_bist.svf, 8 compares matched
+   SDR 44 TDI FFFFFFFFFFF read FFFF5010021, expected FFFF5010021 under mask FFFFFFFFFFF at 27290.000 ns: match
+   NETLIST BIST PASS: 25 statements of build/netlist_sim/bist_stuck.svf, 8 compares matched
+
+Layout of release 1.3 (R12)
+---------------------------
 
 The release run of release 1.3 built the block from a clean clone at commit
 7f74081. Its sign-off was killed when the machine ran out of memory, so the

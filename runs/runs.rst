@@ -127,6 +127,10 @@ R8    a612667    N8       final         +19.1   0       -0.4    0         0    2
 R12   fd25c23    N8       clock tree    +2.7    0       +10.2   --        --   19,794     --
 R12   fd25c23    N8       global route  +5.7    0       +7.0    0         --   19,809     --
 R12   fd25c23    N8       final         +5.8    0       +2.3    0         0    19,810     52.6%
+G1    aa89881    N8       global route  +5.2    0       +8.4    0         --   19,800     --
+G2    trial      N8       global route  +3.2    0       +10.2   0         --   19,817     --
+R13   0ba087b    N8       final         +10.0   0       +1.7    0         0    19,800     52.6%
+R14   05ede02    N8       final         +10.0   0       +5.7    0         0    19,801     52.6%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -147,4 +151,11 @@ leaf, hold repair with delay cells and the route stage padding only misses
 (``clock_tree.rst``, with the trials R9 to R11): 1,811 hold buffers against
 R8's 7,995. Its final setup of +5.8 ps is the flow's reading, +11.8 ps in
 sign-off.
+G1 and G2 ran the global route stage on R12's tree once the port budgets
+were counted from the register nearest the mean on the present wires (probe
+P9 in ``four_antennas.rst``), G2 with a setup margin of 10 ps as well, which
+was not taken. R13 is G1 through the final stage, as the first release run
+of commit 0ba087b built it; sign-off read its hold at -1.2 ps on one scan
+input, where the flow read +1.7 ps, and R14 has the ECO pad to a margin of
+5 ps (``clock_tree.rst``).
 
