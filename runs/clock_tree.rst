@@ -331,5 +331,8 @@ had one cell:
 
 and read hold at FF after it as +6.67 ps (func) and +5.72 ps (scan modes),
 against R13's +3.59 and +1.70. The stages before the ECO are R13's. Layout
-R14 is the layout of the release run of commit 05ede02 (``release.rst``).
+R14 is the layout of the release run of commit 05ede02 (``release.rst``),
+which ended SIGNOFF PASS with setup +13.4 ps (``eg_tready`` to
+``read_lap[2]``) and hold +6.6 ps at FF, against R12's +11.8 ps and
++5.5 ps, with 1,796 hold buffers.
 

@@ -1,6 +1,107 @@
 Release run
 ===========
 
+Release 1.4 is commit 05ede02. The release run was ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
+project's own checkout, with an empty build folder, alone on the machine. It
+rebuilt synthesis and every layout stage (the final DEF is byte for byte that
+of the ECO trial on R13's routed layout, sha256 ``6ef0fd33``: layout R14),
+wrote the hand-off views, ran the project's checks, the netlist simulations
+and the whole sign-off, and took 10152 s. It wrote ``runs/signoff.csv``.
+The verdict is SIGNOFF PASS.
+
+Release 1.4 differs from 1.3 in three ways: every stage reads the
+constraints again once its wires have parasitics, so that the port budgets
+count from the register nearest the mean arrival on those wires (probe P9),
+the ECO pads every hold end under 5 ps, and ``make test`` checks the markup
+of every document.
+
+A first release run, of commit 0ba087b (layout R13, the same stages without
+the ECO's margin), failed sign-off's slack check on one end and was stopped
+after its gate-level check::
+
+    FAIL  slack        82 of 84 items passed, 2543 s
+        fail hold/scan_shift/FF: -0.001238 ns (at least 0), scan_in[1] to u_srs_extractor.delay_data[2][23]$_DFF_P_/SI; 1 of 57194 endpoints miss, by 0.001238 ns in all
+
+Its lock, size, placement, structure, design, grid, LVS, bench, crossings,
+equivalence, coverage, macros, parasitics, electrical, corners, power, IR and
+gate-level checks passed, with setup +13.4 ps; its DRC, mutants, exceptions,
+constraints, clocks, SDC, RTL and goals checks did not run. Its scan flush
+and both BIST runs passed as in R14. ``runs/clock_tree.rst`` gives the cause
+and the fix.
+
+Project checks
+~~~~~~~~~~~~~~
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+SLVT share                  3.18% synthesized, 1.97% final (at most 28%)
+View constraints            four modes time alike, 229,562 to 229,650 ends and
+                            1,104 to 1,106 port slacks each, no change
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Scan flush                  16 chains of 1,756 to 1,757 flops, 28,107 in all,
+                            7 lockup latches, 2,029 shifts at 5 ns, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``
+BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
+                            only its fail bit set, 8 of 8 compares
+==========================  ====================================================
+
+Sign-off
+~~~~~~~~
+
+::
+
+    PASS  slack        84 of 84 items passed, 2038 s
+    PASS  ir           2 of 2 items passed, 3104 s
+        1.4511 % (at most 2.4), 10.2 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.96)
+        1.6153 % (at most 2.4), 11.3 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.576)
+    PASS  gatesim      22 of 22 items passed, 3504 s
+    PASS  drc          3 of 3 items passed, 4072 s
+    PASS  mutants      2 of 2 items passed, 4391 s
+        86.667 % (at least 85), 26 of 30 caught
+        85 % (at least 70), 17 of 20 caught
+    PASS  clocks       38 of 38 items passed, 5591 s
+        47.121 ps (at most 60), u_bin_selector.re[1][32]$_DFFE_PP_/CLK; 0 of 28217 pins over
+    SIGNOFF PASS spex: 28 passed;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================  ==============  ==============  ==============
+Figure                 Release 1.4     Release 1.3     Limit
+=====================  ==============  ==============  ==============
+Setup slack, SS        +13.4 ps        +11.8 ps        0
+Hold slack             +6.6 ps         +5.5 ps         0
+Clock slew at TT       47.1 ps         47.3 ps         60 ps
+Port skew              18.9 ps         17.1 ps         44.4 ps
+Clock latency          407 ps          407 ps          --
+IR drop VDD, VSS       1.45%, 1.62%    1.45%, 1.62%    2.4%
+Power                  115.4 mW        115.5 mW        --
+Cell area              19,520 um2      19,529 um2      --
+Die                    74,406 um2      74,406 um2      77,000 um2
+Utilization            52.6%           52.6%           54%
+Synthesized cells      109,134         109,134         147,000
+Hold buffers           1,796           1,811           --
+Mutants                26 of 30,       26 of 30,       26 of 30,
+                       17 of 20        17 of 20        14 of 20
+Bench time             30.0 s          36.2 s          40 s
+DRC, router            0, 0            0, 0            0
+=====================  ==============  ==============  ==============
+
+The block is signed off at this commit. Coverage passed, and the gate-level
+check passed on the synthesized and final netlists. The register comparison
+with the RTL (the rtl check, 8,593 s into the sign-off, against 5,045 s in
+1.3) notes that 16 of its 85,659 compare points, in the FIR multipliers'
+products, rest on 20,000 random cycles rather than a proof (17 in 1.3). The
+mutants check lists the same four survivors over all modules as 1.3, numbered
+2, 12, 17 and 18 where 1.3 numbered them 2, 11, 16 and 17, and the same three
+in control logic (93, 97 and 107).
+
+Release 1.3
+-----------
+
 Release 1.3 is commit bbf247f. The release run began as ``make signoff
 SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of commit 7f74081 beside the
 project's own checkout, with an empty build folder. It rebuilt synthesis and
