@@ -99,6 +99,10 @@ mutants check lists the same four survivors over all modules as 1.3, numbered
 2, 12, 17 and 18 where 1.3 numbered them 2, 11, 16 and 17, and the same three
 in control logic (93, 97 and 107).
 
+CI (``.ci/run``) ran on a fresh clone of commit 29d900e, which holds this
+record, with an empty home folder, alone on the machine after the release
+run, and passed in 669 s, the documents' markup check included.
+
 Release 1.3
 -----------
 
