@@ -157,19 +157,39 @@ BIST_STUCK_FAULT ?= +stuck_macro=fakeram7_128x64 +stuck_bit=5 +stuck_value=1
 BIST_STUCK_EXPECT ?= u_descriptor_table.u_sram.g_128x64.u_macro
 
 scan-sim: $(NETLIST_SIM_DIR)/cells.v
-	test -f $(NETLIST_SIM_NETLIST)
-	python3 scripts/chain_map.py --netlist $(NETLIST_SIM_NETLIST) $(SCAN_CHAIN_REPORT) $(NETLIST_SIM_DIR)/scan_chains.svh
-	$(call netlist_sim,scan_flush_tb,scan_flush)
-	grep -q '^SCAN FLUSH PASS' $(NETLIST_SIM_DIR)/scan_flush.log
+	$(MAKE) scan-replay
 
 bist-netlist: $(NETLIST_SIM_DIR)/cells.v $(BIST_SVF)
-	test -f $(NETLIST_SIM_NETLIST)
-	$(call netlist_sim,netlist_bist_tb,bist,+svf=$(BIST_SVF))
-	grep -q '^NETLIST BIST PASS' $(NETLIST_SIM_DIR)/bist.log
+	$(MAKE) bist-replay
 	python3 scripts/bist_svf.py $(if $(NUM_ANTENNAS),--antennas $(NUM_ANTENNAS)) --netlist $(NETLIST_SIM_NETLIST) \
 	  $(foreach macro,$(BIST_STUCK_EXPECT),--expect-fail $(macro)) $(NETLIST_SIM_DIR)/bist_stuck.svf
 	$(call netlist_sim,netlist_bist_tb,bist_stuck,+svf=$(NETLIST_SIM_DIR)/bist_stuck.svf $(BIST_STUCK_FAULT))
 	grep -q '^NETLIST BIST PASS' $(NETLIST_SIM_DIR)/bist_stuck.log
+
+# The flush and the BIST replay alone, on the files as they stand, with no
+# prerequisite that make could rebuild: sign-off's planted faults damage the
+# netlist or the SVF in a copy and run these. A missing file fails them.
+.PHONY: scan-replay bist-replay
+scan-replay:
+	test -f $(NETLIST_SIM_DIR)/cells.v
+	test -f $(NETLIST_SIM_NETLIST)
+	test -f $(SCAN_CHAIN_REPORT)
+	python3 scripts/chain_map.py --netlist $(NETLIST_SIM_NETLIST) $(SCAN_CHAIN_REPORT) $(NETLIST_SIM_DIR)/scan_chains.svh
+	$(call netlist_sim,scan_flush_tb,scan_flush)
+	grep -q '^SCAN FLUSH PASS' $(NETLIST_SIM_DIR)/scan_flush.log
+
+bist-replay:
+	test -f $(NETLIST_SIM_DIR)/cells.v
+	test -f $(NETLIST_SIM_NETLIST)
+	test -f $(BIST_SVF)
+	$(call netlist_sim,netlist_bist_tb,bist,+svf=$(BIST_SVF))
+	grep -q '^NETLIST BIST PASS' $(NETLIST_SIM_DIR)/bist.log
+
+# The bump check alone, for the same reason
+.PHONY: bump-check
+bump-check:
+	test -f $(LAYOUT_DIR)/2_pdn.def
+	python3 scripts/bump_sources.py --check $(LAYOUT_DIR)/2_pdn.def signoff/spex.bumps.toml
 
 # Sign-off of the testbench and the lock, as CI runs it
 signoff-front:
@@ -180,9 +200,12 @@ ci:
 	$(MAKE) --output-sync=line -j 4 test signoff-front xcheck equivalence-placed early check-layout
 
 # The project's own checks, then the whole sign-off of the final layout.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. RELEASE=1 applies sign-off's
+# release bars, under which nothing may be open: a release run is
+# make signoff RELEASE=1 on a fresh clone.
 SIGNOFF_ARGS ?=
+RELEASE ?=
 
 signoff: final
 	$(MAKE) views check-layout check-final xcheck scan-sim bist-netlist
-	signoff run signoff/spex.toml $(SIGNOFF_ARGS)
+	signoff run signoff/spex.toml $(if $(RELEASE),--release) $(SIGNOFF_ARGS)

@@ -133,3 +133,30 @@ to_ns = "power_end_ns"
 
 # Each rail is fed at its bumps, whose places signoff/spex.bumps.toml gives
 # from the die size and the supply grid.
+
+# Faults planted in a copy of the project, each of which one of the project's
+# own checks must catch. Sign-off neither traces the scan chains nor replays
+# the BIST SVF nor checks the bump file against the grid, so these show in
+# every whole run that the project's checks of the final netlist and of the
+# bump file fail on a bad input. Each writes a new file and moves it over the
+# copy's, so that no file of the build is written in place.
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 scripts/scan_fault.py --skip 5 700 --report build/layout/reports/scan_chains_cts.txt build/layout/spex.v build/layout/spex_fault.v && mv build/layout/spex_fault.v build/layout/spex.v"
+command = "make scan-replay"
+says = "SCAN FLUSH FAIL"
+needs = ["build/layout/spex.v", "build/layout/reports/scan_chains_cts.txt", "build/netlist_sim/cells.v"]
+
+[[fault]]
+name = "wrong_bist_expectation"
+build = "python3 scripts/bist_svf.py --netlist build/layout/spex.v --expect-fail u_descriptor_table.u_sram.g_128x64.u_macro build/layout/views/spex_bist_fault.svf && mv build/layout/views/spex_bist_fault.svf build/layout/views/spex_bist.svf"
+command = "make bist-replay"
+says = "NETLIST BIST FAIL"
+needs = ["build/layout/spex.v", "build/layout/views/spex_bist.svf", "build/netlist_sim/cells.v"]
+
+[[fault]]
+name = "stale_bump"
+patch = "tests/cases/faults/stale_bump.patch"
+command = "make bump-check"
+says = "does not match the grid"
+needs = ["build/layout/2_pdn.def"]
