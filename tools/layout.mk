@@ -158,3 +158,16 @@ probe-gated:
 	@mkdir -p $(LAYOUT_LOGS)
 	set -o pipefail; $(LAYOUT_ENV) PROBE_LABEL=final $(LAYPNR) -exit flow/probe_gated.tcl 2>&1 \
 	  | tee $(LAYOUT_LOGS)/probe_gated.log > /dev/null
+
+# The worst paths from the ports in PROBE_PORTS at one corner, on the views'
+# parasitics (runs/four_antennas.rst, probe P11): setup at the slow corner, or
+# with PROBE_CORNER=fast PROBE_CHECK=min hold at the fast one
+PROBE_PORTS ?= fe_tx_ready eg_tready
+PROBE_CORNER ?= slow
+PROBE_CHECK ?= max
+probe-ports:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) PROBE_LABEL=$(PROBE_CORNER)_$(PROBE_CHECK) PROBE_PORTS="$(PROBE_PORTS)" \
+	  PROBE_CORNER=$(PROBE_CORNER) PROBE_CHECK=$(PROBE_CHECK) $(LAYPNR) -exit flow/probe_ports.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/probe_ports_$(PROBE_CORNER)_$(PROBE_CHECK).log > /dev/null
