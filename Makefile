@@ -10,7 +10,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check probe-corners probe-gated sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check probe-corners probe-gated probe-ports sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench and the documents' markup
