@@ -368,7 +368,11 @@ moved by under 3 ps. The input setup margins of
 ``fe_*`` and ``pu_*`` fell, from 79.3 to 47.8 ps (``fe_tx_ready``) and from
 77.3 to 65.8 ps (``pu_tvalid``), and ``eg_tready``'s hold margin from 34.3 to
 30.6 ps; R14's global route stage repairs with the port budgets counted from
-the register nearest the mean on its wires (``runs/clock_tree.rst``), and
-which of its changes moved these ports was not traced. The file
+the register nearest the mean on its wires (``runs/clock_tree.rst``). Probe
+P11 (``runs/four_antennas.rst``) traced the fall at ``fe_tx_ready``: its
+worst path runs through four full adders and a gate of the ring reader's
+count, which setup repair left in LVT in R14 and had put in SLVT in R12,
+41.5 ps slower. The moves of ``pu_tvalid`` and ``eg_tready`` were not
+traced. The file
 ``port_timing.txt`` among the
 views gives the margin of every arc.

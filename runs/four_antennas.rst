@@ -343,6 +343,52 @@ repairs their paths as sign-off times them. Hold into the first register
 behind three of the register file's gates read +18.9 to +24.1 ps in each
 mode.
 
+Probe P11: the worst input paths of R12 and R14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two figures moved between R12 and R14 without a traced cause: the setup
+margin of ``fe_tx_ready`` in the slow timing model fell from 79.3 to
+47.8 ps, and sign-off's worst setup stayed below R8's +19.0 ps. Probe P11
+(``flow/probe_ports.tcl``, ``make probe-ports``) timed the final databases
+of R12 and R14 (the release builds of 1.3 and 1.4) with one corner loaded,
+on the parasitics that ``make views`` extracted, and the functional mode
+read after them, and wrote the five worst paths from ``fe_tx_ready`` and
+``eg_tready``:
+
+.. code-block:: text
+
+   Port         Check        R12                                        R14
+   fe_tx_ready  setup, SS    +48.5 ps  u_ring_reader.reserved[4]         +17.2 ps  u_ring_reader.fifo_count[3]
+                             +54.9 ps  u_ring_reader.fifo_count[3]       +27.3 ps  u_ring_reader.reserved[4]
+   eg_tready    setup, SS    +11.4 ps  u_egress_scheduler.read_ring[1][6] +10.4 ps u_egress_scheduler.read_lap[2]
+   fe_tx_ready  hold, FF     +19.3 ps                                   +17.6 ps
+   eg_tready    hold, FF     +8.3 ps                                    +8.3 ps
+
+``fe_tx_ready`` into ``fifo_count[3]`` runs through the same cells in both
+layouts: the port buffer, three gates, four full adders and an AND gate of
+the ring reader's count. The clocks agree within 0.3 ps, and R14 reaches
+the adders 3.5 ps sooner. In R12 the five cells from there (``_140458_`` to
+``_140465_``) are SLVT; in R14 they are LVT, and take 41.5 ps longer, which
+leaves the slack 37.7 ps lower. Synthesis
+gave them RVT, so the choice is the setup repair's: it stops at its target,
+and a path above the target keeps whichever flavor the stages before left
+it. The model's margin follows the same path. The synthesized netlists of
+R12 and R14 are the same file.
+
+The worst setup of sign-off in R8 and R14 is ``eg_tready`` into the egress
+scheduler. Its budget takes 580 of the 889 ps, and the scheduler's
+registers, at the east edge, are clocked 62 to 64 ps before the mean
+arrival at the port registers from which the budget counts, so a path from
+the pin has about 187 ps after uncertainty and setup time. Sign-off's paths
+(``timing/func/SS/setup.rpt``) differ by 5.6 ps: R14's is 4.4 ps longer
+from the pin (174 against 169 ps), and its end is clocked 2.7 ps earlier,
+against a reference 1.5 ps earlier. R14's path holds a hold delay cell
+(``hold12036``, 29 ps at SS) on the net into the last gate. The probe timed
+hold at FF from ``eg_tready`` through that cell at +23.5 ps, so the cell
+serves some other path into that gate; which one was not traced. The setup
+figure is bound by this port's budget and the egress clock's early arrival,
+not by a logic path inside the block.
+
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source
 ====================  ========  ========  ==========  ============
