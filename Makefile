@@ -201,8 +201,10 @@ ci:
 
 # The project's own checks, then the whole sign-off of the final layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. RELEASE=1 applies sign-off's
-# release bars, under which nothing may be open: a release run is
-# make signoff RELEASE=1 on a fresh clone.
+# release bars, under which nothing may be open and the figures are held
+# against runs/signoff.csv: a release run is make signoff RELEASE=1 on a fresh
+# clone. Sign-off refuses --record in a release run, so the record is renewed
+# by a run of its own before it.
 SIGNOFF_ARGS ?=
 RELEASE ?=
 

@@ -384,6 +384,12 @@ In both runs the two status reads matched, IDCODE read ``15E0_1001`` and the
 count read 20,496. The earlier layouts and the runs that were made to fail on
 purpose are recorded in *Gate-level simulations of the final netlist*.
 
+Every whole sign-off from release 1.5 on also replays, on a copy of its
+build, the SVF rewritten to expect the descriptor table's fail bit against
+the good netlist, and the run must fail (NETLIST BIST FAIL, two of eight
+compares missed in release 1.5); likewise the scan flush of a netlist copy
+with chain 5 broken at position 700 (SCAN FLUSH FAIL).
+
 BIST sequence in SVF
 --------------------
 

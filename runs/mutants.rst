@@ -489,3 +489,22 @@ with M14's survivors: 2, 11, 16 and 17 over all modules, 93, 97 and 107 in
 control logic. The new window checks were each seen to fail on a local copy
 of the RTL that takes the window register at the packet's last write (the
 SRS check only by its discard count).
+
+Numbering in the release runs
+-----------------------------
+
+The release runs of 1.2, 1.3 and 1.5 drew the same 50 mutants, and number
+the survivors 2, 11, 16 and 17 over all modules and 93, 97 and 107 in
+control logic. The release run of 1.4 drew 49 of them and one other, both in
+the TAP and both caught: at number 11 it drew ``tap.sv:156``,
+``u_tap.instruction[3]`` inverted in ``instruction == IR_BIST_CTRL``, and
+left out number 20 of the others, ``tap.sv:133``, ``'5'(i) == dr_last``
+stuck at 1 in ``u_tap.dr_shifted``. That one extra mutant ahead of them
+moved three survivors up by one, to 2, 12, 17 and 18; they are the same
+changes. M10 and M11 show a step of the same size; whether from the same
+mutant was not checked, since their report folders are gone. The RTL and the
+bench were the same in the runs of 1.3, 1.4 and 1.5, and the configuration
+too but for 1.5's planted faults; the bench changed between 1.2 and 1.3 with
+the same draw. So the draw also depends on something outside the project's
+files, which is sign-off's own and was not looked into. The comparison was
+made on ``mutants/mutants.csv`` of each run's report folder.

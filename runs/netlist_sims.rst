@@ -27,7 +27,9 @@ for byte that of the ECO trial on R13's routed layout, which became layout
 R14 (DEF sha256 ``6ef0fd33``, netlist ``b1ef78ed``). R14 keeps R12's tree and
 chain order: the chain order view is byte for byte R12's. The first release
 run, of commit 0ba087b on layout R13, gave the same flush and BIST results
-before its sign-off failed on slack. The flush shifted 2,029 times
+before its sign-off failed on slack, and the release run of release 1.5,
+which rebuilt R14 byte for byte from a clean clone of commit 56a2081, gave
+them again, in each of its two calls of make. The flush shifted 2,029 times
 and passed, with every chain of its length, 0 wrong and 0 unknown bits out
 and 0 flops off their position::
 
@@ -388,10 +390,18 @@ stopped the first BIST run. These were not repeated at four antennas.
 Not covered
 -----------
 
-- Of the runs made to fail on purpose, only the SVF that expects ring 0 to
-  fail was tried on the release netlist, as the second four-antenna layout.
-  The others, and the stuck bits in the ring and queue models, were made on
-  layout R5 only. The release run itself made no run that must fail.
+- Of the runs made to fail on purpose by hand, only the SVF that expects
+  ring 0 to fail was tried on the release netlist, as the second
+  four-antenna layout. The others, and the stuck bits in the ring and queue
+  models, were made on layout R5 only. From release 1.5 on, sign-off's
+  faults check plants three faults in copies of each whole run's build, and
+  each must be caught by the project's check, which must also pass on a
+  clean copy: chain 5 broken at position 700 in the final netlist
+  (``make scan-replay`` must print SCAN FLUSH FAIL), the BIST SVF rewritten
+  to expect the descriptor table's fail bit (``make bist-replay`` must print
+  NETLIST BIST FAIL), and the first VDD bump moved 2 um off the grid
+  (``make bump-check``). The dropped lockup latch and the stuck bits in the
+  ring and queue models are not among them.
 - Capture (``scan_en`` 0) and test patterns were not simulated, only shift.
 - No run had delays, so no clock skew, race or hold margin was checked here.
 - A fault in a ring or queue model acts in every instance of that macro, so

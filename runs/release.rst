@@ -1,6 +1,105 @@
 Release run
 ===========
 
+Release 1.5 is commit 56a2081. Its release run is the first with
+sign-off's release bars (``--release``), under which nothing may be open
+and the run's figures are held against ``runs/signoff.csv``. It ran on a
+fresh clone of that commit beside the project's own checkout, with an empty
+build folder, alone on the machine, in two calls of make:
+
+1. ``make signoff RELEASE=1 SIGNOFF_ARGS="--record -j 8"`` rebuilt
+   synthesis and every layout stage, wrote the hand-off views and ran the
+   project's checks and the netlist simulations, in 1534 s. The final DEF is
+   byte for byte R14's (sha256 ``6ef0fd33``), and so is the final netlist
+   (``b1ef78ed``). Sign-off then stopped before any check with SIGNOFF
+   ERROR, since a release run may not write the record.
+2. ``make signoff RELEASE=1 SIGNOFF_ARGS="-j 8"`` in the same clone ran the
+   views' targets, the scan flush, both BIST runs and the whole sign-off on
+   that build, in 8664 s.
+
+The verdict is SIGNOFF PASS, with the release bars. The record that the
+run was held against is release 1.4's, whose layout this is.
+
+Release 1.5 differs from 1.4 in its sign-off configuration and make targets
+only, and its layout inputs are 1.4's. Three faults are planted in copies
+of the build by sign-off's faults check in every whole run, and each must be
+caught by one of the project's own checks, which must pass on a clean copy:
+the final netlist with chain 5 broken at position 700, the BIST SVF
+rewritten to expect the descriptor table's fail bit, and the first VDD bump
+moved 2 um off its grid point. ``make scan-replay``, ``make bist-replay``
+and ``make bump-check`` run those checks on the files as they stand, so
+that a copy rebuilds nothing. ``make signoff RELEASE=1`` adds
+``--release``.
+
+Project checks
+~~~~~~~~~~~~~~
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+SLVT share                  3.18% synthesized, 1.97% final (at most 28%)
+View constraints            four modes time alike, 229,562 to 229,650 ends and
+                            1,104 to 1,106 port slacks each, no change
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Scan flush                  16 chains of 1,756 to 1,757 flops, 28,107 in all,
+                            7 lockup latches, 2,029 shifts at 5 ns, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``
+BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
+                            only its fail bit set, 8 of 8 compares
+==========================  ====================================================
+
+The view constraints and the port timing ran in the first call; the scan
+flush and both BIST runs ran in each call and passed in both.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    PASS  slack        84 of 84 items passed, 1731 s
+    PASS  ir           2 of 2 items passed, 3303 s
+        1.4511 % (at most 2.4), 10.2 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.96)
+        1.6153 % (at most 2.4), 11.3 mV at u_descriptor_table.u_sram.g_128x64.u_macro (184.616, 12.576)
+    PASS  gatesim      22 of 22 items passed, 3422 s
+    PASS  drc          3 of 3 items passed, 3993 s
+    PASS  mutants      2 of 2 items passed, 4314 s
+        86.667 % (at least 85), 26 of 30 caught
+        85 % (at least 70), 17 of 20 caught
+    PASS  clocks       38 of 38 items passed, 5421 s
+        47.121 ps (at most 60), u_bin_selector.re[1][32]$_DFFE_PP_/CLK; 0 of 28217 pins over
+    PASS  rtl          7 of 7 items passed, 8532 s
+    PASS  faults       3 of 3 items passed, 43 s
+        pass stale_bump: the command exited with 2 and printed 'does not match the grid'
+        pass broken_scan_chain: the command exited with 2 and printed 'SCAN FLUSH FAIL'
+        pass wrong_bist_expectation: the command exited with 2 and printed 'NETLIST BIST FAIL'
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spex: 30 passed; not applicable: frozen, antenna, rebuilt,
+        levels
+
+Every figure of the run equals release 1.4's but the bench time, 29.1 s
+against 30.0 s: setup +13.4 ps, hold +6.6 ps, clock slew 47.1 ps at TT, port
+skew 18.9 ps, IR drop 1.45% and 1.62%, power 115.4 mW, cell area 19,520 um2,
+utilization 52.6%, 109,134 synthesized cells, mutants 26 of 30 and 17 of 20,
+and no DRC or router violation. The DEF being R14's, so are its 1,796 hold
+buffers. Faults and record, not applicable before, passed. In the faults
+check the flush of the broken chain found chain 5 no longer inverted after
+1,757 shifts, 547 of its flops holding another bit than their position
+gives, and 28,106 flops shifted against 28,107 in the netlist (SCAN FLUSH
+FAIL, 3 checks missed), and the rewritten SVF missed two of eight compares.
+The rtl check notes that 20 of its 85,659 compare points, in the FIR
+multipliers' products, rest on 20,000 random cycles rather than a proof, on
+the same netlist on which 1.4's run left 16. The mutants check drew release
+1.3's 50 mutants, and numbers the survivors 2, 11, 16 and 17 over all
+modules and 93, 97 and 107 in control logic (``mutants.rst``).
+
+The block is signed off at this commit.
+
+Release 1.4
+-----------
+
 Release 1.4 is commit 05ede02. The release run was ``make signoff
 SIGNOFF_ARGS="--record -j 8"`` on a fresh clone of that commit beside the
 project's own checkout, with an empty build folder, alone on the machine. It

@@ -159,3 +159,6 @@ of commit 0ba087b built it; sign-off read its hold at -1.2 ps on one scan
 input, where the flow read +1.7 ps, and R14 has the ECO pad to a margin of
 5 ps (``clock_tree.rst``).
 
+The release run of release 1.5 (commit 56a2081, ``release.rst``) rebuilt
+R14 from a fresh clone: its final DEF and netlist are byte for byte R14's,
+so it has no row of its own.
