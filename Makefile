@@ -10,11 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check probe-corners probe-gated probe-ports sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases probe-corners probe-gated probe-ports sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
-# Model self-checks, the testbench and the documents' markup
-test: model-test bench docs-check
+# Model self-checks, the testbench, the documents' markup and the timing
+# model check's own cases
+test: model-test bench docs-check view-corners-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -23,6 +24,13 @@ DOCS := README.rst $(wildcard doc/*.rst runs/*.rst tools/*.rst)
 docs-check:
 	python3 scripts/check_docs.py --expect-fail $(wildcard tests/cases/docs/*.rst)
 	python3 scripts/check_docs.py $(DOCS)
+
+# The fast model must be faster than the slow one at every table point. The
+# case with the slow clock-to-output, as a model written with both corners
+# loaded gets it, must fail.
+view-corners-cases:
+	python3 scripts/view_corners.py --expect-fail --slow tests/cases/views/slow.lib --fast tests/cases/views/fast_slow_clock.lib
+	python3 scripts/view_corners.py --slow tests/cases/views/slow.lib --fast tests/cases/views/fast.lib
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
@@ -126,7 +134,8 @@ SCAN_CHAIN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains_cts.txt
 $(LAYOUT_DIR)/reports/scan_chains_cts.txt: $(LAYOUT_DIR)/4_cts.odb
 
 views: $(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds $(VIEW_SDCS) $(VIEWS_DIR)/constraints_check.txt \
-  $(VIEWS_DIR)/spex_scan_chains.txt $(VIEWS_DIR)/spex_bist.svf $(VIEWS_DIR)/port_timing.txt
+  $(VIEWS_DIR)/spex_scan_chains.txt $(VIEWS_DIR)/spex_bist.svf $(VIEWS_DIR)/port_timing.txt \
+  $(VIEWS_DIR)/view_corners.txt
 
 $(VIEWS_DIR)/spex.v $(VIEWS_DIR)/spex.gds: $(VIEWS_DIR)/%: $(LAYOUT_DIR)/%
 	@mkdir -p $(@D)
@@ -147,6 +156,10 @@ $(VIEWS_DIR)/spex_bist.svf: $(LAYOUT_DIR)/spex.v rtl/spex.sv scripts/bist_svf.py
 $(VIEWS_DIR)/port_timing.txt: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib scripts/port_timing.py \
   $(wildcard signoff/*.toml) constraints/func.sdc
 	python3 scripts/port_timing.py --views $(VIEWS_DIR) --report $@
+
+$(VIEWS_DIR)/view_corners.txt: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib scripts/view_corners.py \
+  scripts/port_timing.py
+	python3 scripts/view_corners.py --slow $(VIEWS_DIR)/spex_slow.lib --fast $(VIEWS_DIR)/spex_fast.lib --report $@
 
 # Gate-level scan flush and BIST of the final netlist. Neither rebuilds the
 # layout, so a missing netlist fails the run. BIST replays the SVF of the

@@ -234,7 +234,11 @@ Hand-off views
 ``make final`` builds the layout, and ``make views`` writes every view into
 ``build/layout/views``. The timing models and parasitics come from one router
 session for each corner, because with both corners loaded the fast model took
-the slow clock-to-output.
+the slow clock-to-output. ``scripts/view_corners.py`` guards against that: at
+every point of every delay and transition table, the fast model must be
+faster than the slow one. The script fails on the case in
+``tests/cases/views`` whose fast model holds the slow clock-to-output, which
+``make test`` runs, and on a table that only one model has.
 
 ==========================  ====================================  ==========================================
 View                        How it is made                        What checks it
@@ -248,9 +252,10 @@ View                        How it is made                        What checks it
                             the M9 straps, obstructions on M1
                             to M9 over the die
 ``spex_slow.lib``,          timing model of the functional mode   ``scripts/port_timing.py`` against the
-``spex_fast.lib``           at SS and at FF, each in its own      port budgets, at every ``make views``
-                            session, without the block's
-                            driving cells
+``spex_fast.lib``           at SS and at FF, each in its own      port budgets, and
+                            session, without the block's          ``scripts/view_corners.py``, the fast
+                            driving cells                         model against the slow one, at every
+                                                                  ``make views``
 ``spex_slow_clock_``        mean clock arrival at the registers   the same script, which holds each against
 ``arrival.txt``, and fast   in each session                       the model's own clock tree paths
 ``spex.v``                  final netlist with scan and BIST,     sign-off's netlist simulation, the scan
@@ -276,6 +281,8 @@ View                        How it is made                        What checks it
                                                                   (``make bist-netlist``)
 ``port_timing.txt``         the port check's margins, port by     itself
                             port
+``view_corners.txt``        each table's highest ratio of fast    itself
+                            to slow delay
 ==========================  ====================================  ==========================================
 
 ASAP7 has one set of extraction rules, so the two SPEF files differ only in
@@ -376,3 +383,25 @@ count, which setup repair left in LVT in R14 and had put in SLVT in R12,
 traced. The file
 ``port_timing.txt`` among the
 views gives the margin of every arc.
+
+Corner check of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the views of the release layout (R14, as built in release 1.5's run),
+``scripts/view_corners.py`` compared 1,448 delay and transition tables, and
+every point of each was faster in the fast model. The largest ratio of a
+delay was 0.66 (the clock-to-output of ``scan_out[0]``, 531 against 804 ps),
+and of a transition 0.86, at ports whose slew the wires set. The clock tree
+paths of ``core_clk`` take 0.62 of their slow delay at FF, as do the mean
+arrivals of the two sessions (236.7 against 380.7 ps).
+
+Hold at the chip
+~~~~~~~~~~~~~~~~
+
+The block's worst hold slack at sign-off is +6.6 ps (release 1.5), and the
+ECO stage pads every hold end that the router's timer reads under 5 ps. Flat
+timing of a block inside a chip can read hold a few ps worse than the block
+alone, because the chip's own clock and parasitics differ from those that the
+block was closed with. If you time the block flat, compare its internal hold
+ends with the block's own sign-off, and pad at the chip any that fall under
+your margin.
