@@ -389,6 +389,48 @@ serves some other path into that gate; which one was not traced. The setup
 figure is bound by this port's budget and the egress clock's early arrival,
 not by a logic path inside the block.
 
+Probe P12: ``pu_tvalid`` setup and ``eg_tready`` hold, R12 and R14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two model margins that moved from R12 to R14 had no traced cause after
+P11: ``pu_tvalid``'s input setup at SS (77.3 to 65.8 ps) and ``eg_tready``'s
+input hold at FF (34.3 to 30.6 ps). Probe P12 ran ``make probe-ports`` with
+``PROBE_PORTS="pu_tvalid eg_tready"`` on the final databases of R12 and R14
+(the release builds of 1.3 and 1.5), setup at SS and hold at FF:
+
+.. code-block:: text
+
+   Port       Check      R12                                         R14
+   pu_tvalid  setup, SS  +46.3 ps  u_pusch_ingress.in_data[42]        +35.6 ps  u_pusch_ingress.in_data[30]
+                         +48.6 ps  u_pusch_ingress.in_data[30]
+   eg_tready  hold, FF   +8.29 ps  u_egress_scheduler.flow[1]         +8.26 ps  u_egress_scheduler.packet_sent
+                                                                      +8.61 ps  u_egress_scheduler.flow[1]
+
+``pu_tvalid`` reaches the PUSCH data registers (``in_data``) through an AND gate, a
+buffer tree to the select inputs of their AO32 input muxes, the mux and a
+hold delay cell (``hold12116``, 110 ps at SS, placed for the hold of the data
+inputs that share the mux). On ``in_data[30]`` the clocks, the setup time and
+the hold cell agree within 0.3 ps. The tree from the AND gate's output to the
+mux output takes 149.6 ps in R12 (two buffers, the second driving 37 loads)
+and 172.3 ps in R14, which runs through the synthesized inverter
+``_134186_`` and a buffer driving 36 loads, with the first buffer resized
+from BUFx6f to BUFx3. The worst edge at the pin changed from falling to
+rising, and the port to the AND gate is 9.3 ps shorter, so the slack fell
+13.0 ps on this end and 10.7 ps on the worst. As for ``fe_tx_ready``, this
+is the setup repair's choice on a path that stayed above its target; R14's
+global route stage repaired with the budgets counted from another register
+(``clock_tree.rst``), and left the enable's tree as it found it.
+
+``eg_tready``'s worst hold end at FF moved to ``packet_sent``, whose shortest
+path from the pin (53.6 ps, through an inverter that repair added and a
+four-input AND) is 5.8 ps shorter than that of R12's worst end, and whose
+capture clock and hold time take 5.3 ps less, so the path slack stayed at
++8.3 ps. The model's hold constraint for the port rose by 3.6 ps
+(200.9 to 204.5 ps), where the path figures account for 0.5 ps. The port
+check evaluates the model at a 20 ps transition on the pin, and the probe's
+path has the port buffer's 6.6 ps; where the remaining 3.1 ps arise was not
+traced.
+
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source
 ====================  ========  ========  ==========  ============
