@@ -171,3 +171,12 @@ probe-ports:
 	set -o pipefail; $(LAYOUT_ENV) PROBE_LABEL=$(PROBE_CORNER)_$(PROBE_CHECK) PROBE_PORTS="$(PROBE_PORTS)" \
 	  PROBE_CORNER=$(PROBE_CORNER) PROBE_CHECK=$(PROBE_CHECK) $(LAYPNR) -exit flow/probe_ports.tcl 2>&1 \
 	  | tee $(LAYOUT_LOGS)/probe_ports_$(PROBE_CORNER)_$(PROBE_CHECK).log > /dev/null
+
+# Slew on the trees of test_mode and scan_en, which case analysis holds in
+# every mode, as the timer keeps it and as its delay calculator gives it
+# (runs/four_antennas.rst, probe P13)
+probe-constant-slew:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) PROBE_CORNER=$(PROBE_CORNER) $(LAYPNR) -exit flow/probe_constant_slew.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/probe_constant_slew_$(PROBE_CORNER).log | grep -v '^\[\|^read '
