@@ -222,7 +222,10 @@ slew of 0 ps and so saw no violation, against 366 ps at sign-off. R12 frees
 the delay cells only for the hold repair calls (``repair_hold`` in
 ``flow/corners.tcl``), and runs setup repair apart from them, as
 ``repair_timing -setup`` before it. S10a, the same two checks on R10a, had
-passed both (84 of 84 and 25 of 25).
+passed both (84 of 84 and 25 of 25). Probe P13 (``four_antennas.rst``) later
+found the cause of the 0 ps: the cell sat on ``test_mode``'s tree, which case
+analysis holds in every mode, and the flow's timer keeps no slew on such
+nets.
 
 ==============================  ==========  ==========  ==========
 Figure                          R8          R11         R12

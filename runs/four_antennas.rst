@@ -431,6 +431,42 @@ check evaluates the model at a 20 ps transition on the pin, and the probe's
 path has the port buffer's 6.6 ps; where the remaining 3.1 ps arise was not
 traced.
 
+Probe P13: slew on the nets that case analysis holds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In R11 the flow's timer gave a delay cell (``rebuffer6318``, ``HB1xp67``)
+that drove twelve ``AO331x1`` inputs an output slew of 0 ps, where sign-off
+read 366 ps in every mode (``clock_tree.rst``). An interactive session on
+R11's global route database, which was kept in the build cache from a trial
+whose script was not committed, followed that cell's input back through
+eleven buffers and inverters to the ``test_mode`` port, and found its arcs
+disabled by the constant on that port: ``test_mode`` is held at 0 in the
+functional and BIST modes and at 1 in the scan modes. The timer kept no
+arrival and a slew of 0 ps on those nets, while its delay calculator, asked
+for the same arc (``report_dcalc``), gave 338 ps. The cell was therefore not
+at fault. Every net that case analysis holds in the mode that the flow
+repairs in is left out of the flow's slew repair, as R11's cell was, and only sign-off, which
+reports slew on every pin of the mode, judges it. Capacitance and fanout are
+repaired there as elsewhere.
+
+Probe P13 (``flow/probe_constant_slew.tcl``, ``make probe-constant-slew``)
+measures this on a final layout: it follows the buffer and inverter trees of
+``test_mode`` and ``scan_en``, both held in every mode, and writes for each
+cell the timer's output slew and the delay calculator's. On R14 at SS, in
+the functional mode with the views' parasitics:
+
+.. code-block:: text
+
+   test_mode: 61 cells in its tree, 61 with a timer slew of 0, largest calculated slew 132.0 ps at rebuffer6727
+   scan_en: 1658 cells in its tree, 1658 with a timer slew of 0, largest calculated slew 160.7 ps at rebuffer1739
+
+Both trees lie well under the 320 ps limit, and sign-off's worst slew in
+every mode is elsewhere (``_144000_/A1``, 239 ps at SS, release 1.5), so R14
+needs no change. A later layout could have its electrical repair run once
+with ``test_mode`` and ``scan_en`` free of case analysis, so that the flow
+repairs their trees' slew too; that was not tried, and the delay cells stay
+freed for hold repair only.
+
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source
 ====================  ========  ========  ==========  ============
