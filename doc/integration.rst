@@ -190,7 +190,8 @@ The block's M9 straps lie under the chip's bumps. Each rail's bumps are on a
 50 um pitch, with VSS 25 um off VDD in x and y, and each bump centre sits
 where the rail's M9 strap crosses its M8 strap. The bump places for the final
 die are listed in the block's generated bump list
-(``signoff/spex.bumps.toml``), which the layout's supply grid writes and which
+(``signoff/spex.bumps.toml``), which ``scripts/bump_sources.py`` writes from the
+supply grid's DEF (``make bumps``) and which
 sign-off's drop analysis takes as the supply sources. Place the chip's bumps
 at these points. The M8 and M9 straps of each rail repeat every 10 um, so a
 bump grid moved by a multiple of 10 um in x or y still lands on them, but the
@@ -275,8 +276,8 @@ View                        How it is made                        What checks it
                             own constraints, group by group and
                             port by port
 ``spex_scan_chains.txt``    ``scripts/chain_order.py`` from the   the script traces every chain through the
-                            stitching report and the final        netlist against the report; the scan
-                            netlist                               flush simulation
+                            clock tree stage's chain report and   netlist against the report; the scan
+                            the final netlist                     flush simulation
 ``spex_bist.svf``           ``scripts/bist_svf.py``               replayed by the netlist BIST simulation
                                                                   (``make bist-netlist``)
 ``port_timing.txt``         the port check's margins, port by     itself
@@ -369,8 +370,8 @@ Ports               Input setup      Input hold       Output, late     Output, e
 ==================  ===============  ===============  ===============  ===============
 
 The margins are in ps. The tightest are ``eg_tready`` hold at FF
-(30.6 ps), ``scan_in[5]`` hold at FF (33.2 ps) and ``td_frame[2]`` hold at
-FF (34.8 ps). Against R12, whose tree and placement R14 keeps, most margins
+(30.6 ps), ``scan_in[5]`` and ``scan_in[8]`` hold at FF (33.2 and 34.0 ps)
+and ``td_frame[2]`` hold at FF (34.8 ps). Against R12, whose tree and placement R14 keeps, most margins
 moved by under 3 ps. The input setup margins of
 ``fe_*`` and ``pu_*`` fell, from 79.3 to 47.8 ps (``fe_tx_ready``) and from
 77.3 to 65.8 ps (``pu_tvalid``), and ``eg_tready``'s hold margin from 34.3 to

@@ -286,8 +286,9 @@ Memory BIST
 -----------
 
 BIST writes and reads every word of every macro with the six elements of
-March C- (w0, r0 w1, r1 w0 down r0 w1, down r1 w0, r0) over 2,048 addresses,
-with an all-zeros and all-ones data background. A smaller macro takes part
+March C- over 2,048 addresses: up w0, up r0 w1, up r1 w0, down r0 w1,
+down r1 w0 and up r0. Each write puts the same value in every bit of the
+word, so there is one pass with solid data. A smaller macro takes part
 only at the addresses that it has. Each macro's comparator keeps its own fail
 bit.
 
