@@ -228,6 +228,12 @@ BIST_STATUS    1001  28      BIST results, captured at Capture-DR, read only
 BYPASS         1111  1       captures 0; every other code selects it too
 =============  ====  ======  ==============================================
 
+The block has no boundary-scan register, so it implements neither EXTEST nor
+SAMPLE/PRELOAD, which IEEE 1149.1 requires of a device's TAP for board test.
+Their codes select BYPASS like every other unlisted code. Where the chip's
+TAP must comply for board test, the chip provides those instructions and its
+own boundary register.
+
 IDCODE reads ``32'h15E0_1001``:
 
 ======  ======  ==================  ==========================================
