@@ -4,9 +4,10 @@
 # PROBE_DB      the database, 6_final.odb of the layout by default
 # PROBE_SPEF    its parasitics, views/spex_CORNER.spef by default
 #
-# Follows the buffer and inverter tree behind each test control port and
-# writes, for every cell in it, the output slew that the timer keeps and the
-# slew that its delay calculator gives for the same arc.
+# Follows the buffer and inverter trees behind the test control ports and
+# behind the SRAM wrappers' BIST select registers, which case analysis holds
+# in every mode, and writes, for every cell in them, the output slew that the
+# timer keeps and the slew that its delay calculator gives for the same arc.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
@@ -31,11 +32,9 @@ read_spef $spef
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
-# Collect the tree of buffers and inverters behind a port
-proc tree_cells {port} {
-  set block [ord::get_db_block]
+# Collect the tree of buffers and inverters behind some nets
+proc tree_cells {nets} {
   set cells {}
-  set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -70,8 +69,30 @@ proc calculated_slew {name} {
 set out [open [file join $report_dir probe_constant_slew_$corner.txt] w]
 puts $out "# Probe of $database with $spef, $corner corner, functional mode"
 puts $out "# port cell master fanout timer_slew_ps calculated_slew_ps"
+# Start from the ports, and from the output of every BIST select register
+set block [ord::get_db_block]
+set sources [dict create]
 foreach port {test_mode scan_en} {
-  set cells [tree_cells $port]
+  dict set sources $port [list [[$block findBTerm $port] getNet]]
+}
+set select_nets {}
+foreach inst [$block getInsts] {
+  if {![string match {*bist_q\[0\]*} [string map {\\ ""} [$inst getName]]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend select_nets [$iterm getNet]
+    }
+  }
+}
+if {![llength $select_nets]} {
+  error "no BIST select register found"
+}
+dict set sources bist_select $select_nets
+
+foreach port [dict keys $sources] {
+  set cells [tree_cells [dict get $sources $port]]
   if {![llength $cells]} {
     error "no buffer or inverter behind $port"
   }

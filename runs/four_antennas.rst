@@ -450,22 +450,28 @@ reports slew on every pin of the mode, judges it. Capacitance and fanout are
 repaired there as elsewhere.
 
 Probe P13 (``flow/probe_constant_slew.tcl``, ``make probe-constant-slew``)
-measures this on a final layout: it follows the buffer and inverter trees of
-``test_mode`` and ``scan_en``, both held in every mode, and writes for each
-cell the timer's output slew and the delay calculator's. On R14 at SS, in
-the functional mode with the views' parasitics:
+measures this on a final layout. It follows the buffer and inverter trees of
+``test_mode`` and ``scan_en`` and of the outputs of the SRAM wrappers' BIST
+select registers (``bist_q[0]``), which case analysis holds in every mode,
+and writes for each cell the timer's output slew and the delay calculator's.
+On R14 at SS, in the functional mode with the views' parasitics:
 
 .. code-block:: text
 
    test_mode: 61 cells in its tree, 61 with a timer slew of 0, largest calculated slew 132.0 ps at rebuffer6727
    scan_en: 1658 cells in its tree, 1658 with a timer slew of 0, largest calculated slew 160.7 ps at rebuffer1739
+   bist_select: 88 cells in its tree, 88 with a timer slew of 0, largest calculated slew 222.2 ps at _120081_
 
-Both trees lie well under the 320 ps limit, and sign-off's worst slew in
-every mode is elsewhere (``_144000_/A1``, 239 ps at SS, release 1.5), so R14
-needs no change. A later layout could have its electrical repair run once
-with ``test_mode`` and ``scan_en`` free of case analysis, so that the flow
-repairs their trees' slew too; that was not tried, and the delay cells stay
-freed for hold repair only.
+Sign-off's worst slew of R14, in every mode, is on one of these nets: it
+reads 239 ps at SS at ``_144000_/A1`` (release 1.5), a load of ``_120081_``,
+the inverter that drives the input muxes of antenna 3's ring macro from its
+BIST select register. So the flow never repaired the slew that bounds
+sign-off's electrical margin (81 ps under the 320 ps limit); the margin is
+what the electrical repair of capacitance and fanout happened to leave.
+R14 needs no change. A later layout could have its electrical repair run
+once with these nets free of case analysis, so that the flow repairs their
+slew too; that was not tried, and the delay cells stay freed for hold repair
+only.
 
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source
