@@ -172,9 +172,9 @@ probe-ports:
 	  PROBE_CORNER=$(PROBE_CORNER) PROBE_CHECK=$(PROBE_CHECK) $(LAYPNR) -exit flow/probe_ports.tcl 2>&1 \
 	  | tee $(LAYOUT_LOGS)/probe_ports_$(PROBE_CORNER)_$(PROBE_CHECK).log > /dev/null
 
-# Slew on the trees of test_mode and scan_en, which case analysis holds in
-# every mode, as the timer keeps it and as its delay calculator gives it
-# (runs/four_antennas.rst, probe P13)
+# Slew on the trees of test_mode, scan_en and the BIST select registers,
+# which case analysis holds in every mode, as the timer keeps it and as its
+# delay calculator gives it (runs/four_antennas.rst, probe P13)
 probe-constant-slew:
 	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
 	@mkdir -p $(LAYOUT_LOGS)
