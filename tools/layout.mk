@@ -180,3 +180,13 @@ probe-constant-slew:
 	@mkdir -p $(LAYOUT_LOGS)
 	set -o pipefail; $(LAYOUT_ENV) PROBE_CORNER=$(PROBE_CORNER) $(LAYPNR) -exit flow/probe_constant_slew.tcl 2>&1 \
 	  | tee $(LAYOUT_LOGS)/probe_constant_slew_$(PROBE_CORNER).log | grep -v '^\[\|^read '
+
+# The ends of one input port at one corner, with the slack of the paths
+# behind them, and the worst paths that start elsewhere
+# (runs/four_antennas.rst, probe P14)
+PROBE_PORT ?= eg_tready
+probe-port-ends:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) PROBE_PORT=$(PROBE_PORT) PROBE_CORNER=$(PROBE_CORNER) $(LAYPNR) -exit flow/probe_port_ends.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/probe_port_ends_$(PROBE_PORT)_$(PROBE_CORNER).log | grep -v '^\[\|^read '
