@@ -473,6 +473,40 @@ once with these nets free of case analysis, so that the flow repairs their
 slew too; that was not tried, and the delay cells stay freed for hold repair
 only.
 
+Probe P14: room for a later egress clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst setup of R14 is ``eg_tready`` into the egress scheduler, whose
+registers are clocked early against the budget's reference (P11). Clocking
+them later would give those paths more time, at the cost of hold from the
+same port at FF and of setup on the paths that they launch. Probe P14
+(``flow/probe_port_ends.tcl``, ``make probe-port-ends``) listed, on R14's
+final database with one corner loaded and the views' parasitics, every
+register end that ``eg_tready`` reaches with its setup slack from the port
+and the worst setup of the paths that its register launches (SS), its hold
+slack from the port and from all its fan-in (FF), and the worst setup paths
+of the block that start elsewhere:
+
+=========================================  ==========  ==========  ==========
+Ends of ``eg_tready``                      Count       Worst hold  Worst setup
+                                                       in, FF      launched, SS
+=========================================  ==========  ==========  ==========
+Setup from the port under 15 ps (SS)       5           +13.8 ps    +124.3 ps
+Setup from the port under 20 ps (SS)       54          +13.8 ps    +107.6 ps
+All                                        209         +8.3 ps     --
+=========================================  ==========  ==========  ==========
+
+The worst end from the port reads +10.4 ps in this session (sign-off:
++13.4 ps). Its hold at FF is +13.8 ps, and no end under 20 ps launches a
+path with less than 107 ps of setup, so those 54 registers could take about
+10 ps of later clock at SS (about 6 ps at FF) without a hold pad. But the
+block's next worst path starts elsewhere, at +11.8 ps, inside a FIR
+multiplier (``g_fir[1]`` ``tap[13]`` to ``part_q[3][20]``), then the NCO
+mixer at +13.9 ps and ``fe_tx_ready`` at +17.2 ps. A later egress clock
+alone would therefore raise the block's worst setup by about 1.4 ps in this
+reading, so it was not built. More would need the setup repair to lift the
+FIR and mixer paths as well, which it leaves once they meet its target.
+
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source
 ====================  ========  ========  ==========  ============
