@@ -507,6 +507,40 @@ alone would therefore raise the block's worst setup by about 1.4 ps in this
 reading, so it was not built. More would need the setup repair to lift the
 FIR and mixer paths as well, which it leaves once they meet its target.
 
+Trial T15: a setup target of 15 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T15 tried the other half, as G2 had at 10 ps up to global route
+(``runs.rst``): setup repair aimed at +15 ps instead of 0
+(``repair_timing -setup -setup_margin 15`` in the tree and global route
+stages, a two-line change that was not committed), on R14's placement, from
+the tree stage through the final stage at 8 threads, with no overflow after
+global route and no router violation. The flow's own readings, setup at SS
+and hold at FF in the functional mode:
+
+==============================  ==================  ==================
+Figure                          R14                 T15
+==============================  ==================  ==================
+Setup, tree stage               +2.73 ps            +16.63 ps
+Setup, global route, before     +4.52 ps            +19.55 ps
+Setup, global route, after      +5.25 ps            +6.69 ps
+Setup, final                    +10.00 ps           +10.39 ps
+Worst setup end, final          ``read_lap[2]``     ``flow[2]``
+Hold, final                     +6.67 ps            +7.45 ps
+Design area                     37,924 um2          37,958 um2
+==============================  ==================  ==================
+
+The repair reached its target at the tree stage, but at global route the
+hold repair padded the ends of ``eg_tready`` in the scheduler's ``flow``
+register, whose hold at FF was short, and took their setup at SS down to
++6.7 ps. R14's P14 figures show why: from the same port, ``read_lap[2]`` has
++10.4 ps of setup at SS and +13.8 ps of hold at FF, and the ``flow`` bits
++27 to +29 ps and +8.6 to +9.9 ps. A path from ``eg_tready`` can trade one
+for the other, but their sum changes little, since both count from the
+same budget window and clock, so no setup target lifts the worst end much beyond
++10 ps in the flow's reading while the hold margin stays. T15 gained 0.4 ps,
+and was not taken.
+
 ====================  ========  ========  ==========  ============
 Figure                R7        R8        Limit       Source
 ====================  ========  ========  ==========  ============

@@ -131,6 +131,9 @@ G1    aa89881    N8       global route  +5.2    0       +8.4    0         --   1
 G2    trial      N8       global route  +3.2    0       +10.2   0         --   19,817     --
 R13   0ba087b    N8       final         +10.0   0       +1.7    0         0    19,800     52.6%
 R14   05ede02    N8       final         +10.0   0       +5.7    0         0    19,801     52.6%
+T15   trial      N8       clock tree    +16.6   0       +10.2   --        --   --         --
+T15   trial      N8       global route  +6.7    0       +10.0   0         --   --         --
+T15   trial      N8       final         +10.4   0       +5.4    0         0    19,835     52.7%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -158,6 +161,9 @@ was not taken. R13 is G1 through the final stage, as the first release run
 of commit 0ba087b built it; sign-off read its hold at -1.2 ps on one scan
 input, where the flow read +1.7 ps, and R14 has the ECO pad to a margin of
 5 ps (``clock_tree.rst``).
+
+T15 reran R14 from its placement with setup repair aimed at +15 ps, and
+gained 0.4 ps at the final stage; it was not taken (``four_antennas.rst``).
 
 The release run of release 1.5 (commit 56a2081, ``release.rst``) rebuilt
 R14 from a fresh clone: its final DEF and netlist are byte for byte R14's,
