@@ -470,8 +470,9 @@ sign-off's electrical margin (81 ps under the 320 ps limit); the margin is
 what the electrical repair of capacitance and fanout happened to leave.
 R14 needs no change. A later layout could have its electrical repair run
 once with these nets free of case analysis, so that the flow repairs their
-slew too; that was not tried, and the delay cells stay freed for hold repair
-only.
+slew too. That was not tried: on R14 it would repair nothing, since no cell
+in these trees is over the limit by the flow's own delay calculator. The
+delay cells stay freed for hold repair only.
 
 Probe P14: room for a later egress clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
