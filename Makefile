@@ -11,7 +11,7 @@ include tools/layout.mk
 include tools/netlist_sim.mk
 
 .PHONY: test model-test docs-check view-corners-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends sim bench floorplan pdn place stitch picture check-layout check-final bumps \
-  equivalence-placed early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
+  equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
 # model check's own cases
@@ -100,6 +100,11 @@ check-final: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/spex.def $(LAYOUT_DIR)/
 
 equivalence-placed: $(LAYOUT_DIR)/spex_placed.v
 	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/spex_placed.v EQ_DIR=$(realpath build)/equivalence-placed
+
+# The final netlist, with its tree, repairs and hold buffers, proved equal to
+# the RTL at every port but scan_out, with scan_en held at 0, by the same job
+equivalence-final: $(LAYOUT_DIR)/spex.v
+	$(MAKE) equivalence EQ_NETLIST=$(LAYOUT_DIR)/spex.v EQ_DIR=$(realpath build)/equivalence-final
 
 early: $(LAYOUT_DIR)/spex_placed.def
 	signoff run signoff/spex.toml --early $< --out build/signoff/spex.early
@@ -222,5 +227,5 @@ SIGNOFF_ARGS ?=
 RELEASE ?=
 
 signoff: final
-	$(MAKE) views check-layout check-final xcheck scan-sim bist-netlist
+	$(MAKE) views check-layout check-final equivalence-final xcheck scan-sim bist-netlist
 	signoff run signoff/spex.toml $(if $(RELEASE),--release) $(SIGNOFF_ARGS)
