@@ -260,7 +260,9 @@ View                        How it is made                        What checks it
 ``spex_slow_clock_``        mean clock arrival at the registers   the same script, which holds each against
 ``arrival.txt``, and fast   in each session                       the model's own clock tree paths
 ``spex.v``                  final netlist with scan and BIST,     sign-off's netlist simulation, the scan
-                            without taps and fillers              flush and BIST runs on the netlist
+                            without taps and fillers              flush and BIST runs on the netlist, and
+                                                                  the project's equivalence with the RTL
+                                                                  (``make equivalence-final``)
 ``spex_slow.spef``,         extraction of the routed wires in     read back for the model in its session;
 ``spex_fast.spef``          each corner's session                 sign-off extracts its own
 ``constraints/``            one file for each mode, named         ``constraints_check.txt``, at every
