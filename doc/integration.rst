@@ -279,7 +279,8 @@ View                        How it is made                        What checks it
                             port by port
 ``spex_scan_chains.txt``    ``scripts/chain_order.py`` from the   the script traces every chain through the
                             clock tree stage's chain report and   netlist against the report; the scan
-                            the final netlist                     flush simulation
+                            the final netlist                     flush simulates the same chain report on
+                                                                  the netlist
 ``spex_bist.svf``           ``scripts/bist_svf.py``               replayed by the netlist BIST simulation
                                                                   (``make bist-netlist``)
 ``port_timing.txt``         the port check's margins, port by     itself
@@ -385,7 +386,8 @@ count, which setup repair left in LVT in R14 and had put in SLVT in R12,
 41.5 ps slower. Probe P12 traced ``pu_tvalid``'s fall to the buffer tree
 of its enable, which R14's repair left 22.7 ps slower to the PUSCH data
 muxes, and found ``eg_tready``'s path hold slack at FF unchanged at +8.3 ps,
-with the model's hold constraint 3.6 ps higher for reasons not traced. The
+with the model's hold constraint 3.6 ps higher, of which 3.1 ps was not
+traced. The
 file
 ``port_timing.txt`` among the
 views gives the margin of every arc.

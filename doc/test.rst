@@ -95,7 +95,8 @@ position. The flop names above leave out the suffix that synthesis gives them
 Inversion
 ~~~~~~~~~
 
-ASAP7's scan flop ``SDFHx1`` has only the inverted output QN, and each flop's
+ASAP7's scan flops (``SDFHx1``, and ``SDFHx2`` or ``SDFHx3`` where the flow
+upsized one) have only the inverted output QN, and each flop's
 QN drives the scan input of the next. Every flop therefore inverts the data
 that passes through it, and the buffers and lockup latches on the chain do
 not. After a load, flop p (counted from 0 at ``scan_in``) holds the bit shifted
@@ -280,7 +281,7 @@ Bit      Name        Content
 9        fail        SRS queue high half, ``u_queue_srs.u_high.g_256x64.u_macro``
 10       fail        PUSCH queue low half, ``u_queue_pusch.u_low.g_256x64.u_macro``
 11       fail        PUSCH queue high half, ``u_queue_pusch.u_high.g_256x64.u_macro``
-27:12    count       core cycles from the start to the end of the March
+27:12    count       core cycles from the start to the freeze of the results
 =======  ==========  =========================================================
 
 The rings are ``fakeram7_2048x39``, the descriptor table is

@@ -452,9 +452,11 @@ repaired there as elsewhere.
 Probe P13 (``flow/probe_constant_slew.tcl``, ``make probe-constant-slew``)
 measures this on a final layout. It follows the buffer and inverter trees of
 ``test_mode`` and ``scan_en`` and of the outputs of the SRAM wrappers' BIST
-select registers (``bist_q[0]``), which case analysis holds in every mode,
-and writes for each cell the timer's output slew and the delay calculator's.
-On R14 at SS, in the functional mode with the views' parasitics:
+select registers (``bist_q[0]``), and writes for each cell the timer's
+output slew and the delay calculator's. Case analysis holds ``test_mode`` and
+``scan_en`` in every mode, and the BIST select registers in the functional
+and BIST modes only, since the scan modes' constraints leave them free. On
+R14 at SS, in the functional mode with the views' parasitics:
 
 .. code-block:: text
 
@@ -465,9 +467,11 @@ On R14 at SS, in the functional mode with the views' parasitics:
 Sign-off's worst slew of R14, in every mode, is on one of these nets: it
 reads 239 ps at SS at ``_144000_/A1`` (release 1.5), a load of ``_120081_``,
 the inverter that drives the input muxes of antenna 3's ring macro from its
-BIST select register. So the flow never repaired the slew that bounds
-sign-off's electrical margin (81 ps under the 320 ps limit); the margin is
-what the electrical repair of capacitance and fanout happened to leave.
+BIST select register. In the functional and BIST modes the flow's timer
+gives that net no slew, so the slew that bounds sign-off's electrical margin
+(81 ps under the 320 ps limit) was not repaired there. Whether the flow's
+repair read it in the scan modes' scenes, where the net is free, was not
+probed.
 R14 needs no change. A later layout could have its electrical repair run
 once with these nets free of case analysis, so that the flow repairs their
 slew too. That was not tried: on R14 it would repair nothing, since no cell

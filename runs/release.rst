@@ -101,8 +101,9 @@ CI (``.ci/run``) ran on a fresh clone of commit e48671a, which holds this
 record and installs NumPy and docutils from apt for a Debian Python, with an
 empty home folder and only the system's Python on the path, alone on the
 machine after the release run, and passed in 724 s. CI ran again on a fresh
-clone of commit cc18d1b, which adds the timing model corner check to ``make
-test`` and the probes P12 to P14, in the same way, and passed in 643 s.
+clone of commit cc18d1b, whose tree adds, since e48671a, the timing model
+corner check to ``make test`` and the probes P12 to P14, in the same way, and
+passed in 643 s.
 
 Release 1.4
 -----------
