@@ -173,8 +173,8 @@ probe-ports:
 	  | tee $(LAYOUT_LOGS)/probe_ports_$(PROBE_CORNER)_$(PROBE_CHECK).log > /dev/null
 
 # Slew on the trees of test_mode, scan_en and the BIST select registers,
-# which case analysis holds in every mode, as the timer keeps it and as its
-# delay calculator gives it (runs/four_antennas.rst, probe P13)
+# which case analysis holds in the functional mode, as the timer keeps it and
+# as its delay calculator gives it (runs/four_antennas.rst, probe P13)
 probe-constant-slew:
 	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
 	@mkdir -p $(LAYOUT_LOGS)
