@@ -10,7 +10,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing

@@ -6,8 +6,9 @@
 #
 # Follows the buffer and inverter trees behind the test control ports and
 # behind the SRAM wrappers' BIST select registers, which case analysis holds
-# in every mode, and writes, for every cell in them, the output slew that the
-# timer keeps and the slew that its delay calculator gives for the same arc.
+# in the functional mode, and writes, for every cell in them, the output slew
+# that the timer keeps and the slew that its delay calculator gives for the
+# same arc.
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]

@@ -478,6 +478,37 @@ slew too. That was not tried: on R14 it would repair nothing, since no cell
 in these trees is over the limit by the flow's own delay calculator. The
 delay cells stay freed for hold repair only.
 
+Probe P15: the modes that the electrical repair reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P13 timed the functional mode alone, so it left open whether the flow's
+electrical repair, which runs with the functional mode current, also reads the
+scan modes, in which the BIST select registers are free. Probe P15
+(``flow/probe_mode_repair.tcl``, ``make probe-mode-repair``) opens R14's final
+database with every mode at both corners, as the repair stages do, with the
+placement estimate of the wires, sets a slew limit of 150 ps in the scan shift
+mode alone, and runs ``repair_design`` with the functional mode current.
+Nothing is written back. Run at 4 threads in 2 min 29 s:
+
+.. code-block:: text
+
+   before: _144000_/A1 slew 257.5 ps
+   before: scan_shift_slow    6406 slew violations
+   before: scan_shift_fast    8 slew violations
+   Repair added 2469 cells
+   after: _144000_/A1 slew 105.1 ps
+   after: scan_shift_slow    0 slew violations
+
+The other six scenes had no violation before or after. The repair mended the
+scan shift mode's violations although the functional mode was current
+(1,445 cells resized, 2,465 buffers in 2,442 nets), and the BIST select net
+of P13's worst pin went from 257.5 to 105.1 ps in this estimate. So the flow
+repairs slew in every mode, and the BIST select trees, free in the scan
+modes, are within its reach there. On R14 they were under the 320 ps limit
+(sign-off: 239 ps), so it had nothing to do. Only the trees of ``test_mode``
+and ``scan_en``, which case analysis holds in all four modes, get no slew
+repair from the flow; P13 gives their cells at most 132.0 and 160.7 ps.
+
 Probe P14: room for a later egress clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
