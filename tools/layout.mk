@@ -190,3 +190,15 @@ probe-port-ends:
 	@mkdir -p $(LAYOUT_LOGS)
 	set -o pipefail; $(LAYOUT_ENV) PROBE_PORT=$(PROBE_PORT) PROBE_CORNER=$(PROBE_CORNER) $(LAYPNR) -exit flow/probe_port_ends.tcl 2>&1 \
 	  | tee $(LAYOUT_LOGS)/probe_port_ends_$(PROBE_PORT)_$(PROBE_CORNER).log | grep -v '^\[\|^read '
+
+# Electrical repair with a tighter slew limit in one mode alone, to see which
+# modes' slews it reads (runs/four_antennas.rst, probe P15)
+PROBE_LIMIT_MODE ?= scan_shift
+PROBE_LIMIT ?= 150
+PROBE_PIN ?= _144000_/A1
+probe-mode-repair:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) PROBE_LIMIT_MODE=$(PROBE_LIMIT_MODE) PROBE_LIMIT=$(PROBE_LIMIT) PROBE_PIN=$(PROBE_PIN) \
+	  $(LAYPNR) -exit flow/probe_mode_repair.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/probe_mode_repair_$(PROBE_LIMIT_MODE).log | grep -v '^\[\|^read '
