@@ -395,7 +395,8 @@ views gives the margin of every arc.
 Corner check of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the views of the release layout (R14, as built in release 1.5's run),
+On the views of the release layout (R14, as built in the release runs of
+1.5 and 1.6, which wrote the same views),
 ``scripts/view_corners.py`` compared 1,448 delay and transition tables, and
 every point of each was faster in the fast model. The largest ratio of a
 delay was 0.66 (the clock-to-output of ``scan_out[0]``, 531 against 804 ps),
@@ -406,7 +407,7 @@ arrivals of the two sessions (236.7 against 380.7 ps).
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block's worst hold slack at sign-off is +6.6 ps (release 1.5), and the
+The block's worst hold slack at sign-off is +6.6 ps (release 1.6), and the
 ECO stage pads every hold end that the router's timer reads under 5 ps. Flat
 timing of a block inside a chip can read hold a few ps worse than the block
 alone, because the chip's own clock and parasitics differ from those that the

@@ -49,3 +49,8 @@ product bit is inverted. The checker found 1,422 points that differ with
 registers paired by name or behaviour, found no relation between the
 registers, and gave no trace to a port. The run fails for want of a proof,
 not on a shown difference, and ``make`` stops with exit 2.
+
+The release run of release 1.6 (``release.rst``) ran ``make
+equivalence-final`` on the netlist that it rebuilt from a clean clone of
+commit 71632c6, byte for byte R14's, with the RTL of that commit, and it
+ended EQUIVALENT (exit 0) as in E1.
