@@ -10,12 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases port-timing-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
-# model check's own cases
-test: model-test bench docs-check view-corners-cases
+# model checks' own cases
+test: model-test bench docs-check view-corners-cases port-timing-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -31,6 +31,15 @@ docs-check:
 view-corners-cases:
 	python3 scripts/view_corners.py --expect-fail --slow tests/cases/views/slow.lib --fast tests/cases/views/fast_slow_clock.lib
 	python3 scripts/view_corners.py --slow tests/cases/views/slow.lib --fast tests/cases/views/fast.lib
+
+# The port check must fail on a model whose hold constraint breaks its budget
+# on the rising data edge alone, and pass when it does not
+PORT_TIMING_CASE := python3 scripts/port_timing.py --config tests/cases/port_timing/budgets.toml \
+  --sdc tests/cases/port_timing/none.sdc --corners fast
+
+port-timing-cases:
+	$(PORT_TIMING_CASE) --expect-fail --views tests/cases/port_timing/rise_hold
+	$(PORT_TIMING_CASE) --views tests/cases/port_timing/good
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v

@@ -347,8 +347,9 @@ output, late    clock-to-output <= T + L - output budget - U
 output, early   clock-to-output >= L - minimum output delay + H
 ==============  ========================================================
 
-An arc on the falling edge of ``tck`` (``tdo``) counts from the middle of the
-period. The script fails on any arc that breaks its rule, on a budgeted port
+Each arc's constraint or delay is the worse of its rising and falling
+data edge. An arc on the falling edge of ``tck`` (``tdo``) counts from the
+middle of the period. The script fails on any arc that breaks its rule, on a budgeted port
 without an arc, on an arc for a port that case analysis holds or that is
 unused, and on a mean arrival outside the model's clock tree paths. It reports
 the worst margin of every port group at each corner.
@@ -360,35 +361,39 @@ corners, is:
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            179.3 (SS)       34.8 (FF)
-``uf_*``            223.1 (SS)       40.9 (FF)
-``fe_*``            47.8 (SS)        40.1 (FF)        225.5 (SS)       51.1 (FF)
-``cp_*``            172.7 (SS)       39.2 (FF)        210.5 (SS)       97.0 (FF)
-``pu_*``            65.8 (SS)        40.4 (FF)        225.4 (SS)       90.9 (FF)
+``td_*``            179.3 (SS)       32.0 (FF)
+``uf_*``            223.1 (SS)       34.8 (FF)
+``fe_*``            47.8 (SS)        39.8 (FF)        225.5 (SS)       51.1 (FF)
+``cp_*``            172.7 (SS)       33.6 (FF)        210.5 (SS)       97.0 (FF)
+``pu_*``            65.8 (SS)        35.0 (FF)        225.4 (SS)       90.9 (FF)
 ``eg_*``            41.1 (SS)        30.6 (FF)        137.3 (SS)       35.7 (FF)
-``csr_*``           355.3 (SS)       71.4 (FF)        562.7 (SS)       51.0 (FF)
-``tms``, ``tdi``    9,621.5 (SS)     45.3 (FF)
+``csr_*``           355.3 (SS)       69.0 (FF)        562.7 (SS)       51.0 (FF)
+``tms``, ``tdi``    9,621.5 (SS)     33.0 (FF)
 ``tdo``                                               4,742.6 (SS)     10,085.2 (FF)
-``scan_*``          190.7 (SS)       33.2 (FF)        189.5 (SS)       53.5 (FF)
+``scan_*``          190.7 (SS)       30.0 (FF)        189.5 (SS)       53.5 (FF)
 ==================  ===============  ===============  ===============  ===============
 
-The margins are in ps. The tightest are ``eg_tready`` hold at FF
-(30.6 ps), ``scan_in[5]`` and ``scan_in[8]`` hold at FF (33.2 and 34.0 ps)
-and ``td_frame[2]`` hold at FF (34.8 ps). Against R12, whose tree and placement R14 keeps, most margins
-moved by under 3 ps. The input setup margins of
-``fe_*`` and ``pu_*`` fell, from 79.3 to 47.8 ps (``fe_tx_ready``) and from
-77.3 to 65.8 ps (``pu_tvalid``), and ``eg_tready``'s hold margin from 34.3 to
-30.6 ps; R14's global route stage repairs with the port budgets counted from
-the register nearest the mean on its wires (``runs/clock_tree.rst``). Probe
-P11 (``runs/four_antennas.rst``) traced the fall at ``fe_tx_ready``: its
-worst path runs through four full adders and a gate of the ring reader's
-count, which setup repair left in LVT in R14 and had put in SLVT in R12,
-41.5 ps slower. Probe P12 traced ``pu_tvalid``'s fall to the buffer tree
-of its enable, which R14's repair left 22.7 ps slower to the PUSCH data
-muxes, and found ``eg_tready``'s path hold slack at FF unchanged at +8.3 ps,
-with the model's hold constraint 3.6 ps higher, of which 3.1 ps was not
-traced. The
-file
+The margins are in ps. The tightest are ``scan_in[5]`` hold at FF
+(30.0 ps), ``eg_tready`` hold at FF (30.6 ps), ``scan_in[14]`` hold at FF
+(30.7 ps) and ``td_ant[2]`` hold at FF (32.0 ps). Up to release 1.6 the
+check took the smaller of the rising and falling hold constraints, which
+read input hold margins up to 25 ps too high (``tdi`` at SS); the release
+runs up to 1.6 ran that check, and the figures here are the corrected
+check's on release 1.6's views. All 2,172 arcs of
+the same views agree with the budgets under the corrected check too.
+Against R12, whose tree and placement R14 keeps, most margins moved by
+under 3 ps. The input setup margins of ``fe_*`` and ``pu_*`` fell, from
+79.3 to 47.8 ps (``fe_tx_ready``) and from 77.3 to 65.8 ps
+(``pu_tvalid``); R14's global route stage repairs with the port budgets
+counted from the register nearest the mean on its wires
+(``runs/clock_tree.rst``). Probe P11 (``runs/four_antennas.rst``) traced
+the fall at ``fe_tx_ready``: its worst path runs through four full adders
+and a gate of the ring reader's count, which setup repair left in LVT in
+R14 and had put in SLVT in R12, 41.5 ps slower. Probe P12 traced
+``pu_tvalid``'s fall to the buffer tree of its enable, which R14's repair
+left 22.7 ps slower to the PUSCH data muxes. ``eg_tready``'s hold margin,
+which the earlier check read as falling from 34.3 to 30.6 ps, rose from
+30.1 to 30.6 ps with both edges counted (probe P16). The file
 ``port_timing.txt`` among the
 views gives the margin of every arc.
 

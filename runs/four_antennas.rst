@@ -428,8 +428,9 @@ capture clock and hold time take 5.3 ps less, so the path slack stayed at
 +8.3 ps. The model's hold constraint for the port rose by 3.6 ps
 (200.9 to 204.5 ps), where the path figures account for 0.5 ps. The port
 check evaluates the model at a 20 ps transition on the pin, and the probe's
-path has the port buffer's 6.6 ps; where the remaining 3.1 ps arise was not
-traced.
+path has the port buffer's 6.6 ps; where the remaining 3.1 ps arose was
+found by probe P16: the port check read the smaller edge of the model's hold
+constraint.
 
 Probe P13: slew on the nets that case analysis holds
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -508,6 +509,42 @@ modes, are within its reach there. On R14 they were under the 320 ps limit
 (sign-off: 239 ps), so it had nothing to do. Only the trees of ``test_mode``
 and ``scan_en``, which case analysis holds in all four modes, get no slew
 repair from the flow; P13 gives their cells at most 132.0 and 160.7 ps.
+
+Probe P16: the model's hold constraint of ``eg_tready``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+P12 left 3.1 ps of the rise in ``eg_tready``'s model hold constraint
+untraced. Probe P16 (``flow/probe_port_hold.tcl``, ``make
+probe-port-hold``) times the port's hold as the views' session does (the
+fast corner alone, the views' parasitics, no driving cells), with 0 and
+20 ps of transition on the pin, and splits the worst path into the capture
+clock, the hold time and the delay from the pin to the register, whose sum
+(clock plus hold less delay) is what a model counted from the clock pin
+carries. Run at 4 threads on the release builds of 1.3 (R12, first two
+lines) and 1.6 (R14, last two):
+
+.. code-block:: text
+
+   eg_tready, 0 ps: end u_egress_scheduler.flow[1]$_DFFE_PP_, capture clock 255.125, hold 6.920, pin to D 57.519, clock plus hold less delay 204.526, slack 6.267
+   eg_tready, 20 ps: end u_egress_scheduler.flow[1]$_DFFE_PP_, capture clock 255.125, hold 6.920, pin to D 63.423, clock plus hold less delay 198.622, slack 12.171
+   eg_tready, 0 ps: end u_egress_scheduler.packet_sent$_SDFF_PP0_, capture clock 254.321, hold 2.475, pin to D 52.580, clock plus hold less delay 204.216, slack 6.301
+   eg_tready, 20 ps: end u_egress_scheduler.packet_sent$_SDFF_PP0_, capture clock 254.321, hold 2.475, pin to D 58.736, clock plus hold less delay 198.060, slack 12.457
+
+These sums are the first row of the models' hold tables exactly (R12's
+rising table 204.53 and 198.62, R14's falling table 204.22 and 198.06), so
+the model writer follows the paths. The port check reads the tables at 20 ps
+on both the clock and the data pin, where R12's tables give 205.13 rising
+and 200.93 falling, and R14's 204.54 and 204.57. The check took the smaller
+of the two, 200.93 and 204.54, which made the 3.6 ps rise. With the larger,
+as a hold constraint binds, R12 reads 205.13 and R14 204.57: the constraint
+fell 0.6 ps and the margin rose from 30.1 to 30.6 ps, which agrees with the
+paths. ``scripts/port_timing.py`` now takes the larger edge of every hold
+constraint, and ``make test`` runs it on two cases in
+``tests/cases/port_timing``: a model whose rising hold constraint alone
+breaks the budget, which the check must fail and which the earlier check
+passed, and one that meets it. On release 1.6's views all 2,172 arcs still
+agree, the worst input hold margin being 30.0 ps (``scan_in[5]``, FF); on
+R12's it is 25.0 ps (``scan_in[15]``).
 
 Probe P14: room for a later egress clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -63,6 +63,13 @@ equivalence of the same netlist in this run is a full proof at the ports
 (``equivalence.rst``). The faults check saw each planted fault caught, as in
 1.5.
 
+The port check of the timing models in this run, as in every run before
+it, took the smaller of the rising and falling edge of each hold
+constraint. Probe P16 (``four_antennas.rst``) found that after the run. The
+corrected check, run on this run's views, passes all 2,172 arcs, and the
+worst input hold margin is 30.0 ps (``scan_in[5]`` at FF) where the run
+read 30.6 ps (``eg_tready``).
+
 The block is signed off at this commit.
 
 CI (``.ci/run``) ran on a fresh clone of commit 9ad109a, which holds this

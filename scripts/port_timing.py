@@ -138,7 +138,8 @@ def arcs(pin, templates, slew, load):
                   if table["type"] in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
         if not values:
             continue
-        early = kind in ("min_clock_tree_path",) or kind.startswith("hold")
+        # A hold constraint binds at its larger edge, as a setup one does
+        early = kind == "min_clock_tree_path"
         key = (kind, clock)
         best = min(values) if early else max(values)
         if key in found:
@@ -360,6 +361,7 @@ def main():
     parser.add_argument("--slew-ps", type=float, default=20.0,
                         help="transition at the clock and data pins, about what the budgets' driver gives")
     parser.add_argument("--report", help="file to write the per-port rows to")
+    parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
     arguments = parser.parse_args()
 
     port_entries, clock_entries = read_budgets(arguments.config)
@@ -412,11 +414,15 @@ def main():
         print(f"port_timing: problem: {problem}")
     if not all_rows:
         all_problems.append("no arc was compared")
-    if misses or all_problems:
+    failed = bool(misses or all_problems)
+    if failed:
         print(f"port_timing: FAIL: {len(misses)} arcs miss their budget, {len(all_problems)} problems")
-        return 1
-    print(f"port_timing: PASS: {len(all_rows)} arcs within their budgets at {', '.join(arguments.corners)}")
-    return 0
+    else:
+        print(f"port_timing: PASS: {len(all_rows)} arcs within their budgets at {', '.join(arguments.corners)}")
+    if arguments.expect_fail:
+        print("port_timing: the case was expected to fail, and " + ("did" if failed else "did not"))
+        return 0 if failed else 1
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

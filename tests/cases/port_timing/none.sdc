@@ -1,0 +1,1 @@
+# No port is held in the cases
