@@ -202,3 +202,11 @@ probe-mode-repair:
 	set -o pipefail; $(LAYOUT_ENV) PROBE_LIMIT_MODE=$(PROBE_LIMIT_MODE) PROBE_LIMIT=$(PROBE_LIMIT) PROBE_PIN=$(PROBE_PIN) \
 	  $(LAYPNR) -exit flow/probe_mode_repair.tcl 2>&1 \
 	  | tee $(LAYOUT_LOGS)/probe_mode_repair_$(PROBE_LIMIT_MODE).log | grep -v '^\[\|^read '
+
+# Input hold of one port as the views' session times it, with 0 and 20 ps on
+# the pin (runs/four_antennas.rst, probe P16)
+probe-port-hold:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) PROBE_PORT=$(PROBE_PORT) $(LAYPNR) -exit flow/probe_port_hold.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/probe_port_hold_$(PROBE_PORT).log | grep -v '^\[\|^read '
