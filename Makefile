@@ -29,16 +29,22 @@ docs-check:
 # case with the slow clock-to-output, as a model written with both corners
 # loaded gets it, must fail.
 view-corners-cases:
-	python3 scripts/view_corners.py --expect-fail --slow tests/cases/views/slow.lib --fast tests/cases/views/fast_slow_clock.lib
+	python3 scripts/view_corners.py --expect-fail --because "miss: cell_rise of data_out from clk (rising_edge)" \
+	  --slow tests/cases/views/slow.lib --fast tests/cases/views/fast_slow_clock.lib
 	python3 scripts/view_corners.py --slow tests/cases/views/slow.lib --fast tests/cases/views/fast.lib
 
-# The port check must fail on a model whose hold constraint breaks its budget
-# on the rising data edge alone, and pass when it does not
+# The port check must fail, each for its own reason, on a model whose hold
+# constraint breaks its budget on the rising data edge alone, one without a
+# hold arc, one that lacks a pin of the abstract and one in ns, and pass on
+# a model that meets its budget
 PORT_TIMING_CASE := python3 scripts/port_timing.py --config tests/cases/port_timing/budgets.toml \
   --sdc tests/cases/port_timing/none.sdc --corners fast
 
 port-timing-cases:
-	$(PORT_TIMING_CASE) --expect-fail --views tests/cases/port_timing/rise_hold
+	$(PORT_TIMING_CASE) --views tests/cases/port_timing/rise_hold --expect-fail --because "miss: fast input hold eg_tready"
+	$(PORT_TIMING_CASE) --views tests/cases/port_timing/no_hold --expect-fail --because "eg_tready has no input hold arc"
+	$(PORT_TIMING_CASE) --views tests/cases/port_timing/dropped_pin --expect-fail --because "eg_tvalid is a pin of the abstract"
+	$(PORT_TIMING_CASE) --views tests/cases/port_timing/ns_units --expect-fail --because "units are 1ns"
 	$(PORT_TIMING_CASE) --views tests/cases/port_timing/good
 
 model-test:

@@ -349,9 +349,12 @@ output, early   clock-to-output >= L - minimum output delay + H
 
 Each arc's constraint or delay is the worse of its rising and falling
 data edge. An arc on the falling edge of ``tck`` (``tdo``) counts from the
-middle of the period. The script fails on any arc that breaks its rule, on a budgeted port
-without an arc, on an arc for a port that case analysis holds or that is
-unused, and on a mean arrival outside the model's clock tree paths. It reports
+middle of the period. The script fails on any arc that breaks its rule, on a budgeted input
+without both a setup and a hold arc or a budgeted output without both a late
+and an early one, on a signal pin of the abstract that the model lacks, on
+an arc for a port that case analysis holds or that is unused, on a mean
+arrival outside the model's clock tree paths, and on a model whose units are
+not ps and fF. It reports
 the worst margin of every port group at each corner.
 
 On the views of the release layout (R14) all 2,172 arcs agree, 1,086 at each

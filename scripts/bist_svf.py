@@ -74,7 +74,7 @@ def main():
     parser.add_argument("--rtl", default="rtl/spex.sv", help="top RTL that gives NUM_ANTENNAS")
     parser.add_argument("--netlist", help="final netlist whose SRAM instances must be the fail bits' macros")
     parser.add_argument("--expect-fail", action="append", default=[], metavar="INSTANCE",
-                        help="macro instance (or its fail bit number) expected to fail, for a fault run")
+                        help="macro instance (or its BIST_STATUS bit number) expected to fail, for a fault run")
     parser.add_argument("--count", type=int, default=IDLE_START_CYCLES,
                         help="expected cycle count with every port idle at the start")
     parser.add_argument("--mask-count", action="store_true",
@@ -102,8 +102,9 @@ def main():
     # Build the expected BIST_STATUS
     fails = 0
     for name in arguments.expect_fail:
-        if name.isdigit() and int(name) < len(macros):
-            index = int(name)
+        if name.isdigit() and 1 <= int(name) <= len(macros):
+            # Fail bits follow the done bit, so bit 1 is the first macro
+            index = int(name) - 1
         elif name in macros:
             index = macros.index(name)
         else:

@@ -105,8 +105,12 @@ def compare_mode(mode, source_path, written_path, tolerance):
     problems = []
     group_rows = []
     port_rows = []
-    if "slow" not in {scene for scene, _ in source_ends}:
-        problems.append(f"{mode}: no slow corner in {source_path}")
+    for scene in ("slow", "fast"):
+        for check in ("max", "min"):
+            if (scene, check) not in source_ends:
+                problems.append(f"{mode}: no {scene} {CHECK_NAME[check]} timing in {source_path}")
+        if scene not in source_ports:
+            problems.append(f"{mode}: no {scene} port slacks in {source_path}")
     if set(source_ends) != set(written_ends):
         problems.append(f"{mode}: scenes and checks differ: {sorted(source_ends)} against {sorted(written_ends)}")
     for key in [key for key in source_ends if key in written_ends]:

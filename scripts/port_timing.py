@@ -227,6 +227,19 @@ def clock_uncertainty(clock, entries, mode):
     return (0.0, 0.0) if uncertainty is None else tuple(value * 1000.0 for value in uncertainty)
 
 
+def read_abstract_pins(path):
+    # Signal pins of the LEF abstract
+    text = open(path).read()
+    pins = set()
+    for match in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        use = re.search(r"^\s*USE\s+(\w+)", match.group(2), re.M)
+        if not use or use.group(1) not in ("POWER", "GROUND"):
+            pins.add(match.group(1))
+    if not pins:
+        raise ValueError(f"{path} has no signal pin")
+    return pins
+
+
 def read_arrival(path):
     arrival = {}
     with open(path) as source:
@@ -241,7 +254,8 @@ def read_arrival(path):
 
 
 # Checks of one corner
-def check_corner(corner, library_path, arrival_path, port_entries, clock_entries, mode, slew, untimed):
+def check_corner(corner, library_path, arrival_path, port_entries, clock_entries, mode, slew, untimed,
+                 abstract_pins):
     library = read_liberty(library_path)
     arrival = read_arrival(arrival_path)
     templates = templates_of(library)
@@ -253,6 +267,17 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
     problems = []
     unbudgeted = []
     untimed_seen = []
+
+    # Every figure here is in ps and fF
+    time_unit = library["attributes"].get("time_unit", "").replace(" ", "").lower()
+    load_unit = [value.lower() for value in library["complex"].get("capacitive_load_unit", [])]
+    if time_unit != "1ps" or load_unit != ["1", "ff"]:
+        problems.append(f"{corner}: the model's units are {time_unit or 'unset'} and "
+                        f"{','.join(load_unit) or 'unset'}, not 1ps and 1,ff")
+
+    # Every signal pin of the abstract must be a pin of the model
+    for name in sorted(abstract_pins - set(pins)):
+        problems.append(f"{corner}: {name} is a pin of the abstract but not of the model")
 
     # Each clock's mean arrival, taken with an ideal clock edge at the pin, must
     # lie within the model's own tree paths at that edge. It then moves with the
@@ -288,6 +313,7 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
         load = budget.get("load_ff", 0.0)
         found = arcs(pin, templates, slew, load)
         checks = 0
+        kinds = set()
         for (kind, clock), value in found.items():
             if clock not in arrival:
                 problems.append(f"{corner}: {name} is timed to {clock}, which has no mean arrival")
@@ -304,12 +330,15 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
                 # must meet the model's setup and the uncertainty before the capturing edge.
                 limit = period + edge - mean - most - setup_uncertainty
                 rows.append((budget["group"], "input setup", name, value, limit, limit - value))
+                kinds.add("input setup")
             elif direction == "input" and kind.startswith("hold"):
                 limit = edge + mean + least - hold_uncertainty
                 rows.append((budget["group"], "input hold", name, value, limit, limit - value))
+                kinds.add("input hold")
             elif direction == "output" and kind in ("rising_edge", "falling_edge"):
                 limit = period + mean - most - edge - setup_uncertainty
                 rows.append((budget["group"], "output max", name, value, limit, limit - value))
+                kinds.add("output max")
             else:
                 continue
             checks += 1
@@ -322,11 +351,17 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
                 edge = period / 2 if kind == "falling_edge" else 0.0
                 limit = arrival[clock] - least - edge + clock_uncertainty(clock, clock_entries, mode)[0]
                 rows.append((budget["group"], "output min", name, value, limit, value - limit))
+                kinds.add("output min")
                 checks += 1
         # A bus name stands for every bit
         held = name in untimed or name.split("[")[0] in untimed
         if checks == 0 and not held:
             problems.append(f"{corner}: {name} has a budget but no arc in the model")
+        elif checks and not held:
+            needed = ("input setup", "input hold") if direction == "input" else ("output max", "output min")
+            for kind in needed:
+                if kind not in kinds:
+                    problems.append(f"{corner}: {name} has no {kind} arc in the model")
         elif checks and held:
             problems.append(f"{corner}: {name} is held or unused but has {checks} arcs in the model")
         elif held:
@@ -361,11 +396,18 @@ def main():
     parser.add_argument("--slew-ps", type=float, default=20.0,
                         help="transition at the clock and data pins, about what the budgets' driver gives")
     parser.add_argument("--report", help="file to write the per-port rows to")
+    parser.add_argument("--lef", help="abstract whose signal pins the model must have (default: TOP.lef of the views)")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
+    parser.add_argument("--because", help="with --expect-fail, text that a miss or problem must contain")
     arguments = parser.parse_args()
 
     port_entries, clock_entries = read_budgets(arguments.config)
     untimed = untimed_ports(arguments.config, arguments.sdc)
+    lef = arguments.lef or os.path.join(arguments.views, f"{arguments.top}.lef")
+    if not os.path.exists(lef):
+        sys.exit(f"port_timing: FAIL: {lef} is missing")
+    abstract_pins = read_abstract_pins(lef)
+    print(f"port_timing: {len(abstract_pins)} signal pins in {lef}")
     all_rows = []
     all_problems = []
     for corner in arguments.corners:
@@ -377,7 +419,7 @@ def main():
         print(f"port_timing: {corner}: reading {library}")
         rows, problems, unbudgeted, untimed_seen = check_corner(corner, library, arrival, port_entries,
                                                                 clock_entries, arguments.mode, arguments.slew_ps,
-                                                                untimed)
+                                                                untimed, abstract_pins)
         all_rows += [(corner,) + row for row in rows]
         all_problems += problems
         print(f"port_timing: {corner}: {len(rows)} arcs against a budget, "
@@ -407,11 +449,13 @@ def main():
                              f"{value:.2f} {limit:.2f} {margin:.2f}\n")
 
     misses = [row for row in all_rows if row[6] < 0]
+    messages = []
     for corner, group, check, name, value, limit, margin in sorted(misses, key=lambda row: row[6])[:20]:
-        print(f"port_timing: miss: {corner} {check} {name}: model {value:.1f} ps against {limit:.1f} ps "
-              f"({margin:.1f} ps)")
-    for problem in all_problems:
-        print(f"port_timing: problem: {problem}")
+        messages.append(f"miss: {corner} {check} {name}: model {value:.1f} ps against {limit:.1f} ps "
+                        f"({margin:.1f} ps)")
+    messages += [f"problem: {problem}" for problem in all_problems]
+    for message in messages:
+        print(f"port_timing: {message}")
     if not all_rows:
         all_problems.append("no arc was compared")
     failed = bool(misses or all_problems)
@@ -420,8 +464,11 @@ def main():
     else:
         print(f"port_timing: PASS: {len(all_rows)} arcs within their budgets at {', '.join(arguments.corners)}")
     if arguments.expect_fail:
-        print("port_timing: the case was expected to fail, and " + ("did" if failed else "did not"))
-        return 0 if failed else 1
+        reason = not arguments.because or any(arguments.because in message for message in messages)
+        print("port_timing: the case was expected to fail" +
+              (f" with '{arguments.because}'" if arguments.because else "") + ", and " +
+              ("did" if failed and reason else "did not"))
+        return 0 if failed and reason else 1
     return 1 if failed else 0
 
 

@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--fast", required=True, help="timing model of the fast corner")
     parser.add_argument("--report", help="file for the worst ratio of each arc")
     parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
+    parser.add_argument("--because", help="with --expect-fail, text that a miss or problem must contain")
     arguments = parser.parse_args()
 
     print(f"view_corners: reading {arguments.slow} and {arguments.fast}")
@@ -98,11 +99,13 @@ def main():
             for (pin, related, kind, _, condition, _, table), (ratio, slow, fast) in rows:
                 target.write(f"{pin} {related or '-'} {kind}{'/early' if condition else ''} {table} "
                              f"{ratio:.3f} {slow:.2f} {fast:.2f}\n")
-    for (pin, related, kind, _, _, _, table), (ratio, slow, fast) in misses[:20]:
-        print(f"view_corners: miss: {table} of {pin} from {related or 'no pin'} ({kind}) is {fast:.1f} ps "
-              f"in the fast model against {slow:.1f} ps in the slow one")
-    for problem in problems[:20]:
-        print(f"view_corners: problem: {problem}")
+    messages = []
+    for (pin, related, kind, _, _, _, table), (ratio, slow, fast) in misses:
+        messages.append(f"miss: {table} of {pin} from {related or 'no pin'} ({kind}) is {fast:.1f} ps "
+                        f"in the fast model against {slow:.1f} ps in the slow one")
+    messages += [f"problem: {problem}" for problem in problems]
+    for message in messages[:40]:
+        print(f"view_corners: {message}")
 
     failed = bool(misses or problems)
     if failed:
@@ -111,8 +114,11 @@ def main():
     else:
         print(f"view_corners: PASS: {len(rows)} tables faster at every point in the fast model")
     if arguments.expect_fail:
-        print("view_corners: the case was expected to fail, and " + ("did" if failed else "did not"))
-        return 0 if failed else 1
+        reason = not arguments.because or any(arguments.because in message for message in messages)
+        print("view_corners: the case was expected to fail" +
+              (f" with '{arguments.because}'" if arguments.because else "") + ", and " +
+              ("did" if failed and reason else "did not"))
+        return 0 if failed and reason else 1
     return 1 if failed else 0
 
 

@@ -1,5 +1,7 @@
-/* Port check case: hold constraint of eg_tready 220 ps on the rising data edge, 200 ps on the falling one */
+/* Port check case good */
 library (spex_fast) {
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
   cell (spex) {
     pin (core_clk) {
       direction : input;

@@ -1,0 +1,36 @@
+/* Port check case ns_units */
+library (spex_fast) {
+  time_unit : "1ns";
+  capacitive_load_unit (1,ff);
+  cell (spex) {
+    pin (core_clk) {
+      direction : input;
+      clock : true;
+      timing () {
+        timing_type : min_clock_tree_path;
+        cell_rise (scalar) { values ("220"); }
+        cell_fall (scalar) { values ("220"); }
+      }
+      timing () {
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values ("250"); }
+        cell_fall (scalar) { values ("250"); }
+      }
+    }
+    pin (eg_tready) {
+      direction : input;
+      timing () {
+        related_pin : "core_clk";
+        timing_type : hold_rising;
+        rise_constraint (scalar) { values ("220"); }
+        fall_constraint (scalar) { values ("200"); }
+      }
+      timing () {
+        related_pin : "core_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("-100"); }
+        fall_constraint (scalar) { values ("-100"); }
+      }
+    }
+  }
+}
