@@ -173,7 +173,7 @@ $(VIEWS_DIR)/spex_bist.svf: $(LAYOUT_DIR)/spex.v rtl/spex.sv scripts/bist_svf.py
 	@mkdir -p $(@D)
 	python3 scripts/bist_svf.py $(if $(NUM_ANTENNAS),--antennas $(NUM_ANTENNAS)) --netlist $(LAYOUT_DIR)/spex.v $@
 
-$(VIEWS_DIR)/port_timing.txt: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib scripts/port_timing.py \
+$(VIEWS_DIR)/port_timing.txt: $(VIEWS_DIR)/spex_slow.lib $(VIEWS_DIR)/spex_fast.lib $(VIEWS_DIR)/spex.lef scripts/port_timing.py \
   $(wildcard signoff/*.toml) constraints/func.sdc
 	python3 scripts/port_timing.py --views $(VIEWS_DIR) --report $@
 
