@@ -10,12 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases port-timing-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
 # model checks' own cases
-test: model-test bench docs-check view-corners-cases port-timing-cases
+test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -46,6 +46,10 @@ port-timing-cases:
 	$(PORT_TIMING_CASE) --views tests/cases/port_timing/dropped_pin --expect-fail --because "eg_tvalid is a pin of the abstract"
 	$(PORT_TIMING_CASE) --views tests/cases/port_timing/ns_units --expect-fail --because "units are 1ns"
 	$(PORT_TIMING_CASE) --views tests/cases/port_timing/good
+
+# The SLVT count must read an instance whose connections start on the next line
+cell-mix-cases:
+	python3 scripts/cell_mix.py tests/cases/cell_mix/split_slvt.v | grep -q "^FAIL: SLVT share 66.67%"
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v

@@ -38,10 +38,13 @@ Constraints check of the views     passed with the fast corner, or the hold     
 BIST SVF writer                    a fail bit given by number took the macro    the number is the BIST_STATUS bit:
                                    of the next bit                              ``--expect-fail 5`` expects ``501_0021``
                                                                                 (descriptor table), as its name does
+SLVT share count                   an instance whose connections start on the   read statement by statement; case
+                                   next line was not counted                    ``tests/cases/cell_mix/split_slvt.v``
+                                                                                (two of three cells in SLVT)
 =================================  ===========================================  ==========================================
 
-The cases of the port check are in ``tests/cases/port_timing`` and ``make
-test`` runs them. The cut copies of the constraints check's reports were
+The cases of the port check are in ``tests/cases/port_timing``, that of the
+SLVT count in ``tests/cases/cell_mix``, and ``make test`` runs them. The cut copies of the constraints check's reports were
 made from the build and are not committed, since they are reports.
 
 Open
@@ -58,10 +61,6 @@ Open
   from the slow tables. R14's fast model gives ``eg_tready`` a hold
   constraint of 204.6 ps against 316.2 ps in the slow one, so it does not
   carry the slow tables there; the other ports were not compared.
-- The SLVT share count (``scripts/cell_mix.py``) skips an instance whose
-  opening parenthesis starts the next line. The netlists that the router
-  writes hold none: its count on R14 equals the 119,466 instances that the
-  chain order script finds.
 - The BIST SVF writer takes the fail bits' order from its own list and
   compares the netlist's macros as a set, so a change of order in the RTL
   would pass it. The stuck-bit run on the netlist confirms the descriptor

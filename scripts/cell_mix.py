@@ -6,7 +6,7 @@ import re
 import sys
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
-INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]\.]*)\s*\(")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]\.]*)\s*\(", re.S)
 CELL = re.compile(r"^(.+)_ASAP7_75t_(L|R|SL|SRAM)$")
 VTS = {"L": "LVT", "R": "RVT", "SL": "SLVT", "SRAM": "SRAM"}
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -19,11 +19,13 @@ def count(path):
     with open(path) as netlist:
         text = netlist.read()
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
-    for line in text.splitlines():
-        line = line.split("//")[0]
-        if re.match(r"^\s*module\b", line):
+    text = re.sub(r"//[^\n]*", "", text)
+
+    # Read statement by statement, since an instance may span several lines
+    for statement in text.split(";"):
+        if re.match(r"^\s*module\b", statement):
             modules += 1
-        match = INSTANCE.match(line)
+        match = INSTANCE.match(statement)
         if not match or match.group(1) in KEYWORDS:
             continue
         kind = match.group(1)
