@@ -76,7 +76,8 @@ CI (``.ci/run``) ran on a fresh clone of commit 9ad109a, which holds this
 record, with an empty home folder and only the system's paths, alone on the
 machine, and passed in 679 s. It ran the same way on commit 54323ec, which
 adds the corrected project checks and the port check's five cases to ``make
-test``, and passed in 749 s.
+test``, and passed in 749 s, and on commit 74852af, which adds the SLVT
+count's case, and passed in 728 s.
 
 Release 1.5
 -----------
