@@ -10,12 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
 # model checks' own cases
-test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases
+test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -35,17 +35,36 @@ view-corners-cases:
 
 # The port check must fail, each for its own reason, on a model whose hold
 # constraint breaks its budget on the rising data edge alone, one without a
-# hold arc, one that lacks a pin of the abstract and one in ns, and pass on
-# a model that meets its budget
-PORT_TIMING_CASE := python3 scripts/port_timing.py --config tests/cases/port_timing/budgets.toml \
+# hold arc, one that lacks a pin of the abstract, one in ns, one whose clock
+# arrives within the tree paths of the falling edge alone, and on budgets
+# without a clock uncertainty or an output load, and pass on a model that
+# meets its budgets
+PORT_TIMING_CASE = python3 scripts/port_timing.py --config tests/cases/port_timing/$(1).toml \
   --sdc tests/cases/port_timing/none.sdc --corners fast
 
 port-timing-cases:
-	$(PORT_TIMING_CASE) --views tests/cases/port_timing/rise_hold --expect-fail --because "miss: fast input hold eg_tready"
-	$(PORT_TIMING_CASE) --views tests/cases/port_timing/no_hold --expect-fail --because "eg_tready has no input hold arc"
-	$(PORT_TIMING_CASE) --views tests/cases/port_timing/dropped_pin --expect-fail --because "eg_tvalid is a pin of the abstract"
-	$(PORT_TIMING_CASE) --views tests/cases/port_timing/ns_units --expect-fail --because "units are 1ns"
-	$(PORT_TIMING_CASE) --views tests/cases/port_timing/good
+	$(call PORT_TIMING_CASE,budgets) --views tests/cases/port_timing/rise_hold --expect-fail --because "miss: fast input hold eg_tready"
+	$(call PORT_TIMING_CASE,budgets) --views tests/cases/port_timing/no_hold --expect-fail --because "eg_tready has no input hold arc"
+	$(call PORT_TIMING_CASE,budgets) --views tests/cases/port_timing/dropped_pin --expect-fail --because "eg_tvalid is a pin of the abstract"
+	$(call PORT_TIMING_CASE,budgets) --views tests/cases/port_timing/ns_units --expect-fail --because "units are 1ns"
+	$(call PORT_TIMING_CASE,budgets) --views tests/cases/port_timing/falling_tree --expect-fail \
+	  --because "lies outside the model's tree paths 220.0 to 230.0 ps"
+	$(call PORT_TIMING_CASE,no_uncertainty) --views tests/cases/port_timing/good --expect-fail --because "no uncertainty for core_clk"
+	$(call PORT_TIMING_CASE,no_load) --views tests/cases/port_timing/good --expect-fail --because "eg_tlast has no load"
+	$(call PORT_TIMING_CASE,budgets) --views tests/cases/port_timing/good
+
+# The bump script must read a strap written with '*' as DEF allows, and so
+# give the same bumps as with every coordinate written out, and must fail on
+# a bump that its strap puts within the margin of the die edge
+bump-cases:
+	@mkdir -p build/cases
+	python3 scripts/bump_sources.py tests/cases/bumps/explicit.def build/cases/bumps_explicit.toml
+	python3 scripts/bump_sources.py tests/cases/bumps/star.def build/cases/bumps_star.toml
+	cmp build/cases/bumps_explicit.toml build/cases/bumps_star.toml
+	rm -f build/cases/bumps_edge.toml
+	python3 scripts/bump_sources.py tests/cases/bumps/edge.def build/cases/bumps_edge.toml 2>&1 | \
+	  grep "lies 5.000 um from the die edge"
+	test ! -e build/cases/bumps_edge.toml
 
 # The SLVT count must read an instance whose connections start on the next line
 cell-mix-cases:

@@ -353,8 +353,9 @@ middle of the period. The script fails on any arc that breaks its rule, on a bud
 without both a setup and a hold arc or a budgeted output without both a late
 and an early one, on a signal pin of the abstract that the model lacks, on
 an arc for a port that case analysis holds or that is unused, on a mean
-arrival outside the model's clock tree paths, and on a model whose units are
-not ps and fF. It reports
+arrival outside the model's clock tree paths at the rising edge, on a clock
+without an uncertainty or a budgeted output without a load, and on a model
+whose units are not ps and fF. It reports
 the worst margin of every port group at each corner.
 
 On the views of the release layout (R14) all 2,172 arcs agree, 1,086 at each
@@ -364,26 +365,27 @@ corners, is:
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            179.3 (SS)       32.0 (FF)
-``uf_*``            223.1 (SS)       34.8 (FF)
-``fe_*``            47.8 (SS)        39.8 (FF)        225.5 (SS)       51.1 (FF)
-``cp_*``            172.7 (SS)       33.6 (FF)        210.5 (SS)       97.0 (FF)
-``pu_*``            65.8 (SS)        35.0 (FF)        225.4 (SS)       90.9 (FF)
-``eg_*``            41.1 (SS)        30.6 (FF)        137.3 (SS)       35.7 (FF)
-``csr_*``           355.3 (SS)       69.0 (FF)        562.7 (SS)       51.0 (FF)
-``tms``, ``tdi``    9,621.5 (SS)     33.0 (FF)
-``tdo``                                               4,742.6 (SS)     10,085.2 (FF)
-``scan_*``          190.7 (SS)       30.0 (FF)        189.5 (SS)       53.5 (FF)
+``td_*``            179.1 (SS)       31.8 (FF)
+``uf_*``            222.9 (SS)       34.5 (FF)
+``fe_*``            47.6 (SS)        39.5 (FF)        225.7 (SS)       51.4 (FF)
+``cp_*``            172.5 (SS)       33.4 (FF)        210.7 (SS)       97.3 (FF)
+``pu_*``            65.6 (SS)        34.8 (FF)        225.6 (SS)       91.2 (FF)
+``eg_*``            40.9 (SS)        30.3 (FF)        137.5 (SS)       35.9 (FF)
+``csr_*``           355.1 (SS)       68.7 (FF)        562.9 (SS)       51.3 (FF)
+``tms``, ``tdi``    9,621.3 (SS)     32.9 (FF)
+``tdo``                                               4,742.8 (SS)     10,085.4 (FF)
+``scan_*``          190.5 (SS)       29.7 (FF)        189.7 (SS)       53.8 (FF)
 ==================  ===============  ===============  ===============  ===============
 
 The margins are in ps. The tightest are ``scan_in[5]`` hold at FF
-(30.0 ps), ``eg_tready`` hold at FF (30.6 ps), ``scan_in[14]`` hold at FF
-(30.7 ps) and ``td_ant[2]`` hold at FF (32.0 ps). Up to release 1.6 the
+(29.7 ps), ``eg_tready`` hold at FF (30.3 ps), ``scan_in[14]`` hold at FF
+(30.5 ps) and ``td_ant[2]`` hold at FF (31.8 ps). Up to release 1.6 the
 check took the smaller of the rising and falling hold constraints, which
-read input hold margins up to 25 ps too high (``tdi`` at SS); the release
-runs up to 1.6 ran that check, and the figures here are the corrected
-check's on release 1.6's views. All 2,172 arcs of
-the same views agree with the budgets under the corrected check too.
+read input hold margins up to 25 ps too high (``tdi`` at SS), and it took
+each clock's tree paths over both edges, which moved the mean arrival
+by up to 0.26 ps. The release runs up to 1.6 ran that check. The figures
+here are those of the corrected check on release 1.6's views, under which
+all 2,172 arcs agree with the budgets too.
 Against R12, whose tree and placement R14 keeps, most margins moved by
 under 3 ps. The input setup margins of ``fe_*`` and ``pu_*`` fell, from
 79.3 to 47.8 ps (``fe_tx_ready``) and from 77.3 to 65.8 ps

@@ -6,49 +6,89 @@ import re
 import sys
 
 RAILS = ("VDD", "VSS")
-STRIPE = re.compile(r"(?:ROUTED|NEW)\s+(M8|M9)\s+(\d+)\s+\+\s+SHAPE\s+STRIPE\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-NET = re.compile(r"^\s*-\s+(\S+)")
-DIEAREA = re.compile(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
-UNITS = re.compile(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)")
+LAYERS = ("M8", "M9")
+TOKEN = re.compile(r"[()]|[^\s()]+")
+DIEAREA = re.compile(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
+UNITS = re.compile(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", re.M)
+SPECIALNETS = re.compile(r"^SPECIALNETS\b.*?;(.*?)^END SPECIALNETS", re.M | re.S)
+
+
+def route_points(tokens, index):
+    # Points and vias of one route from index on. A '*' repeats the previous
+    # point's coordinate, as DEF allows.
+    points = []
+    vias = []
+    while index < len(tokens) and tokens[index] not in ("+", "NEW"):
+        if tokens[index] == "(":
+            close = tokens.index(")", index)
+            values = tokens[index + 1:close]
+            if len(values) not in (2, 3):
+                raise ValueError(f"a point of {len(values)} values: {' '.join(values)}")
+            point = []
+            for axis, value in enumerate(values[:2]):
+                if value == "*":
+                    if not points:
+                        raise ValueError("a route starts with '*'")
+                    point.append(points[-1][axis])
+                else:
+                    point.append(int(value))
+            points.append(tuple(point))
+            index = close + 1
+        else:
+            vias.append(tokens[index])
+            index += 1
+    return points, vias, index
 
 
 def read_grid(path):
     """Read the die and the M8 and M9 strap centres of each rail."""
-    dbu = None
-    die = None
-    straps = {rail: {"M8": set(), "M9": set()} for rail in RAILS}
-    net = None
-    in_special = False
-    with open(path) as lines:
-        for line in lines:
-            if line.startswith("UNITS"):
-                dbu = int(UNITS.match(line).group(1))
-            elif line.startswith("DIEAREA"):
-                die = [int(value) for value in DIEAREA.match(line).groups()]
-            elif line.startswith("SPECIALNETS"):
-                in_special = True
-            elif line.startswith("END SPECIALNETS"):
-                break
-            elif in_special:
-                named = NET.match(line)
-                if named:
-                    net = named.group(1)
-                stripe = STRIPE.search(line)
-                if stripe and net in straps:
-                    layer, _, x0, y0, x1, y1 = stripe.groups()
-                    # M9 straps run north to south, M8 east to west
-                    if layer == "M9":
-                        if x0 != x1:
-                            sys.exit(f"error: {net} M9 strap is not vertical: {line.strip()}")
-                        straps[net][layer].add(int(x0))
-                    else:
-                        if y0 != y1:
-                            sys.exit(f"error: {net} M8 strap is not horizontal: {line.strip()}")
-                        straps[net][layer].add(int(y0))
-    if dbu is None or die is None:
-        sys.exit(f"error: {path} has no UNITS or DIEAREA line")
+    with open(path) as source:
+        text = source.read()
+    units = UNITS.search(text)
+    die = DIEAREA.search(text)
+    section = SPECIALNETS.search(text)
+    if not units or not die or not section:
+        sys.exit(f"error: {path} has no UNITS, DIEAREA or SPECIALNETS section")
+    dbu = int(units.group(1))
+    die = [int(value) for value in die.groups()]
+    straps = {rail: {layer: set() for layer in LAYERS} for rail in RAILS}
+
+    # Walk each rail's routes. A route of one point is a via; every other
+    # route on M8 or M9 must parse as straps, and M9 runs north to south,
+    # M8 east to west.
+    for statement in section.group(1).split(";"):
+        tokens = TOKEN.findall(statement)
+        if len(tokens) < 2 or tokens[0] != "-" or tokens[1] not in RAILS:
+            continue
+        net = tokens[1]
+        index = 2
+        while index < len(tokens):
+            if tokens[index] not in ("ROUTED", "FIXED", "COVER", "NEW") or index + 2 >= len(tokens):
+                index += 1
+                continue
+            layer = tokens[index + 1]
+            index += 3
+            while index + 1 < len(tokens) and tokens[index] == "+" and tokens[index + 1] in ("SHAPE", "STYLE", "MASK"):
+                index += 3
+            try:
+                points, vias, index = route_points(tokens, index)
+            except ValueError as error:
+                sys.exit(f"error: {path}: a {layer} route of {net} does not parse: {error}")
+            if layer not in LAYERS:
+                continue
+            if len(points) == 1 and vias:
+                continue
+            if len(points) < 2:
+                sys.exit(f"error: {path}: a {layer} route of {net} has {len(points)} points and no via")
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                if layer == "M9" and x0 != x1:
+                    sys.exit(f"error: {net} M9 strap is not vertical: ({x0} {y0}) ({x1} {y1})")
+                if layer == "M8" and y0 != y1:
+                    sys.exit(f"error: {net} M8 strap is not horizontal: ({x0} {y0}) ({x1} {y1})")
+                straps[net][layer].add(x0 if layer == "M9" else y0)
+
     for rail in RAILS:
-        for layer in ("M8", "M9"):
+        for layer in LAYERS:
             if not straps[rail][layer]:
                 sys.exit(f"error: {path} has no {layer} strap of {rail}")
     return dbu, die, straps
@@ -85,12 +125,17 @@ def generate(path, pitch, margin):
             for x in columns:
                 sources[rail].append((x, y))
 
-    # Check that every bump lies within a quarter pitch of its lattice place
+    # Check that every bump lies within a quarter pitch of its lattice place,
+    # and still the margin from each die edge once it is on its straps
     for rail, parity in (("VDD", 0), ("VSS", 1)):
         for (x, y), ideal in zip(sources[rail], [(x, y) for y in ys[parity::2] for x in xs[parity::2]]):
             if abs(x - ideal[0]) > pitch / 4 or abs(y - ideal[1]) > pitch / 4:
                 sys.exit(f"error: {rail} bump at ({x:.3f}, {y:.3f}) lies far from its place "
                          f"({ideal[0]:.3f}, {ideal[1]:.3f}); the straps do not match the bump pitch")
+            edge = min(x - x_low, x_high - x, y - y_low, y_high - y)
+            if edge < margin:
+                sys.exit(f"error: {rail} bump at ({x:.3f}, {y:.3f}) lies {edge:.3f} um from the die edge, "
+                         f"less than the margin of {margin:g} um")
     return (x_high - x_low, y_high - y_low), sources
 
 

@@ -139,12 +139,8 @@ def arcs(pin, templates, slew, load):
         if not values:
             continue
         # A hold constraint binds at its larger edge, as a setup one does
-        early = kind == "min_clock_tree_path"
         key = (kind, clock)
-        best = min(values) if early else max(values)
-        if key in found:
-            best = min(best, found[key]) if early else max(best, found[key])
-        found[key] = best
+        found[key] = max(values + ([found[key]] if key in found else []))
     return found
 
 
@@ -224,7 +220,27 @@ def clock_period(clock, entries, mode):
 def clock_uncertainty(clock, entries, mode):
     # Hold and setup uncertainty in ps, which the model leaves out
     uncertainty = clock_value(clock, entries, mode, "uncertainty_ns")
-    return (0.0, 0.0) if uncertainty is None else tuple(value * 1000.0 for value in uncertainty)
+    return None if uncertainty is None else tuple(value * 1000.0 for value in uncertainty)
+
+
+def tree_paths(pin, templates, slew):
+    # Shortest and longest tree path to the registers that the rising edge at
+    # the pin clocks. The falling tables and the negative unate arcs belong to
+    # the other edge, and would widen the range that the mean arrival must lie in.
+    point = {"input_net_transition": slew, "total_output_net_capacitance": 0.0}
+    found = {}
+    for timing in children(pin, "timing"):
+        kind = timing["attributes"].get("timing_type")
+        sense = timing["attributes"].get("timing_sense", "positive_unate")
+        if kind not in ("min_clock_tree_path", "max_clock_tree_path") or sense != "positive_unate":
+            continue
+        for table in timing["groups"]:
+            if table["type"] == "cell_rise":
+                value = lookup(table, templates, point)
+                if kind in found:
+                    value = min(value, found[kind]) if kind.startswith("min") else max(value, found[kind])
+                found[kind] = value
+    return found
 
 
 def read_abstract_pins(path):
@@ -286,11 +302,11 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
         if clock not in pins:
             problems.append(f"{corner}: clock {clock} of the arrival file is no pin of the model")
             continue
-        ideal = arcs(pins[clock], templates, 0.0, 0.0)
-        sloped = arcs(pins[clock], templates, slew, 0.0)
-        paths = [("min_clock_tree_path", None), ("max_clock_tree_path", None)]
+        ideal = tree_paths(pins[clock], templates, 0.0)
+        sloped = tree_paths(pins[clock], templates, slew)
+        paths = ["min_clock_tree_path", "max_clock_tree_path"]
         if any(path not in ideal for path in paths):
-            problems.append(f"{corner}: the model gives {clock} no clock tree path")
+            problems.append(f"{corner}: the model gives {clock} no clock tree path at the rising edge")
             continue
         shortest, longest = (ideal[path] for path in paths)
         if not shortest <= mean <= longest:
@@ -310,7 +326,12 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
             unbudgeted.append(name)
             continue
         least, most = (value * 1000.0 for value in budget[key])
-        load = budget.get("load_ff", 0.0)
+        load = budget.get("load_ff")
+        if load is None:
+            if direction == "output":
+                problems.append(f"{corner}: {name} has no load in the budgets")
+                continue
+            load = 0.0
         found = arcs(pin, templates, slew, load)
         checks = 0
         kinds = set()
@@ -323,7 +344,11 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
                 problems.append(f"{corner}: no period for {clock}")
                 continue
             mean = arrival[clock]
-            hold_uncertainty, setup_uncertainty = clock_uncertainty(clock, clock_entries, mode)
+            uncertainty = clock_uncertainty(clock, clock_entries, mode)
+            if uncertainty is None:
+                problems.append(f"{corner}: no uncertainty for {clock}")
+                continue
+            hold_uncertainty, setup_uncertainty = uncertainty
             edge = period / 2 if kind.endswith("falling") or kind == "falling_edge" else 0.0
             if direction == "input" and kind.startswith("setup"):
                 # Data may arrive until the budget after the mean arrival, and
@@ -346,10 +371,11 @@ def check_corner(corner, library_path, arrival_path, port_entries, clock_entries
             # The earliest change must come after the mean arrival less the hold budget
             for (kind, clock), value in earliest_outputs(pin, templates, slew, load).items():
                 period = clock_period(clock, clock_entries, mode)
-                if clock not in arrival or period is None:
+                uncertainty = clock_uncertainty(clock, clock_entries, mode)
+                if clock not in arrival or period is None or uncertainty is None:
                     continue
                 edge = period / 2 if kind == "falling_edge" else 0.0
-                limit = arrival[clock] - least - edge + clock_uncertainty(clock, clock_entries, mode)[0]
+                limit = arrival[clock] - least - edge + uncertainty[0]
                 rows.append((budget["group"], "output min", name, value, limit, value - limit))
                 kinds.add("output min")
                 checks += 1

@@ -6,6 +6,9 @@ MACRO spex
   PIN eg_tready
     USE SIGNAL ;
   END eg_tready
+  PIN eg_tlast
+    USE SIGNAL ;
+  END eg_tlast
   PIN VDD
     USE POWER ;
   END VDD

@@ -32,5 +32,14 @@ library (spex_fast) {
         fall_constraint (scalar) { values ("-100"); }
       }
     }
+    pin (eg_tlast) {
+      direction : output;
+      timing () {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        cell_rise (scalar) { values ("300"); }
+        cell_fall (scalar) { values ("290"); }
+      }
+    }
   }
 }
