@@ -10,12 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
 # model checks' own cases
-test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases
+test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -25,13 +25,24 @@ docs-check:
 	python3 scripts/check_docs.py --expect-fail $(wildcard tests/cases/docs/*.rst)
 	python3 scripts/check_docs.py $(DOCS)
 
-# The fast model must be faster than the slow one at every table point. The
-# case with the slow clock-to-output, as a model written with both corners
-# loaded gets it, must fail.
+# The fast model must be faster than the slow one at every point of its
+# delay, transition, pulse width and period tables, and no setup or hold
+# table may equal the slow one along a row or column. Models with the slow
+# clock-to-output, clock tree, constraints or one row of hold must fail.
+VIEW_CORNERS_CASE := python3 scripts/view_corners.py --slow tests/cases/views/slow.lib
+
 view-corners-cases:
-	python3 scripts/view_corners.py --expect-fail --because "miss: cell_rise of data_out from clk (rising_edge)" \
-	  --slow tests/cases/views/slow.lib --fast tests/cases/views/fast_slow_clock.lib
-	python3 scripts/view_corners.py --slow tests/cases/views/slow.lib --fast tests/cases/views/fast.lib
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_slow_clock.lib --expect-fail \
+	  --because "miss: cell_rise of data_out from clk (rising_edge)"
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_slow_tree.lib --expect-fail \
+	  --because "miss: cell_rise of clk from no pin (max_clock_tree_path)"
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_slow_constraints.lib --expect-fail \
+	  --because "miss: rise_constraint of data_in from clk (hold_rising) equals the slow model's"
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_slow_constraints.lib --expect-fail \
+	  --because "miss: rise_constraint of clk from clk (min_pulse_width)"
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_slow_hold_row.lib --expect-fail \
+	  --because "miss: rise_constraint of data_in from clk (hold_rising) equals the slow model's"
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast.lib
 
 # The port check must fail, each for its own reason, on a model whose hold
 # constraint breaks its budget on the rising data edge alone, one without a
@@ -65,6 +76,35 @@ bump-cases:
 	python3 scripts/bump_sources.py tests/cases/bumps/edge.def build/cases/bumps_edge.toml 2>&1 | \
 	  grep "lies 5.000 um from the die edge"
 	test ! -e build/cases/bumps_edge.toml
+
+# The scan checks, which the chain map and the chain order share, must fail
+# each case for its own reason: a chain that changes tree twice, one that
+# changes from reg to core, a latch labelled against its flops, a flop on an
+# unknown tree, a latch on another leaf than the flop ahead, a latch open
+# while its clock is high, and a latch whose D or Q skips a flop. Both must
+# pass the good chain.
+scan_case = python3 scripts/$(1) --netlist tests/cases/scan/$(2) tests/cases/scan/$(3) /dev/null \
+  $(if $(4),--expect-fail --because "$(4)")
+
+scan-cases:
+	$(call scan_case,chain_map.py,good.v,two_crossings.txt,changes tree 2 times)
+	$(call scan_case,chain_order.py,good.v,two_crossings.txt,changes tree 2 times)
+	$(call scan_case,chain_map.py,good.v,reg_to_core.txt,passes from reg to core)
+	$(call scan_case,chain_order.py,good.v,reg_to_core.txt,passes from reg to core)
+	$(call scan_case,chain_map.py,good.v,wrong_label.txt,is labelled reg-core)
+	$(call scan_case,chain_order.py,good.v,wrong_label.txt,is labelled reg-core)
+	$(call scan_case,chain_map.py,good.v,unknown_tree.txt,clock tree tap is neither core nor reg)
+	$(call scan_case,chain_order.py,good.v,unknown_tree.txt,clock tree tap is neither core nor reg)
+	$(call scan_case,chain_map.py,latch_on_other_leaf.v,good.txt,is clocked from clknet_leaf_1_core)
+	$(call scan_case,chain_order.py,latch_on_other_leaf.v,good.txt,is clocked from clknet_leaf_1_core)
+	$(call scan_case,chain_map.py,latch_open_high.v,good.txt,is a DHLx1_ASAP7_75t_R)
+	$(call scan_case,chain_order.py,latch_open_high.v,good.txt,is a DHLx1_ASAP7_75t_R)
+	$(call scan_case,chain_map.py,latch_d_skips_flop.v,good.txt,not the D of lockup latch scan_lockup_0_2)
+	$(call scan_case,chain_order.py,latch_d_skips_flop.v,good.txt,not the D of lockup latch scan_lockup_0_2)
+	$(call scan_case,chain_map.py,latch_q_skips_flop.v,good.txt,not the scan input of the flop behind)
+	$(call scan_case,chain_order.py,latch_q_skips_flop.v,good.txt,not the scan input of the flop behind)
+	$(call scan_case,chain_map.py,good.v,good.txt)
+	$(call scan_case,chain_order.py,good.v,good.txt)
 
 # The SLVT count must read an instance whose connections start on the next line
 cell-mix-cases:

@@ -2,68 +2,10 @@
 # Scan chain order of the final netlist
 
 import argparse
-import re
 import sys
 
-from chain_map import CHAINS, check_lockups, read_report
-
-# Cells that a scan path may pass through, with the pins that carry it
-BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
-SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
-LATCH = re.compile(r"^DLL\w*_ASAP7_75t_\w+$")
-MAX_DEPTH = 32
-
-
-def plain(name):
-    name = name.strip()
-    return name[1:] if name.startswith("\\") else name
-
-
-def read_netlist(path):
-    # Map every net to the cell pins that it feeds, and every cell to its own pins
-    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
-    pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
-    loads = {}
-    cells = {}
-    with open(path) as netlist:
-        text = netlist.read()
-    body = text[text.index(";") + 1:]
-    for statement in body.split(";"):
-        match = instance.match(statement)
-        if not match or match.group(1) in ("input", "output", "wire", "inout", "assign", "module"):
-            continue
-        master, name, connections = match.group(1), plain(match.group(2)), match.group(3)
-        pins = {pin_name: plain(net) for pin_name, net in pin.findall(connections)}
-        cells[name] = (master, pins)
-        for pin_name, net in pins.items():
-            loads.setdefault(net, []).append((name, pin_name))
-    return cells, loads
-
-
-def next_stops(net, cells, loads, scan_out):
-    # Follow buffers and inverters from a net to the chain elements that it feeds
-    stops = []
-    pending = [(net, 0, 0)]
-    seen = set()
-    while pending:
-        current, inversions, depth = pending.pop()
-        if current in seen or depth > MAX_DEPTH:
-            continue
-        seen.add(current)
-        if current == scan_out:
-            stops.append(("port", current, inversions))
-        for name, pin_name in loads.get(current, []):
-            master, pins = cells[name]
-            if SCAN_FLOP.match(master) and pin_name == "SI":
-                stops.append(("flop", name, inversions))
-            elif LATCH.match(master) and pin_name == "D" and name.startswith("scan_lockup"):
-                stops.append(("lockup", name, inversions))
-            elif BUFFER.match(master) and pin_name == "A" and "Y" in pins:
-                pending.append((pins["Y"], inversions, depth + 1))
-            elif INVERTER.match(master) and pin_name == "A" and "Y" in pins:
-                pending.append((pins["Y"], inversions + 1, depth + 1))
-    return stops
+from chain_map import (CHAINS, SCAN_FLOP, check_lockup_cells, check_lockups, expect_failure, next_stops,
+                       read_netlist, read_report)
 
 
 def trace_chain(chain, cells, loads):
@@ -96,18 +38,15 @@ def polarity(inversions):
     return "inverted" if inversions % 2 else "true"
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Write each scan chain's order from scan_in, with its inversions.")
-    parser.add_argument("report", help="scan_chains.txt from stitching")
-    parser.add_argument("output", help="chain order view to write")
-    parser.add_argument("--netlist", required=True, help="final netlist, whose connections are traced")
-    arguments = parser.parse_args()
-
+def write_checked_order(arguments):
     chains = read_report(arguments.report)
     check_lockups(chains)
     cells, loads = read_netlist(arguments.netlist)
     scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
     print(f"chain_order: {len(cells)} cells in {arguments.netlist}, {scan_flops} scan flops")
+    checked = check_lockup_cells(chains, cells, loads)
+    print(f"chain_order: {checked} lockup latches pass from core to reg, each a DLLx1 on the clock net "
+          f"of the flop ahead")
 
     # Trace every chain and hold it against the report
     summary = []
@@ -173,6 +112,22 @@ def main():
         print(f"{chain:5d}  {length:5d}  {latches:7d}  {first_tree + '-' + last_tree:10s}  {through}")
     print(f"chain_order: wrote {arguments.output}: {CHAINS} chains, {total_flops} flops, "
           f"{sum(entry[2] for entry in summary)} lockup latches")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write each scan chain's order from scan_in, with its inversions.")
+    parser.add_argument("report", help="scan_chains.txt from stitching")
+    parser.add_argument("output", help="chain order view to write")
+    parser.add_argument("--netlist", required=True, help="final netlist, whose connections are traced")
+    parser.add_argument("--expect-fail", action="store_true", help="pass only if the check fails")
+    parser.add_argument("--because", help="with --expect-fail, text that the failure must contain")
+    arguments = parser.parse_args()
+    if arguments.expect_fail and not arguments.because:
+        parser.error("--expect-fail needs --because")
+
+    if arguments.expect_fail:
+        return expect_failure("chain_order", lambda: write_checked_order(arguments), arguments.because)
+    write_checked_order(arguments)
     return 0
 
 

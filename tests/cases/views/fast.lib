@@ -1,4 +1,4 @@
-/* A block's fast timing model, cut to one clock and one output */
+/* A block's fast timing model, cut to one clock, one input and one output */
 library (block_fast) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
@@ -12,6 +12,16 @@ library (block_fast) {
     index_1("0,40,160");
     index_2("1,10,100");
   }
+  lu_table_template(pulse) {
+    variable_1 : related_pin_transition;
+    index_1("0,40,160");
+  }
+  lu_table_template(constraint) {
+    variable_1 : related_pin_transition;
+    variable_2 : constrained_pin_transition;
+    index_1("0,40,160");
+    index_2("0,40,160");
+  }
   cell (block) {
     pin("clk") {
       direction : input;
@@ -24,6 +34,47 @@ library (block_fast) {
         }
         cell_fall(transition) {
           values("239.1,242.4,252.9");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : min_pulse_width;
+        rise_constraint(pulse) {
+          values("82.64,82.6,79.5");
+        }
+        fall_constraint(pulse) {
+          values("81.8,84.31,92.05");
+        }
+      }
+    }
+    pin("data_in") {
+      direction : input;
+      timing() {
+        related_pin : "clk";
+        timing_type : setup_rising;
+        rise_constraint(constraint) {
+          values("-99.01,-86.94,-69.8",\
+                 "-109.86,-97.79,-80.65",\
+                 "-124.89,-112.82,-95.68");
+        }
+        fall_constraint(constraint) {
+          values("-70.55,-56.81,-31.68",\
+                 "-81.4,-67.67,-42.53",\
+                 "-89.34,-82.71,-57.58");
+        }
+      }
+      timing() {
+        related_pin : "clk";
+        timing_type : hold_rising;
+        rise_constraint(constraint) {
+          values("203.94,193.0,177.58",\
+                 "215.93,204.99,189.58",\
+                 "233.03,222.09,206.68");
+        }
+        fall_constraint(constraint) {
+          values("204.22,191.99,171.02",\
+                 "216.21,203.98,183.01",\
+                 "233.31,221.08,200.12");
         }
       }
     }
