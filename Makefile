@@ -10,12 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
 # model checks' own cases
-test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases
+test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -105,6 +105,41 @@ scan-cases:
 	$(call scan_case,chain_order.py,latch_q_skips_flop.v,good.txt,not the scan input of the flop behind)
 	$(call scan_case,chain_map.py,good.v,good.txt)
 	$(call scan_case,chain_order.py,good.v,good.txt)
+
+# The BIST SVF takes each macro's fail bit from the RTL. With the PRACH and
+# SRS queues' indices swapped in the top, or the halves of every queue, the
+# named macro must move to its new bit. Two queues on the same bits, a
+# connection that the writer cannot read and a netlist with the descriptor
+# table in a queue's macro must fail, each for its own reason. Bit 5 given by
+# number and by name must give the same file.
+BIST_SVF_CASES := tests/cases/bist_svf
+BIST_SVF_CASE_DIR ?= build/cases/bist_svf
+
+bist-svf-cases:
+	@mkdir -p $(BIST_SVF_CASE_DIR)
+	python3 scripts/bist_svf.py --rtl $(BIST_SVF_CASES)/swapped_queues/spex.sv --rtl-dir rtl \
+	  --expect-fail u_queue_prach.u_low.g_256x64.u_macro $(BIST_SVF_CASE_DIR)/swapped_queues.svf
+	grep "^!   bit 8 fail of u_queue_prach.u_low.g_256x64.u_macro$$" $(BIST_SVF_CASE_DIR)/swapped_queues.svf
+	grep -c "TDO (FFFF5010101)" $(BIST_SVF_CASE_DIR)/swapped_queues.svf
+	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/swapped_halves --rtl-dir rtl \
+	  --expect-fail u_queue_srs.u_low.g_256x64.u_macro $(BIST_SVF_CASE_DIR)/swapped_halves.svf
+	grep "^!   bit 9 fail of u_queue_srs.u_low.g_256x64.u_macro$$" $(BIST_SVF_CASE_DIR)/swapped_halves.svf
+	grep -c "TDO (FFFF5010201)" $(BIST_SVF_CASE_DIR)/swapped_halves.svf
+	! python3 scripts/bist_svf.py --rtl $(BIST_SVF_CASES)/overlap/spex.sv --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/overlap.svf 2> $(BIST_SVF_CASE_DIR)/overlap.log
+	grep "bit 5 of bist_fail in spex is driven twice" $(BIST_SVF_CASE_DIR)/overlap.log
+	! python3 scripts/bist_svf.py --rtl $(BIST_SVF_CASES)/concatenated/spex.sv --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/concatenated.svf 2> $(BIST_SVF_CASE_DIR)/concatenated.log
+	grep "cannot read the connection" $(BIST_SVF_CASE_DIR)/concatenated.log
+	! python3 scripts/bist_svf.py --netlist $(BIST_SVF_CASES)/netlist/wrong_cell.v \
+	  $(BIST_SVF_CASE_DIR)/wrong_cell.svf 2> $(BIST_SVF_CASE_DIR)/wrong_cell.log
+	grep "u_descriptor_table.u_sram.g_128x64.u_macro is fakeram_256x64, not fakeram7_128x64" \
+	  $(BIST_SVF_CASE_DIR)/wrong_cell.log
+	python3 scripts/bist_svf.py --netlist $(BIST_SVF_CASES)/netlist/good.v --expect-fail 5 \
+	  $(BIST_SVF_CASE_DIR)/good_bit.svf
+	python3 scripts/bist_svf.py --netlist $(BIST_SVF_CASES)/netlist/good.v \
+	  --expect-fail u_descriptor_table.u_sram.g_128x64.u_macro $(BIST_SVF_CASE_DIR)/good_name.svf
+	cmp $(BIST_SVF_CASE_DIR)/good_bit.svf $(BIST_SVF_CASE_DIR)/good_name.svf
 
 # The SLVT count must read an instance whose connections start on the next line
 cell-mix-cases:
@@ -232,7 +267,7 @@ $(VIEWS_DIR)/spex_scan_chains.txt: $(SCAN_CHAIN_REPORT) $(LAYOUT_DIR)/spex.v scr
 	@mkdir -p $(@D)
 	python3 scripts/chain_order.py --netlist $(LAYOUT_DIR)/spex.v $(SCAN_CHAIN_REPORT) $@
 
-$(VIEWS_DIR)/spex_bist.svf: $(LAYOUT_DIR)/spex.v rtl/spex.sv scripts/bist_svf.py
+$(VIEWS_DIR)/spex_bist.svf: $(LAYOUT_DIR)/spex.v $(RTL_FILES) scripts/bist_svf.py
 	@mkdir -p $(@D)
 	python3 scripts/bist_svf.py $(if $(NUM_ANTENNAS),--antennas $(NUM_ANTENNAS)) --netlist $(LAYOUT_DIR)/spex.v $@
 

@@ -2,7 +2,9 @@
 # BIST sequence in SVF
 
 import argparse
+import ast
 import math
+import os
 import re
 import sys
 
@@ -25,34 +27,457 @@ COUNT_LIMIT = 24999
 # Ones shifted behind BIST_STATUS, which must come out after its last bit
 LENGTH_PROBE = 16
 
+FAIL_NET = "bist_fail"
+MACRO_PREFIX = "fakeram"
 
-def macro_instances(antennas):
-    # The fail bits in BIST_STATUS order, as rtl/spex.sv wires them
-    names = [f"g_ring[{ring}].u_ring_channel.u_sram.g_2048x39.u_macro" for ring in range(antennas)]
-    names.append("u_descriptor_table.u_sram.g_128x64.u_macro")
-    for queue in ("prach", "srs", "pusch"):
-        for half in ("low", "high"):
-            names.append(f"u_queue_{queue}.u_{half}.g_256x64.u_macro")
-    return names
+# Node types of a constant expression that the writer evaluates
+CONSTANT_NODES = (ast.Expression, ast.BinOp, ast.UnaryOp, ast.Compare, ast.BoolOp, ast.Constant,
+                  ast.Add, ast.Sub, ast.Mult, ast.FloorDiv, ast.Mod, ast.USub, ast.UAdd,
+                  ast.Eq, ast.NotEq, ast.Lt, ast.LtE, ast.Gt, ast.GtE, ast.And, ast.Or)
 
 
-def rtl_antennas(path):
-    with open(path) as source:
-        match = re.search(r"parameter\s+int\s+NUM_ANTENNAS\s*=\s*(\d+)", source.read())
-    if not match:
-        sys.exit(f"bist_svf: no NUM_ANTENNAS default in {path}")
-    return int(match.group(1))
+def fail(message):
+    sys.exit(f"bist_svf: {message}")
+
+
+def blank_comments(text):
+    # Keep every newline, so that a position still gives its line
+    return re.sub(r"//[^\n]*|/\*.*?\*/", lambda match: re.sub(r"[^\n]", " ", match.group(0)), text, flags=re.S)
+
+
+def last_character(text, position):
+    index = position - 1
+    while index >= 0 and text[index].isspace():
+        index -= 1
+    return index
+
+
+def word_before(text, position):
+    end = last_character(text, position) + 1
+    start = end
+    while start > 0 and (text[start - 1].isalnum() or text[start - 1] == "_"):
+        start -= 1
+    return text[start:end], start
+
+
+def matching_open(text, position):
+    depth = 0
+    for index in range(position, -1, -1):
+        if text[index] == ")":
+            depth += 1
+        elif text[index] == "(":
+            depth -= 1
+            if depth == 0:
+                return index
+    return None
+
+
+def matching_close(text, position):
+    depth = 0
+    for index in range(position, len(text)):
+        if text[index] == "(":
+            depth += 1
+        elif text[index] == ")":
+            depth -= 1
+            if depth == 0:
+                return index
+    return None
+
+
+def enclosing_open(text, position):
+    depth = 0
+    for index in range(position - 1, -1, -1):
+        if text[index] == ")":
+            depth += 1
+        elif text[index] == "(":
+            if depth == 0:
+                return index
+            depth -= 1
+    return None
+
+
+def split_top_level(text):
+    parts, depth, start = [], 0, 0
+    for index, character in enumerate(text):
+        depth += {"(": 1, ")": -1}.get(character, 0)
+        if character == "," and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+    parts.append(text[start:])
+    return [part for part in parts if part.strip()]
+
+
+def expression_at(text, position):
+    # Read up to a comma, semicolon or closing parenthesis at the same depth
+    depth = 0
+    for index in range(position, len(text)):
+        character = text[index]
+        if character == "(":
+            depth += 1
+        elif character == ")" and depth > 0:
+            depth -= 1
+        elif character in ",;)" and depth == 0:
+            return text[position:index]
+    return text[position:]
+
+
+class Unit:
+    # One module or package, blanked outside its own lines
+    def __init__(self, path, kind, name):
+        with open(path) as source:
+            text = blank_comments(source.read())
+        match = re.search(rf"\b{kind}\s+{name}\b.*?\bend{kind}\b", text, re.S)
+        if not match:
+            fail(f"no {kind} {name} in {path}")
+        self.path = path
+        self.name = name
+        self.text = re.sub(r"[^\n]", " ", text[:match.start()]) + match.group(0)
+        self.blocks = find_blocks(self)
+
+    def where(self, position):
+        return f"{self.path}:{self.text.count(chr(10), 0, position) + 1}"
+
+
+class Block:
+    # A begin-end block and the generate statement that opens it
+    def __init__(self, unit, opening, end):
+        text = unit.text
+        self.start = opening.start()
+        self.end = end
+        self.label = opening.group(2)
+        self.kind = "other"
+        self.condition = None
+        self.condition_at = None
+        self.else_at = None
+        before = last_character(text, self.start)
+        if before >= 0 and text[before] == ")":
+            open_at = matching_open(text, before)
+            keyword, keyword_at = word_before(text, open_at) if open_at is not None else ("", 0)
+            if keyword in ("for", "if"):
+                self.kind = keyword
+                self.condition = text[open_at + 1:before]
+                self.condition_at = open_at
+                previous, previous_at = word_before(text, keyword_at)
+                if keyword == "if" and previous == "else":
+                    self.kind = "else if"
+                    self.else_at = previous_at
+        elif text[max(0, before - 3):before + 1] == "else" and word_before(text, before + 1)[0] == "else":
+            self.kind = "else"
+            self.else_at = before - 3
+
+
+def find_blocks(unit):
+    found, stack = [], []
+    for match in re.finditer(r"\b(begin|end)\b(?:\s*:\s*(\w+))?", unit.text):
+        if match.group(1) == "begin":
+            stack.append(match)
+        elif not stack:
+            fail(f"{unit.where(match.start())}: end without begin")
+        else:
+            found.append(Block(unit, stack.pop(), match.end()))
+    if stack:
+        fail(f"{unit.where(stack[-1].start())}: begin without end")
+    return found
+
+
+class Design:
+    # Modules and packages of the RTL, read when first needed
+    def __init__(self, top_path, directories):
+        self.top = os.path.splitext(os.path.basename(top_path))[0]
+        self.top_path = top_path
+        self.directories = directories
+        self.units = {}
+        self.packages = {}
+
+    def unit(self, kind, name):
+        if (kind, name) not in self.units:
+            if kind == "module" and name == self.top:
+                path = self.top_path
+            else:
+                paths = [os.path.join(directory, f"{name}.sv") for directory in self.directories]
+                path = next((path for path in paths if os.path.isfile(path)), None)
+                if path is None:
+                    fail(f"no {name}.sv in {', '.join(self.directories)}")
+            self.units[(kind, name)] = Unit(path, kind, name)
+        return self.units[(kind, name)]
+
+    def package(self, name):
+        if name not in self.packages:
+            self.packages[name] = Scope(self, "package", name)
+        return self.packages[name]
+
+
+class Scope:
+    # Parameter values of one instance of a module, with its loops' genvars
+    def __init__(self, design, kind, name, values=None, overrides=None):
+        self.design = design
+        self.kind = kind
+        self.unit = design.unit(kind, name)
+        self.values = dict(values or {})
+        self.overrides = dict(overrides or {})
+
+    def within(self, values):
+        return Scope(self.design, self.kind, self.unit.name, {**self.values, **values}, self.overrides)
+
+    def declaration(self, name):
+        return re.search(rf"\b(?:localparam|parameter)\b[^;=]*?\b{name}\s*=(?!=)", self.unit.text)
+
+    def value(self, name):
+        if name in self.values:
+            return self.values[name]
+
+        # Take an override before the default, then the unit's own, then an import
+        if name in self.overrides:
+            parent, expression, position = self.overrides[name]
+            value = parent.evaluate(expression, position)
+        elif "::" in name:
+            package, item = name.split("::", 1)
+            value = self.design.package(package).value(item)
+        elif self.declaration(name):
+            match = self.declaration(name)
+            value = self.evaluate(expression_at(self.unit.text, match.end()), match.end())
+        else:
+            packages = re.findall(r"\bimport\s+(\w+)::\*\s*;", self.unit.text)
+            holders = [self.design.package(package) for package in packages]
+            holder = next((scope for scope in holders if scope.declaration(name)), None)
+            if holder is None:
+                fail(f"{self.unit.path}: no value for {name} in {self.kind} {self.unit.name}")
+            value = holder.value(name)
+        self.values[name] = value
+        return value
+
+    def evaluate(self, expression, position):
+        # Integer constants only: names, decimal numbers, arithmetic and compares
+        text = " ".join(expression.split())
+        if not re.fullmatch(r"[\w\s:+\-*/%()<>=!&|]+", text):
+            fail(f"{self.unit.where(position)}: cannot evaluate {text}")
+        python = re.sub(r"(?<![\w:])[A-Za-z_]\w*(?:::\w+)?", lambda match: str(self.value(match.group(0))), text)
+        python = python.replace("&&", " and ").replace("||", " or ").replace("/", "//")
+        try:
+            tree = ast.parse(python, mode="eval")
+        except SyntaxError:
+            fail(f"{self.unit.where(position)}: cannot evaluate {text}")
+        for node in ast.walk(tree):
+            if not isinstance(node, CONSTANT_NODES) or (isinstance(node, ast.Constant) and type(node.value) is not int):
+                fail(f"{self.unit.where(position)}: cannot evaluate {text}")
+        try:
+            return int(eval(compile(tree, self.unit.path, "eval"), {"__builtins__": {}}))
+        except ArithmeticError:
+            fail(f"{self.unit.where(position)}: cannot evaluate {text}")
+
+
+def branch_built(scope, block):
+    # A generate branch is built if its condition holds and none before it in the chain does
+    text = scope.unit.text
+    if block.kind != "else" and not scope.evaluate(block.condition, block.condition_at):
+        return False
+    while block.else_at is not None:
+        else_at = block.else_at
+        block = next((other for other in scope.unit.blocks
+                      if other.end <= else_at and not text[other.end:else_at].strip()), None)
+        if block is None or block.kind not in ("if", "else if"):
+            fail(f"{scope.unit.where(else_at)}: cannot read the generate if before this else")
+        if scope.evaluate(block.condition, block.condition_at):
+            return False
+    return True
+
+
+def placements(scope, position):
+    # Every copy of the item at position that the generate blocks around it build, with its path
+    around = sorted((block for block in scope.unit.blocks if block.start < position < block.end),
+                    key=lambda block: block.start)
+    copies = [(scope, "")]
+    for block in around:
+        if block.kind == "other" or not block.label:
+            fail(f"{scope.unit.where(block.start)}: cannot name the block around {scope.unit.where(position)}")
+        built = []
+        for inner, path in copies:
+            if block.kind == "for":
+                loop = re.fullmatch(r"\s*genvar\s+(\w+)\s*=([^;]+);\s*\1\s*<([^;]+);\s*\1\s*\+\+\s*", block.condition)
+                if not loop:
+                    fail(f"{scope.unit.where(block.start)}: cannot read the loop ({' '.join(block.condition.split())})")
+                first = inner.evaluate(loop.group(2), block.condition_at)
+                limit = inner.evaluate(loop.group(3), block.condition_at)
+                for value in range(first, limit):
+                    built.append((inner.within({loop.group(1): value}), f"{path}{block.label}[{value}]."))
+            elif branch_built(inner, block):
+                built.append((inner, f"{path}{block.label}."))
+        copies = built
+    return copies
+
+
+def net_width(scope, net):
+    pattern = rf"\b(?:(?:input|output|inout)\s+)?(?:logic|wire|reg)\s*(?:\[([^\]]*)\])?\s*\b{net}\s*[,;)]"
+    declarations = list(re.finditer(pattern, scope.unit.text))
+    if len(declarations) != 1:
+        fail(f"{scope.unit.path}: {len(declarations)} declarations of {net} in {scope.unit.name}, not one")
+    declaration = declarations[0]
+    if declaration.group(1) is None:
+        return 1, declaration
+    bounds = re.fullmatch(r"(.+?)(?<!:):(?!:)(.+)", declaration.group(1))
+    if not bounds:
+        fail(f"{scope.unit.where(declaration.start())}: cannot read the range of {net}")
+    high = scope.evaluate(bounds.group(1), declaration.start())
+    low = scope.evaluate(bounds.group(2), declaration.start())
+    if low != 0 or high < low:
+        fail(f"{scope.unit.where(declaration.start())}: {net} is [{high}:{low}], not [N-1:0]")
+    return high + 1, declaration
+
+
+def port_direction(design, module, port):
+    unit = design.unit("module", module)
+    pattern = rf"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[[^\]]*\])?\s*\b{port}\s*[,)]"
+    directions = re.findall(pattern, unit.text)
+    if len(directions) != 1:
+        fail(f"{unit.path}: cannot find the direction of port {port} of {module}")
+    return directions[0]
+
+
+def port_connection(text, position):
+    # The instance and port whose named connection holds position, or None
+    inner = enclosing_open(text, position)
+    if inner is None:
+        return None
+    dot = last_character(text, word_before(text, inner)[1])
+    port = word_before(text, inner)[0]
+    if not port or dot < 0 or text[dot] != ".":
+        return None
+    outer = enclosing_open(text, inner)
+    if outer is None:
+        return None
+    instance, instance_at = word_before(text, outer)
+    before = last_character(text, instance_at)
+    parameters = ""
+    if before >= 0 and text[before] == ")":
+        open_at = matching_open(text, before)
+        hash_at = last_character(text, open_at) if open_at is not None else -1
+        if hash_at < 0 or text[hash_at] != "#":
+            return None
+        parameters = text[open_at + 1:before]
+        module = word_before(text, hash_at)[0]
+    else:
+        module = word_before(text, instance_at)[0]
+    if not instance or not module:
+        return None
+    close = matching_close(text, inner)
+    if close is None:
+        return None
+    return module, instance, port, parameters, " ".join(text[inner + 1:close].split()), outer
+
+
+def selected_bits(scope, select, width, position):
+    if select is None:
+        bits = list(range(width))
+    elif "+:" in select:
+        base, count = select.split("+:", 1)
+        first = scope.evaluate(base, position)
+        bits = list(range(first, first + scope.evaluate(count, position)))
+    elif re.fullmatch(r"(.+?)(?<!:):(?!:)(.+)", select):
+        high, low = re.fullmatch(r"(.+?)(?<!:):(?!:)(.+)", select).groups()
+        bits = list(range(scope.evaluate(low, position), scope.evaluate(high, position) + 1))
+    else:
+        bits = [scope.evaluate(select, position)]
+    if not bits or min(bits) < 0 or max(bits) >= width:
+        fail(f"{scope.unit.where(position)}: [{select}] selects bits outside 0 to {width - 1}")
+    return bits
+
+
+def memory_macro(scope, net, width):
+    # A module that drives its fail bit itself must hold exactly one macro
+    text = scope.unit.text
+    if width != 1:
+        fail(f"{scope.unit.path}: {scope.unit.name} drives {width} bits of {net} itself, with no memory below")
+    macros = []
+    for match in re.finditer(rf"\b({MACRO_PREFIX}\w*)\s+(\w+)\s*\(", text):
+        for inner, path in placements(scope, match.start()):
+            macros.append((f"{path}{match.group(2)}", match.group(1)))
+    if len(macros) != 1:
+        fail(f"{scope.unit.path}: {scope.unit.name} builds {len(macros)} macros, so its {net} names none")
+    return {0: macros[0]}
+
+
+def macro_bits(scope, net):
+    # The macro behind each bit of net, as (instance path, cell) by bit number
+    text = scope.unit.text
+    width, declaration = net_width(scope, net)
+    implicit = re.search(rf"\.\*|\.{net}\s*[,)]", text)
+    if implicit:
+        fail(f"{scope.unit.where(implicit.start())}: implicit port connections are not read")
+
+    # Follow each connection to an output of an instance
+    drivers, uses = {}, []
+    for occurrence in re.finditer(rf"\b{net}\b", text):
+        if declaration.start() <= occurrence.start() < declaration.end():
+            continue
+        before = last_character(text, occurrence.start())
+        if before >= 0 and text[before] == ".":
+            continue
+        connection = port_connection(text, occurrence.start())
+        if connection is None:
+            uses.append(occurrence.start())
+            continue
+        module, instance, port, parameters, wiring, position = connection
+        where = scope.unit.where(position)
+        direction = port_direction(scope.design, module, port)
+        if direction == "input":
+            continue
+        if direction != "output":
+            fail(f"{where}: {instance}.{port} is an {direction}")
+        select = re.fullmatch(rf"{net}\s*(?:\[(.+)\])?", wiring)
+        if not select:
+            fail(f"{where}: cannot read the connection ({wiring}) of {instance}.{port}")
+        for item in split_top_level(parameters):
+            if not re.fullmatch(r"\s*\.\w+\s*\(.*\)\s*", item, re.S):
+                fail(f"{where}: cannot read the parameter ({' '.join(item.split())}) of {instance}")
+        for inner, path in placements(scope, position):
+            overrides = {}
+            for item in split_top_level(parameters):
+                name, expression = re.fullmatch(r"\s*\.(\w+)\s*\((.*)\)\s*", item, re.S).groups()
+                overrides[name] = (inner, expression, position)
+            child = Scope(scope.design, "module", module, overrides=overrides)
+            bits = selected_bits(inner, select.group(1), width, position)
+            child_width = net_width(child, port)[0]
+            if child_width != len(bits):
+                fail(f"{where}: {path}{instance}.{port} has {child_width} bits, wired to {len(bits)}")
+            for child_bit, (macro, cell) in macro_bits(child, port).items():
+                bit = bits[child_bit]
+                if bit in drivers:
+                    fail(f"{where}: bit {bit} of {net} in {scope.unit.name} is driven twice, "
+                         f"by {drivers[bit][0]} and {path}{instance}.{macro}")
+                drivers[bit] = (f"{path}{instance}.{macro}", cell)
+    if not drivers:
+        return memory_macro(scope, net, width)
+
+    # A module whose instances drive the net must do nothing else with it
+    if uses:
+        fail(f"{scope.unit.where(uses[0])}: {net} of {scope.unit.name} is used outside the port connections")
+    missing = [bit for bit in range(width) if bit not in drivers]
+    if missing:
+        fail(f"{scope.unit.where(declaration.start())}: bits {missing} of {net} in {scope.unit.name} "
+             f"come from no memory")
+    return drivers
+
+
+def rtl_macros(top_path, directories, antennas):
+    # The macro of each fail bit, in BIST_STATUS order, as the RTL wires them
+    design = Design(top_path, directories)
+    top = Scope(design, "module", design.top, {"NUM_ANTENNAS": antennas} if antennas else {})
+    bits = macro_bits(top, FAIL_NET)
+    return top.value("NUM_ANTENNAS"), [bits[bit] for bit in range(len(bits))]
 
 
 def netlist_macros(path):
-    # Every SRAM instance of the netlist, with its escaped name made plain
-    pattern = re.compile(r"^\s*fakeram\w*\s+(\\\S+|\S+)\s*\(")
-    found = set()
+    # Every SRAM instance of the netlist by its plain name, with its cell
+    pattern = re.compile(rf"^\s*({MACRO_PREFIX}\w*)\s+(\\\S+|\S+)\s*\(")
+    found = {}
     with open(path) as netlist:
         for line in netlist:
             match = pattern.match(line)
             if match:
-                found.add(match.group(1).lstrip("\\"))
+                name = match.group(2).lstrip("\\")
+                if name in found:
+                    fail(f"{path} holds {name} twice")
+                found[name] = match.group(1)
     return found
 
 
@@ -71,7 +496,10 @@ def main():
     parser = argparse.ArgumentParser(description="Write the BIST sequence of spex as SVF.")
     parser.add_argument("output", help="SVF file to write")
     parser.add_argument("--antennas", type=int, help="NUM_ANTENNAS (default: the RTL's)")
-    parser.add_argument("--rtl", default="rtl/spex.sv", help="top RTL that gives NUM_ANTENNAS")
+    parser.add_argument("--rtl", default="rtl/spex.sv", help="top RTL, which gives NUM_ANTENNAS and wires the fail bits")
+    parser.add_argument("--rtl-dir", action="append", metavar="DIRECTORY",
+                        help="directory of the other modules and packages, searched in the order given "
+                             "(default: that of --rtl)")
     parser.add_argument("--netlist", help="final netlist whose SRAM instances must be the fail bits' macros")
     parser.add_argument("--expect-fail", action="append", default=[], metavar="INSTANCE",
                         help="macro instance (or its BIST_STATUS bit number) expected to fail, for a fault run")
@@ -85,18 +513,24 @@ def main():
                         help="share added to the longest BIST time for the wait")
     arguments = parser.parse_args()
 
-    antennas = arguments.antennas if arguments.antennas else rtl_antennas(arguments.rtl)
-    macros = macro_instances(antennas)
+    # Take each macro's fail bit from the RTL
+    directories = arguments.rtl_dir or [os.path.dirname(arguments.rtl) or "."]
+    antennas, wiring = rtl_macros(arguments.rtl, directories, arguments.antennas)
+    macros = [name for name, cell in wiring]
     status_length = 1 + len(macros) + COUNT_BITS
+    print(f"bist_svf: {arguments.rtl} wires {len(macros)} fail bits to their macros at {antennas} antennas")
 
-    # Check the macros against the netlist
+    # Check the macros against the netlist, by name and by cell
     if arguments.netlist:
         found = netlist_macros(arguments.netlist)
-        if found != set(macros):
-            missing = sorted(set(macros) - found)
-            extra = sorted(found - set(macros))
-            sys.exit(f"bist_svf: the netlist's SRAMs differ from {len(macros)} fail bits: "
-                     f"missing {missing}, not in BIST_STATUS {extra}")
+        if set(found) != set(macros):
+            missing = sorted(set(macros) - set(found))
+            extra = sorted(set(found) - set(macros))
+            fail(f"the netlist's SRAMs differ from {len(macros)} fail bits: "
+                 f"missing {missing}, not in BIST_STATUS {extra}")
+        wrong = [f"{name} is {found[name]}, not {cell}" for name, cell in wiring if found[name] != cell]
+        if wrong:
+            fail(f"the netlist's SRAMs differ from the RTL's in cell: {'; '.join(wrong)}")
         print(f"bist_svf: {len(found)} SRAM instances of {arguments.netlist} match the fail bits")
 
     # Build the expected BIST_STATUS
@@ -108,10 +542,10 @@ def main():
         elif name in macros:
             index = macros.index(name)
         else:
-            sys.exit(f"bist_svf: {name} is no macro of BIST_STATUS")
+            fail(f"{name} is no macro of BIST_STATUS")
         fails |= 1 << index
     if not MARCH_CYCLES <= arguments.count <= COUNT_LIMIT:
-        sys.exit(f"bist_svf: a count of {arguments.count} lies outside {MARCH_CYCLES} to {COUNT_LIMIT}")
+        fail(f"a count of {arguments.count} lies outside {MARCH_CYCLES} to {COUNT_LIMIT}")
     status = 1 | fails << 1 | arguments.count << (1 + len(macros))
     status_mask = (1 << status_length) - 1
     if arguments.mask_count:
