@@ -81,8 +81,11 @@ bump-cases:
 # each case for its own reason: a chain that changes tree twice, one that
 # changes from reg to core, a latch labelled against its flops, a flop on an
 # unknown tree, a latch on another leaf than the flop ahead, a latch open
-# while its clock is high, and a latch whose D or Q skips a flop. Both must
-# pass the good chain.
+# while its clock is high, a latch whose D or Q skips a flop, a core flop on
+# the reg tree, an unknown cell on a clock path, a flop behind one inverter,
+# a leaf that skips the test clock mux, a mux that selects the wrong clock or
+# takes another input, and two muxes on one tree. Both must pass the good
+# chains, without and with the test clock muxes.
 scan_case = python3 scripts/$(1) --netlist tests/cases/scan/$(2) tests/cases/scan/$(3) /dev/null \
   $(if $(4),--expect-fail --because "$(4)")
 
@@ -103,6 +106,22 @@ scan-cases:
 	$(call scan_case,chain_order.py,latch_d_skips_flop.v,good.txt,not the D of lockup latch scan_lockup_0_2)
 	$(call scan_case,chain_map.py,latch_q_skips_flop.v,good.txt,not the scan input of the flop behind)
 	$(call scan_case,chain_order.py,latch_q_skips_flop.v,good.txt,not the scan input of the flop behind)
+	$(call scan_case,chain_map.py,core_on_reg_tree.v,good.txt,is on the reg tree)
+	$(call scan_case,chain_order.py,core_on_reg_tree.v,good.txt,is on the reg tree)
+	$(call scan_case,chain_map.py,unknown_clock_cell.v,good.txt,a cell that the trace does not know)
+	$(call scan_case,chain_order.py,unknown_clock_cell.v,good.txt,a cell that the trace does not know)
+	$(call scan_case,chain_map.py,inverted_clock.v,good.txt,is clocked on the other edge)
+	$(call scan_case,chain_order.py,inverted_clock.v,good.txt,is clocked on the other edge)
+	$(call scan_case,chain_map.py,leaf_skips_mux.v,good.txt,reaches core_clk without passing a test clock mux)
+	$(call scan_case,chain_order.py,leaf_skips_mux.v,good.txt,reaches core_clk without passing a test clock mux)
+	$(call scan_case,chain_map.py,mux_selects_core.v,good.txt,does not give core_clk under test_mode 0)
+	$(call scan_case,chain_order.py,mux_selects_core.v,good.txt,does not give core_clk under test_mode 0)
+	$(call scan_case,chain_map.py,mux_other_input.v,good.txt,reg_clock_mux takes ['scan_en')
+	$(call scan_case,chain_order.py,mux_other_input.v,good.txt,reg_clock_mux takes ['scan_en')
+	$(call scan_case,chain_map.py,two_core_muxes.v,good.txt,the core tree has 2 roots)
+	$(call scan_case,chain_order.py,two_core_muxes.v,good.txt,the core tree has 2 roots)
+	$(call scan_case,chain_map.py,muxed.v,good.txt)
+	$(call scan_case,chain_order.py,muxed.v,good.txt)
 	$(call scan_case,chain_map.py,good.v,good.txt)
 	$(call scan_case,chain_order.py,good.v,good.txt)
 

@@ -2,6 +2,7 @@
 # Scan chain map for the gate-level flush
 
 import argparse
+import itertools
 import re
 import sys
 
@@ -17,6 +18,20 @@ MAX_DEPTH = 32
 
 # DLLx1 is the ASAP7 latch that is open while CLK is low
 LOCKUP = re.compile(r"^DLLx1_ASAP7_75t_\w+$")
+
+# Clock inputs and the cells that a clock path may pass through
+TREE_CLOCKS = {"core_clk": "core", "reg_clk": "reg"}
+TEST_CLOCK = "test_clk"
+TEST_MODE = "test_mode"
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
+OUTPUT_PINS = ("Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L")
+
+# Synthesis maps clock_mux onto an OA222, whose third term covers the switch
+# between the two clocks
+CLOCK_MUXES = (
+    (re.compile(r"^OA222x\w+_ASAP7_75t_\w+$"), ("A1", "A2", "B1", "B2", "C1", "C2"),
+     lambda pin: (pin["A1"] | pin["A2"]) & (pin["B1"] | pin["B2"]) & (pin["C1"] | pin["C2"])),
+)
 
 
 def read_report(path):
@@ -76,12 +91,24 @@ def read_netlist(path):
     # Map every net to the cell pins that it feeds, and every cell to its own pins
     instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
     pin = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+    declaration = re.compile(r"^\s*input\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?(.*)$", re.S)
     loads = {}
     cells = {}
+    inputs = set()
     with open(path) as netlist:
         text = netlist.read()
     body = text[text.index(";") + 1:]
     for statement in body.split(";"):
+        match = declaration.match(statement)
+        if match:
+            high, low, names = match.groups()
+            for name in names.split(","):
+                if high is None:
+                    inputs.add(plain(name))
+                else:
+                    bits = range(min(int(high), int(low)), max(int(high), int(low)) + 1)
+                    inputs.update(f"{plain(name)}[{bit}]" for bit in bits)
+            continue
         match = instance.match(statement)
         if not match or match.group(1) in ("input", "output", "wire", "inout", "assign", "module"):
             continue
@@ -90,7 +117,7 @@ def read_netlist(path):
         cells[name] = (master, pins)
         for pin_name, net in pins.items():
             loads.setdefault(net, []).append((name, pin_name))
-    return cells, loads
+    return cells, loads, inputs
 
 
 def next_stops(net, cells, loads, scan_out=None):
@@ -153,6 +180,143 @@ def check_lockup_cells(chains, cells, loads):
     return checked
 
 
+def clock_driver(net, context, cells, loads):
+    if net is None:
+        sys.exit(f"chain_map: {context}: the clock path ends at an open pin")
+    drivers = [name for name, pin_name in loads.get(net, []) if pin_name in OUTPUT_PINS]
+    if len(drivers) != 1:
+        sys.exit(f"chain_map: {context}: clock net {net} has {len(drivers)} drivers {drivers[:4]}, not one")
+    master, pins = cells[drivers[0]]
+    return drivers[0], master, pins
+
+
+def mux_source(net, context, cells, loads, inputs):
+    # Follow buffers and inverters back from a mux input to a block input
+    inverted = 0
+    for _ in range(MAX_DEPTH):
+        if net in inputs:
+            return net, inverted
+        name, master, pins = clock_driver(net, context, cells, loads)
+        if INVERTER.match(master):
+            inverted ^= 1
+        elif not BUFFER.match(master):
+            sys.exit(f"chain_map: {context}: net {net} comes from {name} ({master}), "
+                     f"a cell that the trace does not know")
+        net = pins.get("A")
+    sys.exit(f"chain_map: {context}: no block input within {MAX_DEPTH} cells")
+
+
+def mux_clock(name, master, pins, context, cells, loads, inputs):
+    # Return the functional clock of a test clock mux, or None for another cell
+    for pattern, pin_names, function in CLOCK_MUXES:
+        if pattern.match(master):
+            break
+    else:
+        return None
+    context = f"{context}: clock mux {name}"
+    missing = [pin_name for pin_name in pin_names if pin_name not in pins]
+    if missing:
+        sys.exit(f"chain_map: {context} leaves {missing} open")
+    sources = {pin_name: mux_source(pins[pin_name], f"{context} input {pin_name}", cells, loads, inputs)
+               for pin_name in pin_names}
+    ports = {port for port, _ in sources.values()}
+    clocks = ports - {TEST_CLOCK, TEST_MODE}
+    if TEST_CLOCK not in ports or TEST_MODE not in ports or len(clocks) != 1 or not clocks <= TREE_CLOCKS.keys():
+        sys.exit(f"chain_map: {context} takes {sorted(ports)}, not {TEST_MODE}, {TEST_CLOCK} "
+                 f"and one of {' or '.join(TREE_CLOCKS)}")
+    clock = clocks.pop()
+
+    # Try every value of the three inputs
+    for mode, test, functional in itertools.product((0, 1), repeat=3):
+        value = {TEST_MODE: mode, TEST_CLOCK: test, clock: functional}
+        output = function({pin_name: value[port] ^ inverted for pin_name, (port, inverted) in sources.items()})
+        if output != (test if mode else functional):
+            sys.exit(f"chain_map: {context} ({master}) does not give {clock} under {TEST_MODE} 0 "
+                     f"and {TEST_CLOCK} under {TEST_MODE} 1")
+    return clock
+
+
+def trace_clock(net, context, cells, loads, inputs, known):
+    # Walk back from a clock pin to the root of its tree, counting inverters
+    path = []
+    while net not in known:
+        if len(path) > MAX_DEPTH:
+            sys.exit(f"chain_map: {context}: no clock root within {MAX_DEPTH} cells")
+        if net in inputs:
+            if TEST_CLOCK in inputs:
+                sys.exit(f"chain_map: {context} reaches {net} without passing a test clock mux")
+            known[net] = (f"input {net}", TREE_CLOCKS.get(net), 0)
+            break
+        name, master, pins = clock_driver(net, context, cells, loads)
+        clock = mux_clock(name, master, pins, context, cells, loads, inputs)
+        if clock:
+            known[net] = (f"clock mux {name} on {clock}", TREE_CLOCKS[clock], 0)
+            break
+        if CLOCK_GATE.match(master):
+            upstream, inverts = pins.get("CLK"), 0
+        elif BUFFER.match(master):
+            upstream, inverts = pins.get("A"), 0
+        elif INVERTER.match(master):
+            upstream, inverts = pins.get("A"), 1
+        else:
+            sys.exit(f"chain_map: {context}: the clock path meets {name} ({master}) at net {net}, "
+                     f"a cell that the trace does not know")
+        path.append((net, inverts))
+        net = upstream
+
+    # Note the root of every net passed, so that the next pin stops early
+    root, tree, inversions = known[net]
+    for passed, inverts in reversed(path):
+        inversions += inverts
+        known[passed] = (root, tree, inversions)
+    return known[path[0][0]] if path else known[net]
+
+
+def check_clock_trees(chains, cells, loads, inputs):
+    # Take the root of a tree to be the test clock mux at its top, named by its
+    # functional input, because in the scan modes test_clk drives both trees and
+    # only the muxes tell them apart. A netlist without a test_clk input has no
+    # mux, and there the root is core_clk or reg_clk itself.
+    known = {}
+    trees = {}
+    for chain, entry in chains.items():
+        elements = [("flop", f"chain {chain} position {position}: flop {name}", name, tree)
+                    for position, (name, tree) in enumerate(entry["flops"])]
+        elements += [("latch", f"chain {chain}: lockup latch {latch}", latch, label.split("-")[0])
+                     for _, latch, label in entry["lockups"]]
+        for kind, context, name, expected in elements:
+            if name not in cells:
+                sys.exit(f"chain_map: {context} is not in the netlist")
+            root, tree, inversions = trace_clock(cells[name][1].get("CLK"), context, cells, loads, inputs, known)
+            if tree is None:
+                sys.exit(f"chain_map: {context} is clocked from {root}, which is neither "
+                         f"{' nor '.join(TREE_CLOCKS)}")
+            if tree != expected:
+                sys.exit(f"chain_map: {context} is on the {tree} tree, from {root}, "
+                         f"but the report puts it on {expected}")
+
+            # An odd count would shift on the other edge than the rest of the chain
+            if inversions % 2:
+                sys.exit(f"chain_map: {context} is clocked on the other edge, behind an odd number of "
+                         f"inverters ({inversions}) from {root}")
+            summary = trees.setdefault(tree, {"roots": set(), "flop": 0, "latch": 0, "inverted": 0})
+            summary["roots"].add(root)
+            summary[kind] += 1
+            summary["inverted"] += inversions > 0
+
+    # Expect one root for each tree
+    for tree, summary in trees.items():
+        if len(summary["roots"]) != 1:
+            sys.exit(f"chain_map: the {tree} tree has {len(summary['roots'])} roots: {sorted(summary['roots'])}")
+    return trees
+
+
+def describe_trees(trees):
+    return [f"{tree} tree from {next(iter(trees[tree]['roots']))}: {trees[tree]['flop']} flops, "
+            f"{trees[tree]['latch']} lockup latches, {trees[tree]['inverted']} behind pairs of inverters"
+            for tree in TREES if tree in trees]
+
+
 def count_scan_flops(netlist):
     cell = re.compile(r"^\s*SDFH\w*_ASAP7_75t_\w+\s")
     with open(netlist) as source:
@@ -209,9 +373,11 @@ def expect_failure(tool, check, because):
 def write_checked_map(arguments):
     chains = read_report(arguments.report)
     check_lockups(chains)
-    cells, loads = read_netlist(arguments.netlist)
+    cells, loads, inputs = read_netlist(arguments.netlist)
     checked = check_lockup_cells(chains, cells, loads)
     print(f"chain_map: {checked} lockup latches pass from core to reg, each a DLLx1 on the clock net of the flop ahead")
+    for line in describe_trees(check_clock_trees(chains, cells, loads, inputs)):
+        print(f"chain_map: {line}")
     scan_flops = count_scan_flops(arguments.netlist)
     lengths, lockups = write_map(chains, scan_flops, arguments.output)
 

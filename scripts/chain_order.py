@@ -4,8 +4,8 @@
 import argparse
 import sys
 
-from chain_map import (CHAINS, SCAN_FLOP, check_lockup_cells, check_lockups, expect_failure, next_stops,
-                       read_netlist, read_report)
+from chain_map import (CHAINS, SCAN_FLOP, check_clock_trees, check_lockup_cells, check_lockups, describe_trees,
+                       expect_failure, next_stops, read_netlist, read_report)
 
 
 def trace_chain(chain, cells, loads):
@@ -41,12 +41,14 @@ def polarity(inversions):
 def write_checked_order(arguments):
     chains = read_report(arguments.report)
     check_lockups(chains)
-    cells, loads = read_netlist(arguments.netlist)
+    cells, loads, inputs = read_netlist(arguments.netlist)
     scan_flops = sum(1 for master, _ in cells.values() if SCAN_FLOP.match(master))
     print(f"chain_order: {len(cells)} cells in {arguments.netlist}, {scan_flops} scan flops")
     checked = check_lockup_cells(chains, cells, loads)
     print(f"chain_order: {checked} lockup latches pass from core to reg, each a DLLx1 on the clock net "
           f"of the flop ahead")
+    for line in describe_trees(check_clock_trees(chains, cells, loads, inputs)):
+        print(f"chain_order: {line}")
 
     # Trace every chain and hold it against the report
     summary = []
