@@ -130,7 +130,11 @@ scan-cases:
 # named macro must move to its new bit. Two queues on the same bits, a
 # connection that the writer cannot read and a netlist with the descriptor
 # table in a queue's macro must fail, each for its own reason. Bit 5 given by
-# number and by name must give the same file.
+# number and by name must give the same file. The BIST_STATUS positions come
+# from the TAP's capture: with done captured above the fail bits, the
+# descriptor table moves to bit 4. A reversed or partial capture, a capture
+# shorter than the shift, an input register that holds its flags, a second
+# driver of the results and fail bits rotated into the TAP must fail.
 BIST_SVF_CASES := tests/cases/bist_svf
 BIST_SVF_CASE_DIR ?= build/cases/bist_svf
 
@@ -159,6 +163,32 @@ bist-svf-cases:
 	python3 scripts/bist_svf.py --netlist $(BIST_SVF_CASES)/netlist/good.v \
 	  --expect-fail u_descriptor_table.u_sram.g_128x64.u_macro $(BIST_SVF_CASE_DIR)/good_name.svf
 	cmp $(BIST_SVF_CASE_DIR)/good_bit.svf $(BIST_SVF_CASE_DIR)/good_name.svf
+	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_order --rtl-dir rtl \
+	  --expect-fail u_descriptor_table.u_sram.g_128x64.u_macro $(BIST_SVF_CASE_DIR)/status_order.svf
+	grep "^!   bit 4 fail of u_descriptor_table.u_sram.g_128x64.u_macro$$" $(BIST_SVF_CASE_DIR)/status_order.svf
+	grep "^!   bit 11 done$$" $(BIST_SVF_CASE_DIR)/status_order.svf
+	grep -c "TDO (FFFF5010810)" $(BIST_SVF_CASE_DIR)/status_order.svf
+	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_order --rtl-dir rtl --expect-fail 4 \
+	  $(BIST_SVF_CASE_DIR)/status_order_bit.svf
+	cmp $(BIST_SVF_CASE_DIR)/status_order.svf $(BIST_SVF_CASE_DIR)/status_order_bit.svf
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_reversed --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/status_reversed.svf 2> $(BIST_SVF_CASE_DIR)/status_reversed.log
+	grep -F "cannot follow ({<<{bist_fail}})" $(BIST_SVF_CASE_DIR)/status_reversed.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_partial --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/status_partial.svf 2> $(BIST_SVF_CASE_DIR)/status_partial.log
+	grep -F "(bist_fail[NUM_MACROS-1:1]) is part of bist_fail" $(BIST_SVF_CASE_DIR)/status_partial.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_length --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/status_length.svf 2> $(BIST_SVF_CASE_DIR)/status_length.log
+	grep "BIST_STATUS shifts 29 bits but captures 28" $(BIST_SVF_CASE_DIR)/status_length.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/sticky_fail --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/sticky_fail.svf 2> $(BIST_SVF_CASE_DIR)/sticky_fail.log
+	grep -F "cannot follow (bist_fail | fail_in)" $(BIST_SVF_CASE_DIR)/sticky_fail.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/second_driver --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/second_driver.svf 2> $(BIST_SVF_CASE_DIR)/second_driver.log
+	grep "bist_fail_q of mbist has 2 drivers" $(BIST_SVF_CASE_DIR)/second_driver.log
+	! python3 scripts/bist_svf.py --rtl $(BIST_SVF_CASES)/rotated/spex.sv --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/rotated.svf 2> $(BIST_SVF_CASE_DIR)/rotated.log
+	grep -F "(bist_fail_q[NUM_MACROS-1:6]) is part of bist_fail_q" $(BIST_SVF_CASE_DIR)/rotated.log
 
 # The SLVT count must read an instance whose connections start on the next line
 cell-mix-cases:

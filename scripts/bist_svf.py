@@ -30,6 +30,14 @@ LENGTH_PROBE = 16
 FAIL_NET = "bist_fail"
 MACRO_PREFIX = "fakeram"
 
+# The TAP, the ports of its status fields and the registers of its capture
+TAP_MODULE = "tap"
+DONE_PORT = "bist_done"
+COUNT_PORT = "bist_count"
+STATUS_ITEM = "IR_BIST_STATUS"
+CAPTURE_NET = "dr_capture"
+LAST_NET = "dr_last"
+
 # Node types of a constant expression that the writer evaluates
 CONSTANT_NODES = (ast.Expression, ast.BinOp, ast.UnaryOp, ast.Compare, ast.BoolOp, ast.Constant,
                   ast.Add, ast.Sub, ast.Mult, ast.FloorDiv, ast.Mod, ast.USub, ast.UAdd,
@@ -382,6 +390,17 @@ def selected_bits(scope, select, width, position):
     return bits
 
 
+def instance_scope(scope, module, parameters, position):
+    # The scope of an instance, with the parameters that it overrides
+    overrides = {}
+    for item in split_top_level(parameters):
+        override = re.fullmatch(r"\s*\.(\w+)\s*\((.*)\)\s*", item, re.S)
+        if not override:
+            fail(f"{scope.unit.where(position)}: cannot read the parameter ({' '.join(item.split())}) of {module}")
+        overrides[override.group(1)] = (scope, override.group(2), position)
+    return Scope(scope.design, "module", module, overrides=overrides)
+
+
 def memory_macro(scope, net, width):
     # A module that drives its fail bit itself must hold exactly one macro
     text = scope.unit.text
@@ -426,15 +445,8 @@ def macro_bits(scope, net):
         select = re.fullmatch(rf"{net}\s*(?:\[(.+)\])?", wiring)
         if not select:
             fail(f"{where}: cannot read the connection ({wiring}) of {instance}.{port}")
-        for item in split_top_level(parameters):
-            if not re.fullmatch(r"\s*\.\w+\s*\(.*\)\s*", item, re.S):
-                fail(f"{where}: cannot read the parameter ({' '.join(item.split())}) of {instance}")
         for inner, path in placements(scope, position):
-            overrides = {}
-            for item in split_top_level(parameters):
-                name, expression = re.fullmatch(r"\s*\.(\w+)\s*\((.*)\)\s*", item, re.S).groups()
-                overrides[name] = (inner, expression, position)
-            child = Scope(scope.design, "module", module, overrides=overrides)
+            child = instance_scope(inner, module, parameters, position)
             bits = selected_bits(inner, select.group(1), width, position)
             child_width = net_width(child, port)[0]
             if child_width != len(bits):
@@ -458,12 +470,288 @@ def macro_bits(scope, net):
     return drivers
 
 
+def assignments(unit):
+    # Every assignment at statement level, as (target, its position, source, its position)
+    if hasattr(unit, "assignments"):
+        return unit.assignments
+    text = unit.text
+    found, depth, index = [], 0, 0
+    while index < len(text):
+        character = text[index]
+        previous = text[index - 1] if index else ""
+        following = text[index + 1:index + 2]
+        length = 0
+        if character in "([{":
+            depth += 1
+        elif character in ")]}":
+            depth -= 1
+        elif depth == 0 and text.startswith("<=", index) and previous not in "<>=!" \
+                and text[index + 2:index + 3] != "=":
+            length = 2
+        elif depth == 0 and character == "=" and previous not in "=!" and following != "=" \
+                and (previous not in "<>" or text[index - 2] == previous):
+            length = 1
+        elif depth == 0 and text.startswith(("++", "--"), index):
+            length = 2
+        if not length:
+            index += 1
+            continue
+
+        # Take the target just before the operator; a compound operator or an
+        # increment is kept as an expression, so that a path through it stops.
+        operator_at = index
+        if character == "=" and previous in "+-*/%&|^<>":
+            operator_at = index - 1
+            while operator_at > 0 and text[operator_at - 1] in "<>":
+                operator_at -= 1
+        window = text[max(0, operator_at - 400):operator_at]
+        target = re.search(r"(\{[^;{}]*\}|\b\w+(?:\s*\[[^\]]*\])*)\s*$", window)
+        raw = window.rsplit(";", 1)[-1]
+        source_at = index + length
+        end = source_at
+        while end < len(text) and not (text[end] == ";" and depth == 0):
+            depth += {"(": 1, "[": 1, "{": 1, ")": -1, "]": -1, "}": -1}.get(text[end], 0)
+            end += 1
+        source = text[source_at:end]
+        if operator_at != index or character in "+-":
+            source = f"{text[operator_at:source_at]} {source}"
+
+        # Keep a target that cannot be read whole, so that a net in it stops the path
+        if target:
+            target_at = operator_at - len(window) + target.start()
+            target = target.group(1)
+        else:
+            target_at = operator_at - len(raw)
+            target = raw
+        found.append((" ".join(target.split()), target_at, " ".join(source.split()), source_at))
+        index = end + 1
+    unit.assignments = found
+    return found
+
+
+def own_direction(unit, net):
+    pattern = rf"\b(input|output|inout)\s+(?:logic|wire|reg)?\s*(?:\[[^\]]*\])?\s*\b{net}\s*[,)]"
+    directions = re.findall(pattern, unit.text)
+    if len(directions) > 1:
+        fail(f"{unit.path}: {len(directions)} port declarations of {net} in {unit.name}")
+    return directions[0] if directions else None
+
+
+def connections(scope, instance, opening):
+    # The named port connections of the instance whose list opens at opening
+    text = scope.unit.text
+    close = matching_close(text, opening)
+    found, start = {}, opening + 1
+    for item in split_top_level(text[opening + 1:close]):
+        start = text.index(item, start)
+        connection = re.fullmatch(r"\s*\.(\w+)\s*\((.*)\)\s*", item, re.S)
+        if not connection:
+            fail(f"{scope.unit.where(start)}: cannot read the connection ({' '.join(item.split())}) of {instance}")
+        found[connection.group(1)] = (" ".join(connection.group(2).split()), start + connection.start(1))
+        start += len(item)
+    return found
+
+
+def instances(scope, module):
+    # Every instance of module in scope, as (name, parameters, opening of its port list)
+    text = scope.unit.text
+    found = []
+    for match in re.finditer(rf"\b{module}\s*(#\s*\(|\w+\s*\()", text):
+        parameters = ""
+        opening = match.end() - 1
+        if match.group(1).startswith("#"):
+            close = matching_close(text, opening)
+            parameters = text[opening + 1:close]
+            name = re.match(r"\s*(\w+)\s*\(", text[close + 1:])
+            if not name:
+                fail(f"{scope.unit.where(match.start())}: cannot read the instance of {module}")
+            instance = name.group(1)
+            opening = close + name.end()
+        else:
+            instance = re.match(r"\w+", match.group(1)).group(0)
+        found.append((instance, parameters, opening))
+    return found
+
+
+def drivers(scope, net):
+    # What writes net in scope: an input port, assignments and instance outputs.
+    # A clear to '0 moves no bit, so it is left out.
+    unit = scope.unit
+    text = unit.text
+    found = []
+    if own_direction(unit, net) == "input":
+        found.append(("port", None, unit.where(0)))
+    for target, target_at, source, source_at in assignments(unit):
+        if not re.search(rf"\b{net}\b", target):
+            continue
+        if target != net:
+            fail(f"{unit.where(target_at)}: {target} writes part of {net}, so its bit order cannot be followed")
+        if source != "'0":
+            found.append(("assign", (source, source_at), unit.where(target_at)))
+    declaration = net_width(scope, net)[1]
+    for occurrence in re.finditer(rf"\b{net}\b", text):
+        if declaration.start() <= occurrence.start() < declaration.end():
+            continue
+        before = last_character(text, occurrence.start())
+        if before >= 0 and text[before] == ".":
+            continue
+        connection = port_connection(text, occurrence.start())
+        if connection is None:
+            continue
+        module, instance, port, parameters, wiring, opening = connection
+        if port_direction(scope.design, module, port) == "input":
+            continue
+        if wiring != net:
+            fail(f"{unit.where(opening)}: {instance}.{port} drives ({wiring}), not the whole of {net}")
+        found.append(("instance", (module, instance, port, parameters, opening), unit.where(opening)))
+    return found
+
+
+def trace(scope, net, stop=None, seen=frozenset()):
+    # The input ports (or the stop net) that net copies, least significant first, as (name, width)
+    unit = scope.unit
+    width = net_width(scope, net)[0]
+    if net == stop:
+        return [(net, width)]
+    if (id(scope), net) in seen:
+        fail(f"{unit.path}: {net} of {unit.name} is driven in a loop")
+    seen = seen | {(id(scope), net)}
+    found = drivers(scope, net)
+    if len(found) != 1:
+        places = ", ".join(where for kind, item, where in found) or "nowhere"
+        fail(f"{unit.path}: {net} of {unit.name} has {len(found)} drivers, not one ({places})")
+    kind, item, where = found[0]
+    if kind == "port":
+        return [(net, width)]
+
+    # Follow an assignment in this scope, or an output down through its instance
+    if kind == "assign":
+        pieces = trace_expression(scope, *item, stop, seen)
+    else:
+        module, instance, port, parameters, opening = item
+        built = placements(scope, opening)
+        if len(built) != 1:
+            fail(f"{where}: {instance} is built {len(built)} times, so its {port} is no single driver")
+        inner = built[0][0]
+        child = instance_scope(inner, module, parameters, opening)
+        wiring = connections(scope, instance, opening)
+        pieces = []
+        for child_port, child_width in trace(child, port):
+            if child_port not in wiring:
+                fail(f"{where}: {instance}.{child_port} is not connected")
+            expression, position = wiring[child_port]
+            parent = trace_expression(inner, expression, position, stop, seen)
+            if sum(piece[1] for piece in parent) != child_width:
+                fail(f"{unit.where(position)}: {instance}.{child_port} has {child_width} bits, wired to ({expression})")
+            pieces += parent
+    if sum(piece[1] for piece in pieces) != width:
+        fail(f"{where}: {net} of {unit.name} has {width} bits, driven by {sum(piece[1] for piece in pieces)}")
+    return pieces
+
+
+def split_braces(text):
+    # Items of a concatenation split at its own commas, or None if its braces do not pair
+    parts, depth, start = [], 0, 0
+    for index, character in enumerate(text):
+        depth += {"(": 1, "[": 1, "{": 1, ")": -1, "]": -1, "}": -1}.get(character, 0)
+        if depth < 0:
+            return None
+        if character == "," and depth == 0:
+            parts.append(text[start:index])
+            start = index + 1
+    parts.append(text[start:])
+    return parts if depth == 0 and all(part.strip() for part in parts) else None
+
+
+def trace_expression(scope, expression, position, stop=None, seen=frozenset()):
+    # Whole vectors and concatenations of them keep the bit order; nothing else is read
+    text = " ".join(expression.split())
+    where = scope.unit.where(position)
+    items = split_braces(text[1:-1]) if text.startswith("{") and text.endswith("}") else None
+    if items and not re.match(r"\s*(<<|>>|[\w']+\s*\{)", text[1:-1]):
+        pieces = []
+        for item in reversed(items):
+            pieces += trace_expression(scope, item, position, stop, seen)
+        return pieces
+    if re.fullmatch(r"\w+", text) and not text[0].isdigit():
+        return trace(scope, text, stop, seen)
+    select = re.fullmatch(r"(\w+)\s*\[.*\]", text)
+    if select:
+        fail(f"{where}: ({text}) is part of {select.group(1)}, so its bit order cannot be followed")
+    fail(f"{where}: cannot follow ({text}), since only whole vectors and their concatenations are read")
+
+
+def status_fields(top, fail_width):
+    # BIST_STATUS from the TAP's capture: the first bit of done, fail and count, and the length
+    built = [(instance, parameters, opening, copy) for instance, parameters, opening in instances(top, TAP_MODULE)
+             for copy in placements(top, opening)]
+    if len(built) != 1:
+        fail(f"{top.unit.path}: {top.unit.name} builds {len(built)} instances of {TAP_MODULE}, not one")
+    instance, parameters, opening, (inner, path) = built[0]
+    tap = instance_scope(inner, TAP_MODULE, parameters, opening)
+    text = tap.unit.text
+
+    # Find the capture of the status instruction
+    items = [match for match in re.finditer(rf"\b{STATUS_ITEM}\s*:\s*(?=begin\b)", text)]
+    if len(items) != 1:
+        fail(f"{tap.unit.path}: {len(items)} case items {STATUS_ITEM} with a begin-end block in {TAP_MODULE}, not one")
+    block = next(block for block in tap.unit.blocks if block.start == items[0].end())
+    inside = [item for item in assignments(tap.unit) if block.start < item[1] < block.end]
+    captures = [item for item in inside if re.match(rf"{CAPTURE_NET}\b", item[0])]
+    lasts = [item for item in inside if item[0] == LAST_NET]
+    if len(captures) != 1 or len(lasts) != 1:
+        fail(f"{tap.unit.where(block.start)}: {STATUS_ITEM} sets {CAPTURE_NET} {len(captures)} times "
+             f"and {LAST_NET} {len(lasts)} times, not once each")
+    target, target_at, source, source_at = captures[0]
+    select = re.fullmatch(rf"{CAPTURE_NET}\s*(?:\[(.+)\])?", target)
+    if not select:
+        fail(f"{tap.unit.where(target_at)}: cannot read the capture target {target}")
+    bits = selected_bits(tap, select.group(1), net_width(tap, CAPTURE_NET)[0], target_at)
+    if bits != list(range(len(bits))):
+        fail(f"{tap.unit.where(target_at)}: BIST_STATUS is captured into bits {bits[-1]}:{bits[0]} "
+             f"of {CAPTURE_NET}, not from bit 0")
+    cast = re.fullmatch(r"\d+'\((.+)\)", lasts[0][2])
+    shifted = tap.evaluate(cast.group(1) if cast else lasts[0][2], lasts[0][3]) + 1
+    if shifted != len(bits):
+        fail(f"{tap.unit.where(lasts[0][1])}: BIST_STATUS shifts {shifted} bits but captures {len(bits)}")
+
+    # Place each port of the TAP that the capture copies
+    fields, position = {}, 0
+    for port, width in trace_expression(tap, source, source_at):
+        name = port if port in (DONE_PORT, COUNT_PORT) else FAIL_NET
+        if name in fields:
+            fail(f"{tap.unit.path}: BIST_STATUS holds {name} twice")
+        if name == FAIL_NET:
+            wiring = connections(inner, instance, opening)
+            if port not in wiring:
+                fail(f"{top.unit.where(opening)}: {instance}.{port} is not connected")
+            expression, connection_at = wiring[port]
+            source_pieces = trace_expression(inner, expression, connection_at, FAIL_NET)
+            if source_pieces != [(FAIL_NET, fail_width)]:
+                fail(f"{top.unit.where(connection_at)}: {path}{instance}.{port} in BIST_STATUS bits "
+                     f"{position + width - 1}:{position} is not {FAIL_NET} of {top.unit.name}")
+        fields[name] = (position, width)
+        position += width
+
+    # Check the fields against the writer's
+    expected = {DONE_PORT: 1, FAIL_NET: fail_width, COUNT_PORT: COUNT_BITS}
+    for name, width in expected.items():
+        if name not in fields:
+            fail(f"{tap.unit.path}: BIST_STATUS has no {name}")
+        if fields[name][1] != width:
+            fail(f"{tap.unit.path}: {name} takes {fields[name][1]} bits of BIST_STATUS, not {width}")
+    if position != sum(expected.values()):
+        fail(f"{tap.unit.path}: BIST_STATUS has {position} bits, not {sum(expected.values())}")
+    return {name: first for name, (first, width) in fields.items()}, position
+
+
 def rtl_macros(top_path, directories, antennas):
-    # The macro of each fail bit, in BIST_STATUS order, as the RTL wires them
+    # The macro of each fail bit, in fail bit order, and the BIST_STATUS fields, as the RTL wires them
     design = Design(top_path, directories)
     top = Scope(design, "module", design.top, {"NUM_ANTENNAS": antennas} if antennas else {})
     bits = macro_bits(top, FAIL_NET)
-    return top.value("NUM_ANTENNAS"), [bits[bit] for bit in range(len(bits))]
+    fields, length = status_fields(top, len(bits))
+    return top.value("NUM_ANTENNAS"), [bits[bit] for bit in range(len(bits))], fields, length
 
 
 def netlist_macros(path):
@@ -496,7 +784,8 @@ def main():
     parser = argparse.ArgumentParser(description="Write the BIST sequence of spex as SVF.")
     parser.add_argument("output", help="SVF file to write")
     parser.add_argument("--antennas", type=int, help="NUM_ANTENNAS (default: the RTL's)")
-    parser.add_argument("--rtl", default="rtl/spex.sv", help="top RTL, which gives NUM_ANTENNAS and wires the fail bits")
+    parser.add_argument("--rtl", default="rtl/spex.sv",
+                        help="top RTL, which gives NUM_ANTENNAS and wires the fail bits and the TAP")
     parser.add_argument("--rtl-dir", action="append", metavar="DIRECTORY",
                         help="directory of the other modules and packages, searched in the order given "
                              "(default: that of --rtl)")
@@ -515,10 +804,12 @@ def main():
 
     # Take each macro's fail bit from the RTL
     directories = arguments.rtl_dir or [os.path.dirname(arguments.rtl) or "."]
-    antennas, wiring = rtl_macros(arguments.rtl, directories, arguments.antennas)
+    antennas, wiring, fields, status_length = rtl_macros(arguments.rtl, directories, arguments.antennas)
     macros = [name for name, cell in wiring]
-    status_length = 1 + len(macros) + COUNT_BITS
+    done_bit, fail_bit, count_bit = fields[DONE_PORT], fields[FAIL_NET], fields[COUNT_PORT]
     print(f"bist_svf: {arguments.rtl} wires {len(macros)} fail bits to their macros at {antennas} antennas")
+    print(f"bist_svf: the TAP captures BIST_STATUS of {status_length} bits: done at bit {done_bit}, "
+          f"fail bits at {fail_bit + len(macros) - 1}:{fail_bit}, count at {count_bit + COUNT_BITS - 1}:{count_bit}")
 
     # Check the macros against the netlist, by name and by cell
     if arguments.netlist:
@@ -536,9 +827,8 @@ def main():
     # Build the expected BIST_STATUS
     fails = 0
     for name in arguments.expect_fail:
-        if name.isdigit() and 1 <= int(name) <= len(macros):
-            # Fail bits follow the done bit, so bit 1 is the first macro
-            index = int(name) - 1
+        if name.isdigit() and 0 <= int(name) - fail_bit < len(macros):
+            index = int(name) - fail_bit
         elif name in macros:
             index = macros.index(name)
         else:
@@ -546,10 +836,10 @@ def main():
         fails |= 1 << index
     if not MARCH_CYCLES <= arguments.count <= COUNT_LIMIT:
         fail(f"a count of {arguments.count} lies outside {MARCH_CYCLES} to {COUNT_LIMIT}")
-    status = 1 | fails << 1 | arguments.count << (1 + len(macros))
+    status = 1 << done_bit | fails << fail_bit | arguments.count << count_bit
     status_mask = (1 << status_length) - 1
     if arguments.mask_count:
-        status_mask = (1 << (1 + len(macros))) - 1
+        status_mask &= ~(((1 << COUNT_BITS) - 1) << count_bit)
 
     # Read BIST_STATUS with ones behind it: they come out after its last bit
     # only if the register has exactly its length.
@@ -574,12 +864,12 @@ def main():
         "! FFT engine, PUSCH source and MAC must be quiet.",
         "!",
         "! BIST_STATUS, least significant bit first:",
-        "!   bit 0 done",
     ]
-    for index, name in enumerate(macros):
-        lines.append(f"!   bit {index + 1} fail of {name}")
+    layout = [(done_bit, f"!   bit {done_bit} done"),
+              (count_bit, f"!   bits {count_bit + COUNT_BITS - 1}:{count_bit} cycle count")]
+    layout += [(fail_bit + index, f"!   bit {fail_bit + index} fail of {name}") for index, name in enumerate(macros)]
+    lines += [line for bit, line in sorted(layout)]
     lines += [
-        f"!   bits {status_length - 1}:{len(macros) + 1} cycle count",
         "",
         f"FREQUENCY {arguments.tck_mhz * 1e6:.2E} HZ;",
         "ENDIR IDLE;",

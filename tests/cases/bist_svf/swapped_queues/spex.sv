@@ -11,6 +11,7 @@ module spex #(
   localparam int PUSCH_QUEUE_MACRO = A + 5;
 
   logic [NUM_MACROS-1:0] bist_fail;
+  logic [NUM_MACROS-1:0] bist_fail_q;
 
   for (genvar a = 0; a < A; a++) begin : g_ring
     ring_channel u_ring_channel (
@@ -42,10 +43,17 @@ module spex #(
     .bist_fail (bist_fail[PUSCH_QUEUE_MACRO+:2])
   );
 
+  tap #(
+    .NUM_MACROS (NUM_MACROS)
+  ) u_tap (
+    .bist_fail (bist_fail_q)
+  );
+
   mbist #(
     .NUM_ANTENNAS (A)
   ) u_mbist (
-    .bist_fail (bist_fail)
+    .bist_fail   (bist_fail),
+    .bist_fail_q (bist_fail_q)
   );
 
 endmodule
