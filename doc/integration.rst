@@ -236,10 +236,16 @@ Hand-off views
 ``build/layout/views``. The timing models and parasitics come from one router
 session for each corner, because with both corners loaded the fast model took
 the slow clock-to-output. ``scripts/view_corners.py`` guards against that: at
-every point of every delay and transition table, the fast model must be
-faster than the slow one. The script fails on the case in
-``tests/cases/views`` whose fast model holds the slow clock-to-output, which
-``make test`` runs, and on a table that only one model has.
+every point of every delay, transition, pulse width and period table, the
+fast model must be shorter than the slow one, and no setup or hold table of
+the fast model may equal the slow one's along a whole row or column. Setup
+and hold are differences of the data and clock paths, so at FF they can grow
+or change sign, and no bound on their size holds. A table carried over from
+the slow session repeats it, while a correct one meets it at single points
+at most. The script fails on a table that only one model has, and on the
+cases in ``tests/cases/views`` whose fast model holds the slow
+clock-to-output, the slow clock tree paths, the slow constraint tables or
+one slow row of a hold table, which ``make test`` runs.
 
 ==========================  ====================================  ==========================================
 View                        How it is made                        What checks it
@@ -285,8 +291,10 @@ View                        How it is made                        What checks it
                                                                   (``make bist-netlist``)
 ``port_timing.txt``         the port check's margins, port by     itself
                             port
-``view_corners.txt``        each table's highest ratio of fast    itself
-                            to slow delay
+``view_corners.txt``        each delay table's highest ratio of   itself
+                            fast to slow, and each setup and
+                            hold table's point nearest the slow
+                            one
 ==========================  ====================================  ==========================================
 
 ASAP7 has one set of extraction rules, so the two SPEF files differ only in
@@ -413,6 +421,27 @@ delay was 0.66 (the clock-to-output of ``scan_out[0]``, 531 against 804 ps),
 and of a transition 0.86, at ports whose slew the wires set. The clock tree
 paths of ``core_clk`` take 0.62 of their slow delay at FF, as do the mean
 arrivals of the two sessions (236.7 against 380.7 ps).
+
+The check as extended after release 1.6 also compares the constraint
+tables. On the same views it passes 1,460 delay, transition, pulse width and
+period tables, the pulse widths at up to 0.73 of their slow values and the
+minimum periods at up to 0.58, and 1,462 setup and hold tables:
+
+==============  ======  ======  ===================  =============  ======================
+Tables          Count   Points  Smaller at FF        Changed sign   Equal to slow (0.01 ps)
+==============  ======  ======  ===================  =============  ======================
+setup, rising   733     46,912  40,954               609            4
+setup, falling  1       64      64                   0              0
+hold, rising    728     46,592  46,574               8              0
+==============  ======  ======  ===================  =============  ======================
+
+The four points equal to the slow model's lie in four different tables
+(``csr_awaddr[6]``, ``csr_wdata[16]``, ``pu_tdata[9]`` and
+``td_data[15]``), one point in each. Among hold constraints of 50 ps and
+more, the fast one is at most 0.90 of the slow one (``csr_awaddr[7]``). The
+18 hold points that grow in magnitude at FF lie near zero, at ``tms`` and
+``tdi``. A fast model whose constraint tables were the slow ones scaled,
+rather than copied, would still pass.
 
 Hold at the chip
 ~~~~~~~~~~~~~~~~

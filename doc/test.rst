@@ -152,7 +152,9 @@ Flush
 The netlist simulation shifts a pseudo-random pattern through every chain
 (``make scan-sim``, bench ``tb/scan_flush_tb.sv``). Before the run,
 ``scripts/chain_map.py`` turns the chain report of the clock tree stage into the chain lengths,
-the position of every flop and the flop behind every lockup latch. The bench
+the position of every flop and the flop behind every lockup latch, after
+the same checks of the chains, latches and clock trees that the chain order
+file gets (below). The bench
 holds the pins as in the table above, runs ``test_clk`` at 5 ns, and drives
 ``scan_in`` and samples ``scan_out`` at each falling edge.
 
@@ -174,7 +176,15 @@ Chain order file
 final netlist. The script follows every chain through the netlist from its
 ``scan_in`` pin to its ``scan_out`` pin, across buffers, inverters and lockup
 latches. It fails if the netlist and the report disagree on any flop or
-latch, or if the chains do not hold every scan flop of the netlist. The file
+latch, or if the chains do not hold every scan flop of the netlist. It also
+fails on a chain that changes clock tree more than once or from the
+register-port tree to the core tree, and on a lockup latch that is not a
+``DLLx1``, is not on the clock net of the flop ahead, or is not fed by that
+flop and feeding the flop behind. The clock pin of every flop and latch is
+traced back through buffers, inverters and clock gates to the test clock mux
+at the top of its tree, whose functional input (``core_clk`` or
+``reg_clk``) must be the tree that the report gives, through an even number
+of inverters. The file
 ``spex_scan_chains.txt`` has comment lines that begin with ``#``, then one line
 for each chain and one for each element:
 
@@ -402,8 +412,13 @@ BIST sequence in SVF
 --------------------
 
 ``make views`` writes ``spex_bist.svf`` with ``scripts/bist_svf.py``. The
-script takes the antenna count from the RTL and fails unless the final
-netlist holds exactly the SRAM instances that the fail bits name. The file
+script takes from the RTL the antenna count, the macro behind each fail bit
+(following the ``bist_fail`` connections from the top down to each memory's
+macro), and the positions of done, the fail bits and the count in
+BIST_STATUS (following the TAP's capture back through its synchronizer and
+the BIST controller's registers). It stops on wiring that it cannot follow
+bit for bit, and fails unless the final netlist holds exactly the SRAM
+instances that the fail bits name, each in the macro cell of the RTL. The file
 runs the procedure above with a fixed wait, as follows:
 
 ==========================================  =============================================

@@ -47,31 +47,93 @@ The cases of the port check are in ``tests/cases/port_timing``, that of the
 SLVT count in ``tests/cases/cell_mix``, and ``make test`` runs them. The cut copies of the constraints check's reports were
 made from the build and are not committed, since they are reports.
 
+Second round
+------------
+
+After release 1.6 each of the six weaknesses that the first round left open
+was fixed, and the fixes' own limits were then read for the next error of
+the same kind. Each new case was also run under the scripts before their
+fix. The chain map, the port and corner checks and the BIST SVF writer passed
+every one of their cases there (the writer with the wrong bit), and the bump
+script wrote bumps for ``edge.def`` and other bumps for ``star.def`` than
+for ``explicit.def``. The chain order script failed four of the scan cases
+for other reasons (a latch missing from the netlist, a broken chain, a net
+that reaches two elements, flops out of order) and passed the rest, and the case
+``fast_slow_tree.lib`` failed, since the clock tree paths were already
+compared. Each case now fails for its own reason. Each fixed check was run on
+release 1.6's build: the chain order file, the flush map, the BIST SVF and the
+bump file came out byte for byte as before, and the two checks of the models
+pass.
+
+=================================  ===========================================  ==========================================
+Check                              Error                                        Fix and the input that now fails
+=================================  ===========================================  ==========================================
+Port check                         a clock's tree range taken over both edges   the rising edge's positive unate paths
+                                   (``reg_clk`` at SS up to 450.8 ps against    alone; case ``falling_tree``. On release
+                                   414.1 ps)                                    1.6's views the margins move by at most
+                                                                                0.26 ps, the worst input hold
+                                                                                ``scan_in[5]`` 29.7 ps at FF
+Port check                         a clock without an uncertainty read 0 ps,    each is a failure; budgets
+                                   an output without a load 0 fF                ``no_uncertainty.toml`` and
+                                                                                ``no_load.toml``
+Corner check of the models         constraint tables were not compared, so a    pulse width and period must shorten at
+                                   fast model with the slow corner's setup and  FF like the delays, and no setup or hold
+                                   hold tables passed                           table may equal the slow one's along a
+                                                                                row or column; cases
+                                                                                ``fast_slow_constraints.lib`` and
+                                                                                ``fast_slow_hold_row.lib``
+BIST SVF writer                    the fail bits' order came from its own list  each macro's bit follows the
+                                   and the netlist's macros were compared as    ``bist_fail`` connections of the RTL, and
+                                   a set                                        the macro's cell must be the RTL's; case
+                                                                                ``swapped_queues`` moves the PRACH
+                                                                                queue's low half from bit 6 to bit 8
+BIST SVF writer                    fail bit k was assumed to read out as        the positions come from the TAP's capture,
+                                   BIST_STATUS bit k + 1                        followed back to ``bist_fail``; case
+                                                                                ``status_order`` moves the descriptor
+                                                                                table to bit 4, and six bad captures or
+                                                                                drivers fail
+Scan checks                        a lockup latch's clock, the direction of     at most one change, from core to reg, a
+                                   the change and one change a chain were not   ``DLLx1`` on the clock net of the flop
+                                   checked                                      ahead, fed by it and feeding the flop
+                                                                                behind; eight cases in
+                                                                                ``tests/cases/scan``
+Scan checks                        each flop's clock tree was taken from the    the clock pin is traced to the test clock
+                                   chain report                                 mux of its tree; case
+                                                                                ``core_on_reg_tree.v`` and six more
+Bump script                        a strap written with ``*`` was not read,     every M8 and M9 route of the rails is read
+                                   and a bump's distance from the die edge      or fails, and a bump within the margin of
+                                   was not checked after snapping               the die edge fails; ``star.def`` must give
+                                                                                the bumps of ``explicit.def``, and
+                                                                                ``edge.def`` fails
+=================================  ===========================================  ==========================================
+
+On R14 the scan trace finds the core tree's 26,852 flops and 7 latches
+behind the test clock mux of ``core_clk`` and the register-port tree's 1,255
+flops behind that of ``reg_clk``, none behind an inverter. The corner check
+compares 1,462 setup and hold tables: 5,958 of the 46,912 setup points grow
+in magnitude at FF and 609 change sign, so no bound on their size was set,
+and four single points equal the slow model's (``doc/integration.rst``,
+section "Corner check of the models"). ``make test`` runs every case
+(targets ``port-timing-cases``, ``view-corners-cases``, ``bist-svf-cases``,
+``scan-cases`` and ``bump-cases``).
+
 Open
 ----
 
-- The port check takes a clock's tree paths over both edges when it checks
-  that the mean arrival lies within them, which widens the range (``reg_clk``
-  at SS up to 450.8 ps against 414.1 ps for the rising edge alone) and moves
-  the margins by about 0.2 ps. Every mean arrival of R14 lies within the
-  rising edge's range too.
-- The corner check of the models compares delay and transition tables
-  only. A fast model that carried the slow corner's setup and hold
-  constraints would pass it, and the port check would then read hold at FF
-  from the slow tables. R14's fast model gives ``eg_tready`` a hold
-  constraint of 204.6 ps against 316.2 ps in the slow one, so it does not
-  carry the slow tables there; the other ports were not compared.
-- The BIST SVF writer takes the fail bits' order from its own list and
-  compares the netlist's macros as a set, so a change of order in the RTL
-  would pass it. The stuck-bit run on the netlist confirms the descriptor
-  table's bit alone.
-- The scan checks require a lockup latch at every change of clock tree, but
-  not the latch's clock, the direction of the change or one change a chain
-  at most, which the test description states. This was not checked on R14
-  beyond the scan flush, which passes.
-- The bump source script reads only straps with explicit coordinates, and
-  does not check a bump's distance from the die edge after it is snapped
-  to a strap.
-- Defaults that pass quietly: a clock without an uncertainty entry gets 0,
-  and a port without a load 0 fF. The configuration sets both for every
-  clock and port.
+- The corner check finds a fast model whose constraint tables were copied
+  from the slow one, not one whose tables were the slow ones scaled.
+- The BIST SVF writer identifies done and the count by the TAP's port names
+  and does not follow them back to the BIST controller, and reads the TAP's
+  instruction codes, IR length and IDCODE from constants of its own. It
+  follows only explicit named connections. Only the descriptor table's fail
+  bit is seen set in a netlist simulation (the stuck-bit run).
+- The scan trace knows one form of test clock mux, the ``OA222x2`` that
+  synthesis made of the RTL's clock mux. A different mapping stops it, as
+  an unknown cell. It checks the mux's logic, but not what drives the clock
+  gates' enables.
+- Five failure branches of the scan trace (two drivers, an open clock pin, a
+  ``tck`` flop, a clock loop and an open mux pin) were seen to fail only on
+  inputs that are not committed.
+- The scan check of the placed design (``scripts/check_layout.py``, in CI)
+  still requires only a lockup latch at each change of tree and none within
+  one tree. The final netlist gets the full checks above.
