@@ -84,8 +84,10 @@ bump-cases:
 # while its clock is high, a latch whose D or Q skips a flop, a core flop on
 # the reg tree, an unknown cell on a clock path, a flop behind one inverter,
 # a leaf that skips the test clock mux, a mux that selects the wrong clock or
-# takes another input, and two muxes on one tree. Both must pass the good
-# chains, without and with the test clock muxes.
+# takes another input, two muxes on one tree, a clock loop, an open mux
+# input, an open clock pin, two drivers on a clock net and a leaf clocked
+# from tck. Both must pass the good chains, without and with the test clock
+# muxes.
 scan_case = python3 scripts/$(1) --netlist tests/cases/scan/$(2) tests/cases/scan/$(3) /dev/null \
   $(if $(4),--expect-fail --because "$(4)")
 
@@ -120,6 +122,16 @@ scan-cases:
 	$(call scan_case,chain_order.py,mux_other_input.v,good.txt,reg_clock_mux takes ['scan_en')
 	$(call scan_case,chain_map.py,two_core_muxes.v,good.txt,the core tree has 2 roots)
 	$(call scan_case,chain_order.py,two_core_muxes.v,good.txt,the core tree has 2 roots)
+	$(call scan_case,chain_map.py,clock_loop.v,good.txt,no clock root within 32 cells)
+	$(call scan_case,chain_order.py,clock_loop.v,good.txt,no clock root within 32 cells)
+	$(call scan_case,chain_map.py,mux_open_pin.v,good.txt,clock mux core_clock_mux leaves ['C2'] open)
+	$(call scan_case,chain_order.py,mux_open_pin.v,good.txt,clock mux core_clock_mux leaves ['C2'] open)
+	$(call scan_case,chain_map.py,open_clock_pin.v,good.txt,the clock path ends at an open pin)
+	$(call scan_case,chain_order.py,open_clock_pin.v,good.txt,the clock path ends at an open pin)
+	$(call scan_case,chain_map.py,two_clock_drivers.v,good.txt,clock net clknet_leaf_0_core has 2 drivers)
+	$(call scan_case,chain_order.py,two_clock_drivers.v,good.txt,clock net clknet_leaf_0_core has 2 drivers)
+	$(call scan_case,chain_map.py,tck_clock.v,good.txt,is clocked from input tck)
+	$(call scan_case,chain_order.py,tck_clock.v,good.txt,is clocked from input tck)
 	$(call scan_case,chain_map.py,muxed.v,good.txt)
 	$(call scan_case,chain_order.py,muxed.v,good.txt)
 	$(call scan_case,chain_map.py,good.v,good.txt)

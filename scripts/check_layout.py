@@ -2,8 +2,12 @@
 # Floorplan and scan check
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from chain_map import check_lockups  # noqa: E402
 
 SEQUENTIAL = re.compile(r'^(DFF|SDF|DLL|DHL)')
 BUFFERS = re.compile(r'^(BUF|HB|INV)')
@@ -484,6 +488,7 @@ class Checker:
         scan_flops = {name for name, component in components.items() if component['master'].startswith('SDF')}
         stitched = set()
         lengths = {}
+        walked = {}
         x_lo, y_lo, x_hi, y_hi = layout['die']
         for chain in range(chains):
             start = f'scan_in[{chain}]'
@@ -500,6 +505,7 @@ class Checker:
             lockups = 0
             last_domain = None
             pending_lockup = False
+            walked[chain] = {'flops': [], 'lockups': []}
             while True:
                 stops = next_stops(net)
                 if len(stops) != 1:
@@ -511,8 +517,13 @@ class Checker:
                         self.fail(f'chain {chain} ends at {name}')
                     break
                 if kind == 'lockup':
+                    # The latch must hold the flop ahead's data through that flop's own clock
+                    if not flops or net_of.get((name, 'CLK')) != net_of.get((flops[-1], 'CLK')):
+                        self.fail(f'chain {chain}: lockup latch {name} is clocked from '
+                                  f'{net_of.get((name, "CLK"))}, not from the clock net of the flop ahead')
                     lockups += 1
                     pending_lockup = True
+                    walked[chain]['lockups'].append((len(flops), name, None))
                     net = net_of[(name, 'Q')]
                     continue
                 if name in stitched:
@@ -527,11 +538,22 @@ class Checker:
                 last_domain = flop_domain
                 stitched.add(name)
                 flops.append(name)
+                walked[chain]['flops'].append((name, flop_domain))
                 net = net_of[(name, 'QN')]
             if flops and FIRST_SYNC_STAGE.search(flops[-1]):
                 self.fail(f'chain {chain} ends on the first synchronizer stage {flops[-1]}')
             lengths[chain] = len(flops)
             self.note(f'chain {chain}: {len(flops)} flops, {lockups} lockup latches')
+        # Hold the walked chains to the chain map's rules: one change of tree at
+        # most, from core to reg, at a latch
+        for entry in walked.values():
+            entry['lockups'] = [(position, name, f'{entry["flops"][position - 1][1]}-{entry["flops"][position][1]}'
+                                 if 0 < position < len(entry['flops']) else '-')
+                                for position, name, _ in entry['lockups']]
+        try:
+            check_lockups(walked)
+        except SystemExit as stop:
+            self.fail(str(stop.code).removeprefix('chain_map: '))
         missing = scan_flops - stitched
         if missing:
             self.fail(f'{len(missing)} scan flops are on no chain, first {sorted(missing)[0]}')
