@@ -99,7 +99,7 @@ Scan checks                        a lockup latch's clock, the direction of     
                                                                                 ``tests/cases/scan``
 Scan checks                        each flop's clock tree was taken from the    the clock pin is traced to the test clock
                                    chain report                                 mux of its tree; case
-                                                                                ``core_on_reg_tree.v`` and six more
+                                                                                ``core_on_reg_tree.v`` and eleven more
 Bump script                        a strap written with ``*`` was not read,     every M8 and M9 route of the rails is read
                                    and a bump's distance from the die edge      or fails, and a bump within the margin of
                                    was not checked after snapping               the die edge fails; ``star.def`` must give
@@ -131,9 +131,18 @@ Open
   synthesis made of the RTL's clock mux. A different mapping stops it, as
   an unknown cell. It checks the mux's logic, but not what drives the clock
   gates' enables.
-- Five failure branches of the scan trace (two drivers, an open clock pin, a
-  ``tck`` flop, a clock loop and an open mux pin) were seen to fail only on
-  inputs that are not committed.
 - The scan check of the placed design (``scripts/check_layout.py``, in CI)
-  still requires only a lockup latch at each change of tree and none within
-  one tree. The final netlist gets the full checks above.
+  now holds its chains to the chain map's rules (one change of tree at
+  most, from core to reg) and each lockup latch to the clock net of the flop
+  ahead. Within that script only the latch's clock was seen to fail, on a
+  copy of R14's placed DEF with ``scan_lockup_6_1740`` moved to a clock net
+  of the register-port tree ("lockup latch scan_lockup_6_1740 is clocked
+  from _067287_, not from the clock net of the flop ahead"), which the
+  script before the change passed. The shared rules fail in
+  ``make scan-cases`` but were not seen to fail inside the placed check,
+  since no placed DEF was made that breaks them.
+
+Five more failure branches of the scan trace (a clock loop, an open mux
+input, an open clock pin, two drivers on a clock net and a leaf clocked from
+``tck``) were first seen to fail on inputs outside the project, and now have
+cases of their own in ``tests/cases/scan``.
