@@ -357,6 +357,28 @@ bist-netlist: $(NETLIST_SIM_DIR)/cells.v $(BIST_SVF)
 	  $(foreach macro,$(BIST_STUCK_EXPECT),--expect-fail $(macro)) $(NETLIST_SIM_DIR)/bist_stuck.svf
 	$(call netlist_sim,netlist_bist_tb,bist_stuck,+svf=$(NETLIST_SIM_DIR)/bist_stuck.svf $(BIST_STUCK_FAULT))
 	grep -q '^NETLIST BIST PASS' $(NETLIST_SIM_DIR)/bist_stuck.log
+	$(MAKE) bist-each
+
+# One stuck-bit run for each macro, named by its instance: each must set
+# its own fail bit in BIST_STATUS and no other, as the SVF written for it
+# expects, so that every bit of the map is seen in the final netlist.
+BIST_EACH_FAULT ?= +stuck_bit=5 +stuck_value=1
+
+.PHONY: bist-each
+bist-each:
+	test -f $(NETLIST_SIM_DIR)/cells.v
+	test -f $(NETLIST_SIM_NETLIST)
+	python3 scripts/bist_svf.py $(if $(NUM_ANTENNAS),--antennas $(NUM_ANTENNAS)) --list | \
+	  grep -E '^[0-9]+ [^ ]+$$' > $(NETLIST_SIM_DIR)/bist_macros.txt
+	test -s $(NETLIST_SIM_DIR)/bist_macros.txt
+	while read -r bit macro; do \
+	  python3 scripts/bist_svf.py $(if $(NUM_ANTENNAS),--antennas $(NUM_ANTENNAS)) --netlist $(NETLIST_SIM_NETLIST) \
+	    --expect-fail $$macro $(NETLIST_SIM_DIR)/bist_each_$$bit.svf > /dev/null || exit 1; \
+	  ( $(call netlist_sim,netlist_bist_tb,bist_each_$$bit,+svf=$(NETLIST_SIM_DIR)/bist_each_$$bit.svf \
+	    +stuck_instance=$$macro $(BIST_EACH_FAULT)) ) > /dev/null || exit 1; \
+	  grep -q '^NETLIST BIST PASS' $(NETLIST_SIM_DIR)/bist_each_$$bit.log || exit 1; \
+	  echo "bist-each: $$macro stuck, BIST_STATUS bit $$bit alone set"; \
+	done < $(NETLIST_SIM_DIR)/bist_macros.txt
 
 # The flush and the BIST replay alone, on the files as they stand, with no
 # prerequisite that make could rebuild: sign-off's planted faults damage the

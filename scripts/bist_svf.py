@@ -782,7 +782,9 @@ def scan(kind, length, tdi, tdo=None, mask=None):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the BIST sequence of spex as SVF.")
-    parser.add_argument("output", help="SVF file to write")
+    parser.add_argument("output", nargs="?", help="SVF file to write")
+    parser.add_argument("--list", action="store_true",
+                        help="print each macro instance after its BIST_STATUS bit, and write no SVF")
     parser.add_argument("--antennas", type=int, help="NUM_ANTENNAS (default: the RTL's)")
     parser.add_argument("--rtl", default="rtl/spex.sv",
                         help="top RTL, which gives NUM_ANTENNAS and wires the fail bits and the TAP")
@@ -801,6 +803,8 @@ def main():
     parser.add_argument("--wait-margin", type=float, default=0.10,
                         help="share added to the longest BIST time for the wait")
     arguments = parser.parse_args()
+    if not arguments.output and not arguments.list:
+        parser.error("give the SVF file to write, or --list")
 
     # Take each macro's fail bit from the RTL
     directories = arguments.rtl_dir or [os.path.dirname(arguments.rtl) or "."]
@@ -810,6 +814,10 @@ def main():
     print(f"bist_svf: {arguments.rtl} wires {len(macros)} fail bits to their macros at {antennas} antennas")
     print(f"bist_svf: the TAP captures BIST_STATUS of {status_length} bits: done at bit {done_bit}, "
           f"fail bits at {fail_bit + len(macros) - 1}:{fail_bit}, count at {count_bit + COUNT_BITS - 1}:{count_bit}")
+    if arguments.list:
+        for index, name in enumerate(macros):
+            print(f"{fail_bit + index} {name}")
+        return 0
 
     # Check the macros against the netlist, by name and by cell
     if arguments.netlist:
