@@ -399,7 +399,33 @@ bit 5 stuck at 1                                     table
 ===================  ==============  ==============  ==================  ======
 
 In both runs the two status reads matched, IDCODE read ``15E0_1001`` and the
-count read 20,496. The earlier layouts and the runs that were made to fail on
+count read 20,496.
+
+From commit c801d11 on, ``make bist-netlist`` also runs ``make bist-each``:
+one run for each of the eleven macros, with bit 5 of that instance's read
+data stuck at 1 and an SVF that expects its fail bit alone. Each run passes
+only if BIST_STATUS reads exactly that, so each bit of the map below is seen
+in the final netlist, at its macro. On R14's final netlist all eleven runs
+passed, in 163 s together:
+
+====  ======================================================  ==============
+Bit   Macro instance stuck                                    BIST_STATUS
+====  ======================================================  ==============
+1     ``g_ring[0].u_ring_channel.u_sram.g_2048x39.u_macro``   ``501_0003``
+2     ``g_ring[1].u_ring_channel.u_sram.g_2048x39.u_macro``   ``501_0005``
+3     ``g_ring[2].u_ring_channel.u_sram.g_2048x39.u_macro``   ``501_0009``
+4     ``g_ring[3].u_ring_channel.u_sram.g_2048x39.u_macro``   ``501_0011``
+5     ``u_descriptor_table.u_sram.g_128x64.u_macro``          ``501_0021``
+6     ``u_queue_prach.u_low.g_256x64.u_macro``                ``501_0041``
+7     ``u_queue_prach.u_high.g_256x64.u_macro``               ``501_0081``
+8     ``u_queue_srs.u_low.g_256x64.u_macro``                  ``501_0101``
+9     ``u_queue_srs.u_high.g_256x64.u_macro``                 ``501_0201``
+10    ``u_queue_pusch.u_low.g_256x64.u_macro``                ``501_0401``
+11    ``u_queue_pusch.u_high.g_256x64.u_macro``               ``501_0801``
+====  ======================================================  ==============
+
+A replay that expected the SRS queue's low half, with the PRACH queue's low
+half stuck, failed: it read ``501_0041`` against ``501_0101``. The earlier layouts and the runs that were made to fail on
 purpose are recorded in *Gate-level simulations of the final netlist*.
 
 Every whole sign-off from release 1.5 on also replays, on a copy of its

@@ -18,6 +18,44 @@ release 1.1, and on R6, the layout of release 1.0, follow it. The benches are th
 the first four-antenna layout, which are kept as history together with the
 runs made to fail on purpose.
 
+Each macro's fail bit (R14)
+---------------------------
+
+Up to release 1.6 only the descriptor table's fail bit was seen set in a
+netlist simulation. ``make bist-each``, which ``make bist-netlist`` runs from
+commit c801d11 on, makes one run for each macro: the macro models take
+``+stuck_instance`` with the macro's instance under the top, and stick bit 5
+of that instance's read data at 1, and ``scripts/bist_svf.py`` writes an SVF
+for each that expects that macro's fail bit alone. A run passes only if both
+status reads equal the expected BIST_STATUS under a full mask, so a fault in
+no macro, in another macro or in more than one fails it.
+
+The eleven runs were made on release 1.6's final netlist of R14 (the
+release run's build, read in place, with a folder of their own for the
+simulations), 163 s for all eleven at two simulator threads each, one after
+the other:
+
+::
+
+   bist-each: g_ring[0].u_ring_channel.u_sram.g_2048x39.u_macro stuck, BIST_STATUS bit 1 alone set
+   bist-each: g_ring[1].u_ring_channel.u_sram.g_2048x39.u_macro stuck, BIST_STATUS bit 2 alone set
+   bist-each: g_ring[2].u_ring_channel.u_sram.g_2048x39.u_macro stuck, BIST_STATUS bit 3 alone set
+   bist-each: g_ring[3].u_ring_channel.u_sram.g_2048x39.u_macro stuck, BIST_STATUS bit 4 alone set
+   bist-each: u_descriptor_table.u_sram.g_128x64.u_macro stuck, BIST_STATUS bit 5 alone set
+   bist-each: u_queue_prach.u_low.g_256x64.u_macro stuck, BIST_STATUS bit 6 alone set
+   bist-each: u_queue_prach.u_high.g_256x64.u_macro stuck, BIST_STATUS bit 7 alone set
+   bist-each: u_queue_srs.u_low.g_256x64.u_macro stuck, BIST_STATUS bit 8 alone set
+   bist-each: u_queue_srs.u_high.g_256x64.u_macro stuck, BIST_STATUS bit 9 alone set
+   bist-each: u_queue_pusch.u_low.g_256x64.u_macro stuck, BIST_STATUS bit 10 alone set
+   bist-each: u_queue_pusch.u_high.g_256x64.u_macro stuck, BIST_STATUS bit 11 alone set
+
+A run made to fail, with the PRACH queue's low half stuck and an SVF that
+expects the SRS queue's low half, failed on both status reads (the first
+read and the verdict are shown, the SVF's folder left out)::
+
+   SDR 44 TDI FFFFFFFFFFF read FFFF5010041, expected FFFF5010101 under mask FFFFFFFFFFF at 27290.000 ns: MISMATCH
+   NETLIST BIST FAIL: 2 of 8 compares missed in 25 statements of wrong.svf
+
 Release layout (R14)
 --------------------
 

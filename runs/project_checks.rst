@@ -125,8 +125,10 @@ Open
 - The BIST SVF writer identifies done and the count by the TAP's port names
   and does not follow them back to the BIST controller, and reads the TAP's
   instruction codes, IR length and IDCODE from constants of its own. It
-  follows only explicit named connections. Only the descriptor table's fail
-  bit is seen set in a netlist simulation (the stuck-bit run).
+  follows only explicit named connections. Its bit map is now seen in the
+  final netlist for every macro (``make bist-each``, in
+  ``netlist_sims.rst``), where up to release 1.6 only the descriptor
+  table's bit was.
 - The scan trace knows one form of test clock mux, the ``OA222x2`` that
   synthesis made of the RTL's clock mux. A different mapping stops it, as
   an unknown cell. It checks the mux's logic, but not what drives the clock
