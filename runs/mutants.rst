@@ -508,3 +508,10 @@ too but for 1.5's planted faults; the bench changed between 1.2 and 1.3 with
 the same draw. So the draw also depends on something outside the project's
 files, which is sign-off's own and was not looked into. The comparison was
 made on ``mutants/mutants.csv`` of each run's report folder.
+
+The release run of 1.6 drew 1.5's 50 mutants. The release run of 1.7, whose
+RTL is that of 1.6 and whose bench differs from 1.6's only in the macro
+models, which take one more plusarg, drew 1.4's 50: ``tap.sv:156`` at number
+11, caught by a stuck-bit bench run, in place of ``tap.sv:133``. Its
+survivors are again 2, 12, 17 and 18 over all modules and 93, 97 and 107 in
+control logic, with 26 of 30 and 17 of 20 caught.

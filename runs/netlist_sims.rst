@@ -56,6 +56,11 @@ read and the verdict are shown, the SVF's folder left out)::
    SDR 44 TDI FFFFFFFFFFF read FFFF5010041, expected FFFF5010101 under mask FFFFFFFFFFF at 27290.000 ns: MISMATCH
    NETLIST BIST FAIL: 2 of 8 compares missed in 25 statements of wrong.svf
 
+The release run of 1.7 (commit c801d11, ``release.rst``) ran ``make
+bist-each`` on its own build of R14, whose netlist is byte for byte the one
+above, with the same eleven lines, and the flush, the BIST replay and the
+descriptor table's stuck-bit run passed as in 1.6.
+
 Release layout (R14)
 --------------------
 

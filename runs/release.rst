@@ -1,6 +1,98 @@
 Release run
 ===========
 
+Release 1.7 is commit c801d11. Against release 1.6 it adds the second round
+of fixes to the project's own checks (``project_checks.rst``): the port check
+reads each clock's tree paths at the rising edge and fails on a missing
+uncertainty or load, the corner check of the models compares the setup,
+hold, pulse width and period tables, the BIST SVF writer takes each macro's
+fail bit and the BIST_STATUS layout from the RTL, the scan checks trace every
+flop's clock to the test clock mux of its tree and check each lockup latch,
+the bump script reads straps written with ``*`` and checks the edge
+distance, and ``make bist-netlist`` adds one stuck-bit run for each macro.
+The RTL, the constraints and every layout stage are 1.6's. The release run
+was ``make signoff RELEASE=1 SIGNOFF_ARGS="-j 8"`` in one call, on a fresh
+clone of that commit with an empty build folder, in a folder of the machine's
+cache rather than beside the project's own checkout. It took 9,971 s (2 h
+46 min) from synthesis to the verdict. No other build ran beside it.
+
+Because the clone stood outside the project's folder, sign-off found no
+locked limits to compare with, and its lock check did not apply in this run
+(``N/A lock``), where it passed in the release run of 1.6. Run alone at the
+same commit, from a clone beside the checkout (``signoff run
+signoff/spex.toml --only lock`` with a folder of its own), it passed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+
+The final DEF is byte for byte R14's (sha256 ``6ef0fd33``), and so is the
+final netlist (``b1ef78ed``). The timing models, the abstract, the scan chain
+order and the BIST SVF equal release 1.6's byte for byte.
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass, each lockup latch on the clock net of the
+                            flop ahead
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+View constraints            the four modes time alike within 0.0015 ps
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Model corners               1,460 delay, transition, pulse width and period
+                            tables shorter at every point in the fast model,
+                            1,462 setup and hold tables apart from the slow
+                            ones on every row and column
+Chain order and flush map   core tree 26,852 flops and 7 latches behind the
+                            ``core_clk`` test clock mux, register-port tree
+                            1,255 flops behind that of ``reg_clk``
+Final netlist equivalence   EQUIVALENT (exit 0) with the RTL
+Scan flush                  16 chains of 1,756 to 1,757 flops, 28,107 in all,
+                            7 lockup latches, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``
+BIST, stuck bit             descriptor table bit 5 stuck at 1: ``501_0021``,
+                            8 of 8 compares
+BIST, each macro            eleven runs, each macro's bit alone set, bits 1
+                            to 11
+==========================  ====================================================
+
+Sign-off, with the release bars and the project's rows in
+``signoff/pending`` in place::
+
+    PASS  lvs          7 of 7 items passed, 1293 s
+    PASS  bench        17 of 17 items passed, 1579 s
+    PASS  slack        84 of 84 items passed, 1915 s
+    PASS  ir           2 of 2 items passed, 3272 s
+    PASS  mutants      2 of 2 items passed, 4091 s
+    PASS  clocks       38 of 38 items passed, 5186 s
+    PASS  rtl          7 of 7 items passed, 8286 s
+    PASS  faults       3 of 3 items passed, 38 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spex: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+Every figure of sign-off's report equals release 1.6's but the bench time,
+32.7 s against 25.8 s: setup +13.4 ps (functional and BIST modes at SS),
+hold +6.6 ps (scan modes at FF), clock slew 47.1 ps at TT, port skew 18.9 ps,
+IR drop 1.62% (sign-off's figure, the worse rail), power 115.4 mW, cell area
+19,520 um2, 109,134 synthesized cells, mutants 26 of 30 and 17 of 20, and no
+DRC or router violation. The seven survivors are 1.6's. The draw over all
+modules took the TAP mutant of ``rtl/tap.sv`` line 156 (number 11, caught
+by a stuck-bit bench run) in place of that of line 133 (caught in 1.6), as
+the run of 1.4 did, so the survivors over all modules are numbered 2, 12, 17
+and 18, and those in control logic 93, 97 and 107 as before.
+The rtl check rests 19 of its 85,659 compare points, in the FIR multipliers'
+products, on 20,000 random cycles; the equivalence of the same netlist in
+this run is a full proof at the ports. The faults check saw each planted
+fault caught.
+
+The block is signed off at this commit, with the lock check of the same
+commit passed in a run of its own.
+
+CI (``.ci/run``) ran on a fresh clone of commit 6344ab3, whose checks and
+cases are c801d11's but for the placed design's scan check and the stuck-bit
+runs of each macro, with an empty home, and passed in 747 s.
+
+Release 1.6
+-----------
+
 Release 1.6 is commit 71632c6. Against release 1.5 it adds the project's
 own rows in ``signoff/pending``, one for each open item with its best figure
 and cause, and ``make equivalence-final``, which ``make signoff`` runs ahead
