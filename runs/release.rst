@@ -86,9 +86,10 @@ fault caught.
 The block is signed off at this commit, with the lock check of the same
 commit passed in a run of its own.
 
-CI (``.ci/run``) ran on a fresh clone of commit 6344ab3, whose checks and
-cases are c801d11's but for the placed design's scan check and the stuck-bit
-runs of each macro, with an empty home, and passed in 747 s.
+CI (``.ci/run``) ran on a fresh clone of commit 6344ab3 with an empty
+home and passed in 747 s, and again on a fresh clone of commit 7e8f662, which
+holds this record, the placed design's scan check and every case of
+c801d11, and passed in 672 s.
 
 Release 1.6
 -----------
