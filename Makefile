@@ -10,12 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout check-final bumps \
+.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout layout-cases check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
 # model checks' own cases
-test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases
+test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -27,8 +27,9 @@ docs-check:
 
 # The fast model must be faster than the slow one at every point of its
 # delay, transition, pulse width and period tables, and no setup or hold
-# table may equal the slow one along a row or column. Models with the slow
-# clock-to-output, clock tree, constraints or one row of hold must fail.
+# table may equal the slow one along a row or column or be the slow one
+# times one factor. Models with the slow clock-to-output, clock tree,
+# constraints, one row of hold or a scaled delay and hold table must fail.
 VIEW_CORNERS_CASE := python3 scripts/view_corners.py --slow tests/cases/views/slow.lib
 
 view-corners-cases:
@@ -42,6 +43,10 @@ view-corners-cases:
 	  --because "miss: rise_constraint of clk from clk (min_pulse_width)"
 	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_slow_hold_row.lib --expect-fail \
 	  --because "miss: rise_constraint of data_in from clk (hold_rising) equals the slow model's"
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_scaled.lib --expect-fail \
+	  --because "miss: cell_rise of data_out from clk (rising_edge) is the slow model's table times 0.6000"
+	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_scaled.lib --expect-fail \
+	  --because "miss: rise_constraint of data_in from clk (hold_rising) is the slow model's table times 0.6500"
 	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast.lib
 
 # The port check must fail, each for its own reason, on a model whose hold
@@ -85,8 +90,9 @@ bump-cases:
 # the reg tree, an unknown cell on a clock path, a flop behind one inverter,
 # a leaf that skips the test clock mux, a mux that selects the wrong clock or
 # takes another input, two muxes on one tree, a clock loop, an open mux
-# input, an open clock pin, two drivers on a clock net and a leaf clocked
-# from tck. Both must pass the good chains, without and with the test clock
+# input, an open clock pin, two drivers on a clock net, a leaf clocked
+# from tck and a clock gate whose test enable is not scan_en or test_mode,
+# or is inverted. Both must pass the good chains, without and with the test clock
 # muxes.
 scan_case = python3 scripts/$(1) --netlist tests/cases/scan/$(2) tests/cases/scan/$(3) /dev/null \
   $(if $(4),--expect-fail --because "$(4)")
@@ -132,6 +138,10 @@ scan-cases:
 	$(call scan_case,chain_order.py,two_clock_drivers.v,good.txt,clock net clknet_leaf_0_core has 2 drivers)
 	$(call scan_case,chain_map.py,tck_clock.v,good.txt,is clocked from input tck)
 	$(call scan_case,chain_order.py,tck_clock.v,good.txt,is clocked from input tck)
+	$(call scan_case,chain_map.py,gate_from_data.v,good.txt,takes its test enable from data_in)
+	$(call scan_case,chain_order.py,gate_from_data.v,good.txt,takes its test enable from data_in)
+	$(call scan_case,chain_map.py,gate_inverted.v,good.txt,takes its test enable from inverted scan_en)
+	$(call scan_case,chain_order.py,gate_inverted.v,good.txt,takes its test enable from inverted scan_en)
 	$(call scan_case,chain_map.py,muxed.v,good.txt)
 	$(call scan_case,chain_order.py,muxed.v,good.txt)
 	$(call scan_case,chain_map.py,good.v,good.txt)
@@ -175,12 +185,12 @@ bist-svf-cases:
 	python3 scripts/bist_svf.py --netlist $(BIST_SVF_CASES)/netlist/good.v \
 	  --expect-fail u_descriptor_table.u_sram.g_128x64.u_macro $(BIST_SVF_CASE_DIR)/good_name.svf
 	cmp $(BIST_SVF_CASE_DIR)/good_bit.svf $(BIST_SVF_CASE_DIR)/good_name.svf
-	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_order --rtl-dir rtl \
+	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_order_full --rtl-dir rtl \
 	  --expect-fail u_descriptor_table.u_sram.g_128x64.u_macro $(BIST_SVF_CASE_DIR)/status_order.svf
 	grep "^!   bit 4 fail of u_descriptor_table.u_sram.g_128x64.u_macro$$" $(BIST_SVF_CASE_DIR)/status_order.svf
 	grep "^!   bit 11 done$$" $(BIST_SVF_CASE_DIR)/status_order.svf
 	grep -c "TDO (FFFF5010810)" $(BIST_SVF_CASE_DIR)/status_order.svf
-	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_order --rtl-dir rtl --expect-fail 4 \
+	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_order_full --rtl-dir rtl --expect-fail 4 \
 	  $(BIST_SVF_CASE_DIR)/status_order_bit.svf
 	cmp $(BIST_SVF_CASE_DIR)/status_order.svf $(BIST_SVF_CASE_DIR)/status_order_bit.svf
 	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_reversed --rtl-dir rtl \
@@ -201,6 +211,66 @@ bist-svf-cases:
 	! python3 scripts/bist_svf.py --rtl $(BIST_SVF_CASES)/rotated/spex.sv --rtl-dir rtl \
 	  $(BIST_SVF_CASE_DIR)/rotated.svf 2> $(BIST_SVF_CASE_DIR)/rotated.log
 	grep -F "(bist_fail_q[NUM_MACROS-1:6]) is part of bist_fail_q" $(BIST_SVF_CASE_DIR)/rotated.log
+
+# The TAP's instruction codes, IR length and capture value, IDCODE and
+# BIST_CTRL bits are read from its RTL. A new BIST_STATUS code and a new
+# IDCODE must reach the SVF. Start and clear written from other bits than they
+# are captured at, a missing or unreadable IR capture, shared or too long codes,
+# a BIST_CTRL write outside its own instruction, an instruction shift register
+# wider than the instruction, an IDCODE longer than its register, a BIST_CTRL
+# capture without clear, a five-bit capture value, a clear not written from the
+# data shift register and a TAP without an instruction register must fail.
+bist-tap-cases:
+	@mkdir -p $(BIST_SVF_CASE_DIR)
+	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_code --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/status_code.svf
+	test "$$(grep -c '^SIR 4 TDI (A) TDO (1) MASK (F);$$' $(BIST_SVF_CASE_DIR)/status_code.svf)" = 2
+	! grep "^SIR 4 TDI (9)" $(BIST_SVF_CASE_DIR)/status_code.svf
+	python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/idcode_value --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/idcode_value.svf
+	grep "^SDR 32 TDI (00000000) TDO (15E02001) MASK (FFFFFFFF);$$" $(BIST_SVF_CASE_DIR)/idcode_value.svf
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/control_swapped --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/control_swapped.svf 2> $(BIST_SVF_CASE_DIR)/control_swapped.log
+	grep "BIST_CTRL writes bist_start from bit 1 but captures it at bit 0" $(BIST_SVF_CASE_DIR)/control_swapped.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/capture_missing --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/capture_missing.svf 2> $(BIST_SVF_CASE_DIR)/capture_missing.log
+	grep "cannot read the IR capture value, since 0 CAPTURE_IR items load ir_shift" \
+	  $(BIST_SVF_CASE_DIR)/capture_missing.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/capture_unreadable --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/capture_unreadable.svf 2> $(BIST_SVF_CASE_DIR)/capture_unreadable.log
+	grep "cannot read the IR capture value: .*no value for IR_CAPTURE" $(BIST_SVF_CASE_DIR)/capture_unreadable.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/shared_code --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/shared_code.svf 2> $(BIST_SVF_CASE_DIR)/shared_code.log
+	grep "BIST_CTRL and BIST_STATUS share the code 1000" $(BIST_SVF_CASE_DIR)/shared_code.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/code_wide --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/code_wide.svf 2> $(BIST_SVF_CASE_DIR)/code_wide.log
+	grep "the code IR_BIST_STATUS of BIST_STATUS is 10001, longer than the IR of 4 bits" \
+	  $(BIST_SVF_CASE_DIR)/code_wide.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/write_condition --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/write_condition.svf 2> $(BIST_SVF_CASE_DIR)/write_condition.log
+	grep -F "the write of bist_start (dr_shift[0]) is not made at UPDATE_DR under IR_BIST_CTRL" \
+	  $(BIST_SVF_CASE_DIR)/write_condition.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/ir_width --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/ir_width.svf 2> $(BIST_SVF_CASE_DIR)/ir_width.log
+	grep "cannot read the IR length, since instruction has 4 bits and ir_shift 5" $(BIST_SVF_CASE_DIR)/ir_width.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/idcode_long --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/idcode_long.svf 2> $(BIST_SVF_CASE_DIR)/idcode_long.log
+	grep "IDCODE_VALUE 115E01001 is longer than the IDCODE register of 32 bits" $(BIST_SVF_CASE_DIR)/idcode_long.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/control_missing --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/control_missing.svf 2> $(BIST_SVF_CASE_DIR)/control_missing.log
+	grep -F "0 items of the data register select capture {bist_clear, bist_start}" \
+	  $(BIST_SVF_CASE_DIR)/control_missing.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/status_order --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/status_order_cut.svf 2> $(BIST_SVF_CASE_DIR)/status_order_cut.log
+	grep "cannot read the IR length, since instruction of tap is loaded from 0 registers" \
+	  $(BIST_SVF_CASE_DIR)/status_order_cut.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/capture_wide --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/capture_wide.svf 2> $(BIST_SVF_CASE_DIR)/capture_wide.log
+	grep "cannot read the IR capture value: .*4'b10001 does not fit in 4 bits" $(BIST_SVF_CASE_DIR)/capture_wide.log
+	! python3 scripts/bist_svf.py --rtl-dir $(BIST_SVF_CASES)/write_missing --rtl-dir rtl \
+	  $(BIST_SVF_CASE_DIR)/write_missing.svf 2> $(BIST_SVF_CASE_DIR)/write_missing.log
+	grep "cannot read the Update-DR write of bist_clear, since 0 assignments copy it from dr_shift" \
+	  $(BIST_SVF_CASE_DIR)/write_missing.log
 
 # The SLVT count must read an instance whose connections start on the next line
 cell-mix-cases:
@@ -261,6 +331,31 @@ check-layout: $(LAYOUT_DIR)/1_floorplan.def $(LAYOUT_DIR)/spex_placed.def $(LAYO
 	python3 scripts/check_layout.py --settings flow/settings.tcl --lef $(KIT_LEFS) \
 	  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_DIR)/spex_placed.def
 	python3 scripts/bump_sources.py --check $(LAYOUT_DIR)/2_pdn.def signoff/spex.bumps.toml
+
+# The scan check of the placed design must fail each stitching fault that
+# tests/cases/layout/stitch_faults.py writes into a copy of the placed DEF,
+# for its own reason: a chain without its lockup latch, one from reg to core,
+# one that changes tree twice, a latch between flops of one tree, a latch on
+# the clock of the flop behind, crossed chain ends, a skipped flop, an open
+# scan input and a chain that ends on a first synchronizer stage
+LAYOUT_CASE_DIR ?= build/cases/layout
+layout_case = ! python3 scripts/check_layout.py --settings flow/settings.tcl --lef $(KIT_LEFS) \
+  --floorplan $(LAYOUT_DIR)/1_floorplan.def --placed $(LAYOUT_CASE_DIR)/$(1).def > $(LAYOUT_CASE_DIR)/$(1).log && \
+  grep -F "$(2)" $(LAYOUT_CASE_DIR)/$(1).log
+
+layout-cases: $(LAYOUT_DIR)/spex_placed.def $(LAYOUT_DIR)/1_floorplan.def
+	rm -rf $(LAYOUT_CASE_DIR)
+	python3 tests/cases/layout/stitch_faults.py $(LAYOUT_DIR)/spex_placed.def $(LAYOUT_CASE_DIR)
+	$(call layout_case,unlatched,but has lockup latches at [])
+	$(call layout_case,reg_to_core,passes from reg to core)
+	$(call layout_case,two_crossings,changes tree 2 times)
+	$(call layout_case,misplaced_latch,on the same tree)
+	$(call layout_case,latch_clock,not from the clock net of the flop ahead)
+	$(call layout_case,crossed_ends,ends at scan_out[)
+	$(call layout_case,skipped_flop,1 scan flops are on no chain)
+	$(call layout_case,broken_chain,branches or breaks after)
+	$(call layout_case,sync_last,ends on the first synchronizer stage)
+	rm -f $(LAYOUT_CASE_DIR)/*.def
 
 # Write the bump sources of the static drop check from the die and its grid
 bumps: $(LAYOUT_DIR)/2_pdn.def
@@ -411,7 +506,7 @@ signoff-front:
 
 # Run the independent checks side by side, so that CI stays near 20 minutes
 ci:
-	$(MAKE) --output-sync=line -j 4 test signoff-front xcheck equivalence-placed early check-layout
+	$(MAKE) --output-sync=line -j 4 test signoff-front xcheck equivalence-placed early check-layout layout-cases
 
 # The project's own checks, then the whole sign-off of the final layout.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. RELEASE=1 applies sign-off's

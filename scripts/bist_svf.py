@@ -3,19 +3,12 @@
 
 import argparse
 import ast
+import itertools
 import math
 import os
 import re
 import sys
 
-IR_LENGTH = 4
-IR_CAPTURE = 0b0001
-IDCODE = 0x15E01001
-IR_IDCODE = 0b0001
-IR_BIST_CTRL = 0b1000
-IR_BIST_STATUS = 0b1001
-CTRL_START = 0b01
-CTRL_CLEAR = 0b10
 COUNT_BITS = 16
 
 # Core cycles from the start edge to the freeze with every port idle: the
@@ -37,6 +30,17 @@ COUNT_PORT = "bist_count"
 STATUS_ITEM = "IR_BIST_STATUS"
 CAPTURE_NET = "dr_capture"
 LAST_NET = "dr_last"
+
+# Names by which the writer finds the TAP's IDCODE, control bits and states
+IDCODE_PARAM = "IDCODE_VALUE"
+START_PORT = "bist_start"
+CLEAR_PORT = "bist_clear"
+CAPTURE_IR_STATE = "CAPTURE_IR"
+UPDATE_DR_STATE = "UPDATE_DR"
+
+# A sized or unsized based number, such as 4'b1001 or 'h15E0_1001
+BASED_NUMBER = re.compile(r"(?<![\w'])(\d*)\s*'([bBoOdDhH])\s*([0-9a-fA-F_xXzZ?]+)\b")
+BASES = {"b": 2, "o": 8, "d": 10, "h": 16}
 
 # Node types of a constant expression that the writer evaluates
 CONSTANT_NODES = (ast.Expression, ast.BinOp, ast.UnaryOp, ast.Compare, ast.BoolOp, ast.Constant,
@@ -255,8 +259,9 @@ class Scope:
         return value
 
     def evaluate(self, expression, position):
-        # Integer constants only: names, decimal numbers, arithmetic and compares
+        # Integer constants only: names, numbers, arithmetic and compares
         text = " ".join(expression.split())
+        text = BASED_NUMBER.sub(lambda match: str(self.based_number(match, position)), text)
         if not re.fullmatch(r"[\w\s:+\-*/%()<>=!&|]+", text):
             fail(f"{self.unit.where(position)}: cannot evaluate {text}")
         python = re.sub(r"(?<![\w:])[A-Za-z_]\w*(?:::\w+)?", lambda match: str(self.value(match.group(0))), text)
@@ -272,6 +277,18 @@ class Scope:
             return int(eval(compile(tree, self.unit.path, "eval"), {"__builtins__": {}}))
         except ArithmeticError:
             fail(f"{self.unit.where(position)}: cannot evaluate {text}")
+
+
+    def based_number(self, match, position):
+        size, base, digits = match.groups()
+        digits = digits.replace("_", "")
+        try:
+            value = int(digits, BASES[base.lower()])
+        except ValueError:
+            fail(f"{self.unit.where(position)}: cannot evaluate {match.group(0)}")
+        if size and value >> int(size):
+            fail(f"{self.unit.where(position)}: {match.group(0)} does not fit in {size} bits")
+        return value
 
 
 def branch_built(scope, block):
@@ -681,26 +698,23 @@ def trace_expression(scope, expression, position, stop=None, seen=frozenset()):
     fail(f"{where}: cannot follow ({text}), since only whole vectors and their concatenations are read")
 
 
-def status_fields(top, fail_width):
-    # BIST_STATUS from the TAP's capture: the first bit of done, fail and count, and the length
+def tap_instance(top):
+    # The one TAP that the top builds, as its scope, the scope around it, its name, port list and path
     built = [(instance, parameters, opening, copy) for instance, parameters, opening in instances(top, TAP_MODULE)
              for copy in placements(top, opening)]
     if len(built) != 1:
         fail(f"{top.unit.path}: {top.unit.name} builds {len(built)} instances of {TAP_MODULE}, not one")
     instance, parameters, opening, (inner, path) = built[0]
-    tap = instance_scope(inner, TAP_MODULE, parameters, opening)
-    text = tap.unit.text
+    return instance_scope(inner, TAP_MODULE, parameters, opening), inner, instance, opening, path
 
-    # Find the capture of the status instruction
-    items = [match for match in re.finditer(rf"\b{STATUS_ITEM}\s*:\s*(?=begin\b)", text)]
-    if len(items) != 1:
-        fail(f"{tap.unit.path}: {len(items)} case items {STATUS_ITEM} with a begin-end block in {TAP_MODULE}, not one")
-    block = next(block for block in tap.unit.blocks if block.start == items[0].end())
+
+def captured_register(tap, block, label, register):
+    # The capture of a data register's case item: its source, with its position, and its length
     inside = [item for item in assignments(tap.unit) if block.start < item[1] < block.end]
     captures = [item for item in inside if re.match(rf"{CAPTURE_NET}\b", item[0])]
     lasts = [item for item in inside if item[0] == LAST_NET]
     if len(captures) != 1 or len(lasts) != 1:
-        fail(f"{tap.unit.where(block.start)}: {STATUS_ITEM} sets {CAPTURE_NET} {len(captures)} times "
+        fail(f"{tap.unit.where(block.start)}: {label} sets {CAPTURE_NET} {len(captures)} times "
              f"and {LAST_NET} {len(lasts)} times, not once each")
     target, target_at, source, source_at = captures[0]
     select = re.fullmatch(rf"{CAPTURE_NET}\s*(?:\[(.+)\])?", target)
@@ -708,12 +722,180 @@ def status_fields(top, fail_width):
         fail(f"{tap.unit.where(target_at)}: cannot read the capture target {target}")
     bits = selected_bits(tap, select.group(1), net_width(tap, CAPTURE_NET)[0], target_at)
     if bits != list(range(len(bits))):
-        fail(f"{tap.unit.where(target_at)}: BIST_STATUS is captured into bits {bits[-1]}:{bits[0]} "
+        fail(f"{tap.unit.where(target_at)}: {register} is captured into bits {bits[-1]}:{bits[0]} "
              f"of {CAPTURE_NET}, not from bit 0")
     cast = re.fullmatch(r"\d+'\((.+)\)", lasts[0][2])
     shifted = tap.evaluate(cast.group(1) if cast else lasts[0][2], lasts[0][3]) + 1
     if shifted != len(bits):
-        fail(f"{tap.unit.where(lasts[0][1])}: BIST_STATUS shifts {shifted} bits but captures {len(bits)}")
+        fail(f"{tap.unit.where(lasts[0][1])}: {register} shifts {shifted} bits but captures {len(bits)}")
+    return source, source_at, shifted
+
+
+def register_select(tap):
+    # The case over the instruction whose items capture the data registers, as (label, block) items
+    text = tap.unit.text
+    selects = []
+    for match in re.finditer(r"\bcase\s*\(", text):
+        close = matching_close(text, match.end() - 1)
+        depth, end = 0, None
+        for word in re.finditer(r"\b(case[zx]?|endcase)\b", text[match.start():]):
+            depth += 1 if word.group(1) != "endcase" else -1
+            if depth == 0:
+                end = match.start() + word.start()
+                break
+        if close is None or end is None:
+            fail(f"{tap.unit.where(match.start())}: cannot read the case statement")
+        items = []
+        for item in re.finditer(r"(?<![\w:])(\w+)\s*:(?!:)\s*(?=begin\b)", text[close:end]):
+            start = close + item.end()
+            block = next((block for block in tap.unit.blocks if block.start == start), None)
+            if block and item.group(1) != "default" and not any(other.start < start < other.end for label, other in items):
+                items.append((item.group(1), block))
+        capturing = any(re.match(rf"{CAPTURE_NET}\b", target) and block.start < target_at < block.end
+                        for label, block in items for target, target_at, source, source_at in assignments(tap.unit))
+        if capturing:
+            selects.append((text[match.end():close].strip(), items))
+    if len(selects) != 1:
+        fail(f"{tap.unit.path}: {len(selects)} case statements of {TAP_MODULE} capture {CAPTURE_NET}, not one")
+    return selects[0]
+
+
+def only(found, message):
+    if len(found) != 1:
+        fail(message.replace("{count}", str(len(found))))
+    return found[0]
+
+
+def tap_codes(tap):
+    # The instruction codes, IR length and capture, IDCODE and BIST_CTRL bits, as the TAP's RTL gives them
+    unit = tap.unit
+    text = unit.text
+    selector, items = register_select(tap)
+    labels = [label for label, block in items]
+    if not re.fullmatch(r"\w+", selector):
+        fail(f"{unit.path}: the data register select of {TAP_MODULE} is over ({selector}), not a register")
+    if STATUS_ITEM not in labels:
+        fail(f"{unit.path}: {STATUS_ITEM} is no item of the data register select case ({selector})")
+
+    # Find the instruction shift register that loads the instruction
+    loads = {source for target, target_at, source, source_at in assignments(unit)
+             if target == selector and re.fullmatch(r"\w+", source) and not tap.declaration(source)}
+    shift_register = only(sorted(loads), f"{unit.path}: cannot read the IR length, since {selector} of {TAP_MODULE} "
+                                         f"is loaded from {{count}} registers {sorted(loads)}, not one shift register")
+    ir_length = net_width(tap, shift_register)[0]
+    if net_width(tap, selector)[0] != ir_length:
+        fail(f"{unit.path}: cannot read the IR length, since {selector} has {net_width(tap, selector)[0]} bits "
+             f"and {shift_register} {ir_length}")
+
+    # Read the IR capture value from the Capture-IR state's load of the shift register
+    captures = []
+    for state in re.finditer(rf"(?<![\w:]){CAPTURE_IR_STATE}\s*:(?!:)\s*", text):
+        block = next((block for block in unit.blocks if block.start == state.end()), None)
+        captures += [(source, source_at) for target, target_at, source, source_at in assignments(unit)
+                     if target == shift_register and (target_at == state.end() or
+                                                      block and block.start < target_at < block.end)]
+    source, source_at = only(captures, f"{unit.path}: cannot read the IR capture value, since {{count}} "
+                                       f"{CAPTURE_IR_STATE} items load {shift_register}, not one")
+    ir_capture = constant(tap, source, source_at, "the IR capture value")
+
+    # Find the IDCODE and BIST_CTRL items by what they capture
+    registers = {}
+    for label, block in items:
+        inside = [item for item in assignments(unit) if block.start < item[1] < block.end
+                  and re.match(rf"{CAPTURE_NET}\b", item[0])]
+        if any(source == IDCODE_PARAM for target, target_at, source, source_at in inside):
+            registers.setdefault("IDCODE", []).append((label, block))
+        if any(re.search(rf"\b{START_PORT}\b", source) and re.search(rf"\b{CLEAR_PORT}\b", source)
+               for target, target_at, source, source_at in inside):
+            registers.setdefault("BIST_CTRL", []).append((label, block))
+    codes = {}
+    for register, what in (("IDCODE", IDCODE_PARAM), ("BIST_CTRL", f"{{{CLEAR_PORT}, {START_PORT}}}")):
+        label, block = only(registers.get(register, []), f"{unit.path}: {{count}} items of the data register "
+                                                         f"select capture {what}, not one")
+        codes[register] = (label, block)
+    codes["BIST_STATUS"] = next((label, block) for label, block in items if label == STATUS_ITEM)
+
+    # Take each code from the item's label and check that they fit and differ
+    values = {}
+    for register, (label, block) in codes.items():
+        values[register] = constant(tap, label, block.start, f"the code of {register}")
+        if values[register] >> ir_length:
+            fail(f"{unit.where(block.start)}: the code {label} of {register} is {values[register]:b}, "
+                 f"longer than the IR of {ir_length} bits")
+    if ir_capture >> ir_length:
+        fail(f"{unit.path}: the IR capture value {ir_capture:b} is longer than the IR of {ir_length} bits")
+    for first, second in itertools.combinations(values, 2):
+        if values[first] == values[second]:
+            fail(f"{unit.path}: {first} and {second} share the code {values[first]:0{ir_length}b}")
+
+    # Read IDCODE and its length
+    label, block = codes["IDCODE"]
+    source, source_at, idcode_length = captured_register(tap, block, label, "IDCODE")
+    idcode = constant(tap, IDCODE_PARAM, source_at, "IDCODE")
+    if idcode >> idcode_length:
+        fail(f"{unit.path}: {IDCODE_PARAM} {idcode:X} is longer than the IDCODE register of {idcode_length} bits")
+
+    # Place start and clear in the capture of BIST_CTRL
+    label, block = codes["BIST_CTRL"]
+    source, source_at, control_length = captured_register(tap, block, label, "BIST_CTRL")
+    pieces = split_braces(source[1:-1]) if source.startswith("{") and source.endswith("}") else None
+    if not pieces or sorted(piece.strip() for piece in pieces) != sorted((START_PORT, CLEAR_PORT)):
+        fail(f"{unit.where(source_at)}: cannot read the capture of BIST_CTRL ({source}), "
+             f"which must concatenate {START_PORT} and {CLEAR_PORT} alone")
+    captured = {piece.strip(): bit for bit, piece in enumerate(reversed(pieces))}
+
+    # Read the write of start and clear at Update-DR and hold it to the capture
+    shifts = sorted({target for target, target_at, source, source_at in assignments(unit) if source == CAPTURE_NET})
+    data_shift = only(shifts, f"{unit.path}: {CAPTURE_NET} loads {{count}} registers ({', '.join(shifts)}), "
+                              f"not one data shift register")
+    written = {}
+    for port in (START_PORT, CLEAR_PORT):
+        writes = [(source, target_at) for target, target_at, source, source_at in assignments(unit)
+                  if target == port and re.fullmatch(rf"{data_shift}\s*\[.+\]", source)]
+        source, target_at = only(writes, f"{unit.path}: cannot read the Update-DR write of {port}, since "
+                                         f"{{count}} assignments copy it from {data_shift}, not one")
+        around = max((block for block in unit.blocks if block.start < target_at < block.end),
+                     key=lambda block: block.start, default=None)
+        condition = around.condition if around and around.condition else ""
+        if not (re.search(rf"\b{UPDATE_DR_STATE}\b", condition) and re.search(rf"\b{label}\b", condition)):
+            fail(f"{unit.where(target_at)}: the write of {port} ({source}) is not made at {UPDATE_DR_STATE} "
+                 f"under {label}")
+        index = re.fullmatch(rf"{data_shift}\s*\[(.+)\]", source).group(1)
+        written[port] = constant(tap, index, target_at, f"the bit that writes {port}")
+        if written[port] != captured[port]:
+            fail(f"{unit.where(target_at)}: BIST_CTRL writes {port} from bit {written[port]} "
+                 f"but captures it at bit {captured[port]}")
+    return {
+        "ir_length": ir_length,
+        "ir_capture": ir_capture,
+        "codes": values,
+        "idcode": idcode,
+        "idcode_length": idcode_length,
+        "control_length": control_length,
+        "start": 1 << written[START_PORT],
+        "clear": 1 << written[CLEAR_PORT],
+    }
+
+
+def constant(scope, expression, position, what):
+    # A constant of the RTL, or a failure that names what it should have given
+    try:
+        return scope.evaluate(expression, position)
+    except SystemExit as error:
+        fail(f"cannot read {what}: {str(error.code).removeprefix('bist_svf: ')}")
+
+
+def status_fields(top, placed, fail_width):
+    # BIST_STATUS from the TAP's capture: the first bit of done, fail and count, and the length
+    tap, inner, instance, opening, path = placed
+    text = tap.unit.text
+
+    # Find the capture of the status instruction
+    items = [match for match in re.finditer(rf"\b{STATUS_ITEM}\s*:\s*(?=begin\b)", text)]
+    if len(items) != 1:
+        fail(f"{tap.unit.path}: {len(items)} case items {STATUS_ITEM} with a begin-end block in {TAP_MODULE}, not one")
+    block = next(block for block in tap.unit.blocks if block.start == items[0].end())
+    source, source_at = captured_register(tap, block, STATUS_ITEM, "BIST_STATUS")[:2]
 
     # Place each port of the TAP that the capture copies
     fields, position = {}, 0
@@ -750,8 +932,9 @@ def rtl_macros(top_path, directories, antennas):
     design = Design(top_path, directories)
     top = Scope(design, "module", design.top, {"NUM_ANTENNAS": antennas} if antennas else {})
     bits = macro_bits(top, FAIL_NET)
-    fields, length = status_fields(top, len(bits))
-    return top.value("NUM_ANTENNAS"), [bits[bit] for bit in range(len(bits))], fields, length
+    placed = tap_instance(top)
+    fields, length = status_fields(top, placed, len(bits))
+    return top.value("NUM_ANTENNAS"), [bits[bit] for bit in range(len(bits))], fields, length, tap_codes(placed[0])
 
 
 def netlist_macros(path):
@@ -808,12 +991,20 @@ def main():
 
     # Take each macro's fail bit from the RTL
     directories = arguments.rtl_dir or [os.path.dirname(arguments.rtl) or "."]
-    antennas, wiring, fields, status_length = rtl_macros(arguments.rtl, directories, arguments.antennas)
+    antennas, wiring, fields, status_length, tap = rtl_macros(arguments.rtl, directories, arguments.antennas)
     macros = [name for name, cell in wiring]
     done_bit, fail_bit, count_bit = fields[DONE_PORT], fields[FAIL_NET], fields[COUNT_PORT]
     print(f"bist_svf: {arguments.rtl} wires {len(macros)} fail bits to their macros at {antennas} antennas")
     print(f"bist_svf: the TAP captures BIST_STATUS of {status_length} bits: done at bit {done_bit}, "
           f"fail bits at {fail_bit + len(macros) - 1}:{fail_bit}, count at {count_bit + COUNT_BITS - 1}:{count_bit}")
+    codes = tap["codes"]
+    ir_length = tap["ir_length"]
+    print(f"bist_svf: the TAP's IR has {ir_length} bits and captures {tap['ir_capture']:0{ir_length}b}; "
+          f"IDCODE {codes['IDCODE']:0{ir_length}b}, BIST_CTRL {codes['BIST_CTRL']:0{ir_length}b}, "
+          f"BIST_STATUS {codes['BIST_STATUS']:0{ir_length}b}")
+    print(f"bist_svf: IDCODE is {hex_value(tap['idcode'], tap['idcode_length'])} of {tap['idcode_length']} bits; "
+          f"BIST_CTRL has {tap['control_length']} bits, start {tap['start']:0{tap['control_length']}b} "
+          f"and clear {tap['clear']:0{tap['control_length']}b}")
     if arguments.list:
         for index, name in enumerate(macros):
             print(f"{fail_bit + index} {name}")
@@ -860,6 +1051,9 @@ def main():
     wait_seconds = COUNT_LIMIT / (arguments.core_mhz * 1e6) * (1 + arguments.wait_margin)
     wait_tck = math.ceil(wait_seconds * arguments.tck_mhz * 1e6)
 
+    def instruction(register):
+        return scan("SIR", ir_length, codes[register], tap["ir_capture"], (1 << ir_length) - 1)
+
     fail_names = ", ".join(macros[index] for index in range(len(macros)) if fails >> index & 1) or "none"
     lines = [
         "! BIST of spex through its TAP",
@@ -895,13 +1089,13 @@ def main():
         "STATE IDLE;",
         "",
         "! Read IDCODE, and check the instruction register's capture value",
-        scan("SIR", IR_LENGTH, IR_IDCODE, IR_CAPTURE, (1 << IR_LENGTH) - 1),
-        scan("SDR", 32, 0, IDCODE, 0xFFFFFFFF),
+        instruction("IDCODE"),
+        scan("SDR", tap["idcode_length"], 0, tap["idcode"], (1 << tap["idcode_length"]) - 1),
         "",
         "! Clear the results, then start BIST",
-        scan("SIR", IR_LENGTH, IR_BIST_CTRL, IR_CAPTURE, (1 << IR_LENGTH) - 1),
-        scan("SDR", 2, CTRL_CLEAR),
-        scan("SDR", 2, CTRL_START),
+        instruction("BIST_CTRL"),
+        scan("SDR", tap["control_length"], tap["clear"]),
+        scan("SDR", tap["control_length"], tap["start"]),
         "",
         f"! Wait {wait_seconds * 1e6:.1f} us, the longest BIST ({COUNT_LIMIT} core cycles) "
         f"and {arguments.wait_margin:.0%} more",
@@ -910,14 +1104,14 @@ def main():
         f"! Read BIST_STATUS with {LENGTH_PROBE} ones behind it: done 1, fail bits "
         f"{format(fails, '0{}b'.format(len(macros)))}, count "
         + ("not compared" if arguments.mask_count else str(arguments.count)),
-        scan("SIR", IR_LENGTH, IR_BIST_STATUS, IR_CAPTURE, (1 << IR_LENGTH) - 1),
+        instruction("BIST_STATUS"),
         scan("SDR", probe_length, probe_tdi, probe_tdo, probe_mask),
         "",
         "! Release the core; the results must stay",
-        scan("SIR", IR_LENGTH, IR_BIST_CTRL, IR_CAPTURE, (1 << IR_LENGTH) - 1),
-        scan("SDR", 2, 0),
+        instruction("BIST_CTRL"),
+        scan("SDR", tap["control_length"], 0),
         "RUNTEST IDLE 16 TCK ENDSTATE IDLE;",
-        scan("SIR", IR_LENGTH, IR_BIST_STATUS, IR_CAPTURE, (1 << IR_LENGTH) - 1),
+        instruction("BIST_STATUS"),
         scan("SDR", probe_length, probe_tdi, probe_tdo, probe_mask),
         "",
     ]

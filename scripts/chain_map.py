@@ -23,6 +23,7 @@ LOCKUP = re.compile(r"^DLLx1_ASAP7_75t_\w+$")
 TREE_CLOCKS = {"core_clk": "core", "reg_clk": "reg"}
 TEST_CLOCK = "test_clk"
 TEST_MODE = "test_mode"
+SCAN_ENABLE = "scan_en"
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 OUTPUT_PINS = ("Y", "GCLK", "Q", "QN", "CON", "SN", "H", "L")
 
@@ -236,9 +237,23 @@ def mux_clock(name, master, pins, context, cells, loads, inputs):
     return clock
 
 
-def trace_clock(net, context, cells, loads, inputs, known):
+def check_gate_enable(name, master, pins, context, cells, loads, inputs):
+    # A clock gate must pass the clock while the chains shift, whatever its
+    # functional enable holds, so its test enable must follow scan_en or test_mode
+    context = f"{context}: clock gate {name}"
+    if "SE" not in pins:
+        sys.exit(f"chain_map: {context} ({master}) leaves its test enable SE open")
+    port, inverted = mux_source(pins["SE"], f"{context} test enable", cells, loads, inputs)
+    if port not in (SCAN_ENABLE, TEST_MODE) or inverted:
+        polarity = "inverted " if inverted else ""
+        sys.exit(f"chain_map: {context} takes its test enable from {polarity}{port}, "
+                 f"not from {SCAN_ENABLE} or {TEST_MODE}, so it may stop the clock while the chains shift")
+
+
+def trace_clock(net, context, cells, loads, inputs, known, gates):
     # Walk back from a clock pin to the root of its tree, counting inverters
     path = []
+    passed_gates = []
     while net not in known:
         if len(path) > MAX_DEPTH:
             sys.exit(f"chain_map: {context}: no clock root within {MAX_DEPTH} cells")
@@ -253,6 +268,8 @@ def trace_clock(net, context, cells, loads, inputs, known):
             known[net] = (f"clock mux {name} on {clock}", TREE_CLOCKS[clock], 0)
             break
         if CLOCK_GATE.match(master):
+            check_gate_enable(name, master, pins, context, cells, loads, inputs)
+            passed_gates.append(name)
             upstream, inverts = pins.get("CLK"), 0
         elif BUFFER.match(master):
             upstream, inverts = pins.get("A"), 0
@@ -266,6 +283,7 @@ def trace_clock(net, context, cells, loads, inputs, known):
 
     # Note the root of every net passed, so that the next pin stops early
     root, tree, inversions = known[net]
+    gates.update((gate, tree) for gate in passed_gates)
     for passed, inverts in reversed(path):
         inversions += inverts
         known[passed] = (root, tree, inversions)
@@ -278,6 +296,7 @@ def check_clock_trees(chains, cells, loads, inputs):
     # only the muxes tell them apart. A netlist without a test_clk input has no
     # mux, and there the root is core_clk or reg_clk itself.
     known = {}
+    gates = {}
     trees = {}
     for chain, entry in chains.items():
         elements = [("flop", f"chain {chain} position {position}: flop {name}", name, tree)
@@ -287,7 +306,7 @@ def check_clock_trees(chains, cells, loads, inputs):
         for kind, context, name, expected in elements:
             if name not in cells:
                 sys.exit(f"chain_map: {context} is not in the netlist")
-            root, tree, inversions = trace_clock(cells[name][1].get("CLK"), context, cells, loads, inputs, known)
+            root, tree, inversions = trace_clock(cells[name][1].get("CLK"), context, cells, loads, inputs, known, gates)
             if tree is None:
                 sys.exit(f"chain_map: {context} is clocked from {root}, which is neither "
                          f"{' nor '.join(TREE_CLOCKS)}")
@@ -299,7 +318,7 @@ def check_clock_trees(chains, cells, loads, inputs):
             if inversions % 2:
                 sys.exit(f"chain_map: {context} is clocked on the other edge, behind an odd number of "
                          f"inverters ({inversions}) from {root}")
-            summary = trees.setdefault(tree, {"roots": set(), "flop": 0, "latch": 0, "inverted": 0})
+            summary = trees.setdefault(tree, {"roots": set(), "flop": 0, "latch": 0, "inverted": 0, "gates": 0})
             summary["roots"].add(root)
             summary[kind] += 1
             summary["inverted"] += inversions > 0
@@ -308,12 +327,15 @@ def check_clock_trees(chains, cells, loads, inputs):
     for tree, summary in trees.items():
         if len(summary["roots"]) != 1:
             sys.exit(f"chain_map: the {tree} tree has {len(summary['roots'])} roots: {sorted(summary['roots'])}")
+    for gate, tree in gates.items():
+        trees[tree]["gates"] += 1
     return trees
 
 
 def describe_trees(trees):
     return [f"{tree} tree from {next(iter(trees[tree]['roots']))}: {trees[tree]['flop']} flops, "
-            f"{trees[tree]['latch']} lockup latches, {trees[tree]['inverted']} behind pairs of inverters"
+            f"{trees[tree]['latch']} lockup latches, {trees[tree]['inverted']} behind pairs of inverters, "
+            f"{trees[tree]['gates']} clock gates opened by their test enable"
             for tree in TREES if tree in trees]
 
 

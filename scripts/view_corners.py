@@ -142,6 +142,24 @@ def main():
             carried.append(f"miss: {arc_name(key)} equals the slow model's within {SAME_PS} ps along a "
                            f"whole row or column ({sum(same)} of {len(pairs)} points)")
 
+    # Check no table is the slow one times a single factor. A real fast corner
+    # moves each point by its own ratio, since slew and load weigh differently
+    # in each corner, while a scaled copy keeps one ratio to the last digit.
+    scaled = []
+    for key in common:
+        points = index_points(slow_tables[key], slow_templates)
+        if len(points) < 2:
+            continue
+        pairs = [(lookup(slow_tables[key], slow_templates, point), lookup(fast_tables[key], fast_templates, point))
+                 for point in points]
+        largest_slow, largest_fast = max(pairs, key=lambda pair: abs(pair[0]))
+        if largest_slow == 0.0:
+            continue
+        factor = largest_fast / largest_slow
+        if all(abs(fast - factor * slow) <= SAME_PS for slow, fast in pairs):
+            scaled.append(f"miss: {arc_name(key)} is the slow model's table times {factor:.4f} within "
+                          f"{SAME_PS} ps at all {len(pairs)} points")
+
     # Report the figures
     if not rows:
         problems.append("no delay table was compared")
@@ -168,7 +186,7 @@ def main():
             for (pin, related, kind, _, condition, _, table), (slow, fast), same, total in constraint_rows:
                 target.write(f"{pin} {related or '-'} {kind}{'/early' if condition else ''} {table} "
                              f"{slow:.2f} {fast:.2f} {same} {total}\n")
-    messages = misses + carried + [f"problem: {problem}" for problem in problems]
+    messages = misses + carried + scaled + [f"problem: {problem}" for problem in problems]
     for message in messages[:40]:
         print(f"view_corners: {message}")
 
@@ -176,10 +194,11 @@ def main():
     if failed:
         print(f"view_corners: FAIL: {len(misses)} of {len(rows)} delay and pulse tables not shorter in the fast "
               f"model, {len(carried)} of {len(constraint_rows)} setup and hold tables carried from the slow one, "
-              f"{len(problems)} problems")
+              f"{len(scaled)} tables scaled from the slow one, {len(problems)} problems")
     else:
         print(f"view_corners: PASS: {len(rows)} delay and pulse tables shorter at every point in the fast model, "
-              f"{len(constraint_rows)} setup and hold tables apart from the slow ones on every row and column")
+              f"{len(constraint_rows)} setup and hold tables apart from the slow ones on every row and column, "
+              f"no table a scaled copy of the slow one")
     if arguments.expect_fail:
         reason = not arguments.because or any(arguments.because in message for message in messages)
         print("view_corners: the case was expected to fail" +
