@@ -440,8 +440,10 @@ The four points equal to the slow model's lie in four different tables
 ``td_data[15]``), one point in each. Among hold constraints of 50 ps and
 more, the fast one is at most 0.90 of the slow one (``csr_awaddr[7]``). The
 18 hold points that grow in magnitude at FF lie near zero, at ``tms`` and
-``tdi``. A fast model whose constraint tables were the slow ones scaled,
-rather than copied, would still pass.
+``tdi``. No table of either kind may be the slow one times a single factor
+within 0.01 ps at every point. On release 1.7's views the table nearest to
+such a copy, the fall transition of ``scan_out[7]``, is 0.22 ps from it at
+its worst point. A table both scaled and shifted would still pass.
 
 Hold at the chip
 ~~~~~~~~~~~~~~~~

@@ -184,7 +184,9 @@ flop and feeding the flop behind. The clock pin of every flop and latch is
 traced back through buffers, inverters and clock gates to the test clock mux
 at the top of its tree, whose functional input (``core_clk`` or
 ``reg_clk``) must be the tree that the report gives, through an even number
-of inverters. The file
+of inverters. Every clock gate on the way must take its test enable from
+``scan_en`` or ``test_mode`` without inversion, so that it is open while the
+chains shift. The file
 ``spex_scan_chains.txt`` has comment lines that begin with ``#``, then one line
 for each chain and one for each element:
 
@@ -444,8 +446,10 @@ script takes from the RTL the antenna count, the macro behind each fail bit
 (following the ``bist_fail`` connections from the top down to each memory's
 macro), and the positions of done, the fail bits and the count in
 BIST_STATUS (following the TAP's capture back through its synchronizer and
-the BIST controller's registers). It stops on wiring that it cannot follow
-bit for bit, and fails unless the final netlist holds exactly the SRAM
+the BIST controller's registers), and the TAP's IR length and capture value,
+instruction codes, IDCODE and BIST_CTRL start and clear bits. It stops on
+wiring that it cannot follow bit for bit and on a TAP item that it cannot
+read, and fails unless the final netlist holds exactly the SRAM
 instances that the fail bits name, each in the macro cell of the RTL. The file
 runs the procedure above with a fixed wait, as follows:
 

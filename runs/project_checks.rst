@@ -117,32 +117,83 @@ section "Corner check of the models"). ``make test`` runs every case
 (targets ``port-timing-cases``, ``view-corners-cases``, ``bist-svf-cases``,
 ``scan-cases`` and ``bump-cases``).
 
+Third round
+-----------
+
+After release 1.7 three of the four narrower weaknesses were fixed and the
+fourth was given failing inputs. Each new case was first run under the
+scripts of commit 3b6277b, which passed every one of them: the chain map and
+the chain order took both clock gate cases, the corner check passed the
+scaled model, and the BIST SVF writer wrote its own codes for the new
+BIST_STATUS code and IDCODE and passed the swapped start and clear bits and
+the missing IR capture. Run on release 1.7's build, the fixed scripts wrote
+the chain order file, the corner report and the BIST SVF byte for byte as
+before.
+
+=================================  ===========================================  ==========================================
+Check                              Error                                        Fix and the input that now fails
+=================================  ===========================================  ==========================================
+Corner check of the models         a fast model whose tables were the slow      no table of two points or more may be the
+                                   ones times one factor passed                 slow one times one factor within 0.01 ps
+                                                                                at every point; case
+                                                                                ``fast_scaled.lib`` scales one delay and
+                                                                                one hold table
+BIST SVF writer                    the TAP's instruction codes, IR length and   each is read from the TAP's RTL, and the
+                                   capture value, IDCODE and the BIST_CTRL      start and clear bits written at Update-DR
+                                   start and clear bits were the writer's own   must match the BIST_CTRL capture; cases
+                                   constants                                    ``status_code`` and ``idcode_value``
+                                                                                must reach the SVF, ``control_swapped``
+                                                                                and eleven more bad TAPs fail
+Scan checks                        the clock gates' test enables were not       the test enable of every clock gate on a
+                                   traced                                       flop's clock path must follow ``scan_en``
+                                                                                or ``test_mode``, not inverted; cases
+                                                                                ``gate_from_data.v`` and
+                                                                                ``gate_inverted.v``
+Placed scan check                  the chain map's shared rules were never      ``make layout-cases`` (in CI) writes nine
+                                   seen to fail inside it                       copies of the placed DEF with one
+                                                                                stitching fault each, and each must fail
+                                                                                for its own reason
+=================================  ===========================================  ==========================================
+
+The real fast model's tables are far from a scaled copy: on release 1.7's
+views the closest, the fall transition of ``scan_out[7]``, is 0.22 ps away
+from the slow table times any one factor at its worst point, against the
+0.01 ps of the check. The scan trace now opens all 178 clock gates of R14 by
+their test enable, 20 on the core tree and 158 on the register-port tree.
+The old ``status_order`` case, a cut TAP without an instruction register,
+now fails for that reason, and ``status_order_full``, a whole TAP with the
+same change, took its place as the passing case.
+
+The stitching faults are written by ``tests/cases/layout/stitch_faults.py``
+into copies of the placed DEF that CI builds. On R14 the placed check gave,
+among others::
+
+    chain 6 changes tree at [1740] but has lockup latches at []
+    chain 6: lockup latch scan_lockup_6_1740 passes from reg to core, not from core to reg
+    chain 6 changes tree 2 times, at [870, 887], but may change once at most
+
+The other six are a latch between flops of one tree, a latch on the clock
+of the flop behind, crossed chain ends, a skipped flop, an open scan input
+and a chain that ends on a first synchronizer stage. The nine cases took
+86 s on release 1.7's build.
+
 Open
 ----
 
-- The corner check finds a fast model whose constraint tables were copied
-  from the slow one, not one whose tables were the slow ones scaled.
-- The BIST SVF writer identifies done and the count by the TAP's port names
-  and does not follow them back to the BIST controller, and reads the TAP's
-  instruction codes, IR length and IDCODE from constants of its own. It
-  follows only explicit named connections. Its bit map is now seen in the
-  final netlist for every macro (``make bist-each``, in
-  ``netlist_sims.rst``), where up to release 1.6 only the descriptor
-  table's bit was.
+- The corner check finds a table copied from the slow model or scaled from
+  it by one factor. A copy scaled and shifted, or scaled row by row, would
+  pass.
+- The BIST SVF writer finds done and the count by the TAP's port names, and
+  the TAP's registers, states and IDCODE by their names in the RTL. A
+  renamed item stops it rather than giving a wrong file. It does not check
+  the rules of IEEE 1149.1 on the IDCODE's last bit or the IR capture value,
+  and it follows only explicit named connections.
 - The scan trace knows one form of test clock mux, the ``OA222x2`` that
   synthesis made of the RTL's clock mux. A different mapping stops it, as
-  an unknown cell. It checks the mux's logic, but not what drives the clock
-  gates' enables.
-- The scan check of the placed design (``scripts/check_layout.py``, in CI)
-  now holds its chains to the chain map's rules (one change of tree at
-  most, from core to reg) and each lockup latch to the clock net of the flop
-  ahead. Within that script only the latch's clock was seen to fail, on a
-  copy of R14's placed DEF with ``scan_lockup_6_1740`` moved to a clock net
-  of the register-port tree ("lockup latch scan_lockup_6_1740 is clocked
-  from _067287_, not from the clock net of the flop ahead"), which the
-  script before the change passed. The shared rules fail in
-  ``make scan-cases`` but were not seen to fail inside the placed check,
-  since no placed DEF was made that breaks them.
+  an unknown cell.
+- The placed scan check builds each latch's label from the flops that it
+  walks, so its label rule cannot fail there. A short between two chains, a
+  flop clocked from both trees and an empty chain have no placed case.
 
 Five more failure branches of the scan trace (a clock loop, an open mux
 input, an open clock pin, two drivers on a clock net and a leaf clocked from
