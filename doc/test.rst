@@ -428,8 +428,8 @@ Bit   Macro instance stuck                                    BIST_STATUS
 
 A replay that expected the SRS queue's low half, with the PRACH queue's low
 half stuck, failed: it read ``501_0041`` against ``501_0101``. The release run of
-release 1.7 ran the eleven runs again on its own build of R14, with the
-same results. The earlier layouts and the runs that were made to fail on
+releases 1.7 and 1.8 ran the eleven runs again, each on its own build of
+R14, with the same results. The earlier layouts and the runs that were made to fail on
 purpose are recorded in *Gate-level simulations of the final netlist*.
 
 Every whole sign-off from release 1.5 on also replays, on a copy of its

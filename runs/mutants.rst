@@ -514,4 +514,6 @@ RTL is that of 1.6 and whose bench differs from 1.6's only in the macro
 models, which take one more plusarg, drew 1.4's 50: ``tap.sv:156`` at number
 11, caught by a stuck-bit bench run, in place of ``tap.sv:133``. Its
 survivors are again 2, 12, 17 and 18 over all modules and 93, 97 and 107 in
-control logic, with 26 of 30 and 17 of 20 caught.
+control logic, with 26 of 30 and 17 of 20 caught. The release run of 1.8,
+whose RTL and bench are 1.7's, drew the same 50 and gave each its verdict of
+1.7. Only the bench run named as catching a mutant differs, for 21 of them.

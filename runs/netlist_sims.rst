@@ -59,7 +59,8 @@ read and the verdict are shown, the SVF's folder left out)::
 The release run of 1.7 (commit c801d11, ``release.rst``) ran ``make
 bist-each`` on its own build of R14, whose netlist is byte for byte the one
 above, with the same eleven lines, and the flush, the BIST replay and the
-descriptor table's stuck-bit run passed as in 1.6.
+descriptor table's stuck-bit run passed as in 1.6. The release run of 1.8
+(commit 97ce1ee) gave the same results again.
 
 Release layout (R14)
 --------------------

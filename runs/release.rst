@@ -1,6 +1,91 @@
 Release run
 ===========
 
+Release 1.8 is commit 97ce1ee. Against release 1.7 it adds the third round
+of fixes to the project's own checks (``project_checks.rst``): the corner
+check of the models fails a table that is the slow one times one factor, the
+BIST SVF writer reads the TAP's IR length and capture value, instruction
+codes, IDCODE and BIST_CTRL bits from the RTL, the scan trace checks each
+clock gate's test enable, and CI plants nine stitching faults in copies of
+the placed DEF for the placed scan check. The RTL, the constraints and every
+layout stage are 1.7's. The release run was ``make signoff RELEASE=1
+SIGNOFF_ARGS="-j 8"`` in one call, on a fresh clone of that commit beside
+the project's own checkout, with an empty build folder and an empty home,
+so sign-off's lock check applied in the run itself. It took 9,823 s (2 h
+44 min) from synthesis to the verdict. CI of the same commit (``.ci/run``,
+on a fresh clone) ran beside its first 13 minutes, during synthesis and
+the layout, and had ended before sign-off began.
+
+The final DEF is byte for byte R14's (sha256 ``6ef0fd33``), and so is the
+final netlist (``b1ef78ed``). Every hand-off view equals release 1.7's byte
+for byte but the GDS, whose records differ only in their dates (the
+library's begin record once and 270 structure begin records).
+
+==========================  ====================================================
+Check                       Result
+==========================  ====================================================
+Floorplan and scan          pass, each lockup latch on the clock net of the
+                            flop ahead
+Bump sources                pass, 30 VDD and 25 VSS bumps match the grid
+SLVT share                  3.18% synthesized, 1.97% final (at most 28%)
+Port timing of the models   2,172 arcs within their budgets at SS and FF
+Model corners               1,460 delay, transition, pulse width and period
+                            tables shorter at every point in the fast model,
+                            1,462 setup and hold tables apart from the slow
+                            ones on every row and column, no table a scaled
+                            copy of the slow one
+Chain order and flush map   core tree 26,852 flops, 7 latches and 20 clock
+                            gates behind the ``core_clk`` test clock mux,
+                            register-port tree 1,255 flops and 158 clock gates
+                            behind that of ``reg_clk``, every gate opened by
+                            its test enable
+BIST SVF                    IR of 4 bits capturing ``0001``, IDCODE ``0001``,
+                            BIST_CTRL ``1000``, BIST_STATUS ``1001``, IDCODE
+                            ``15E01001``, all read from the RTL
+Final netlist equivalence   EQUIVALENT (exit 0) with the RTL
+Scan flush                  16 chains of 1,756 to 1,757 flops, 28,107 in all,
+                            7 lockup latches, pass
+BIST, final netlist         ``spex_bist.svf`` replayed, 8 of 8 compares,
+                            BIST_STATUS ``501_0001``
+BIST, stuck bit             descriptor table bit 5 stuck at 1, 8 of 8 compares
+BIST, each macro            eleven runs, each macro's bit alone set, bits 1
+                            to 11
+==========================  ====================================================
+
+Sign-off, with the release bars and the project's rows in
+``signoff/pending`` in place::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 681 s
+    PASS  bench        17 of 17 items passed, 1286 s
+    PASS  slack        84 of 84 items passed, 1692 s
+    PASS  ir           2 of 2 items passed, 2624 s
+    PASS  mutants      2 of 2 items passed, 3802 s
+    PASS  clocks       38 of 38 items passed, 4522 s
+    PASS  rtl          7 of 7 items passed, 7877 s
+    PASS  faults       3 of 3 items passed, 24 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS spex: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Sign-off's report equals release 1.7's in every item but the lock check,
+which passed here, the bench time, 27.8 s against 32.7 s, and the bench run
+named as catching 21 of the caught mutants: setup +13.4 ps, hold +6.6 ps, clock
+slew 47.1 ps at TT, port skew 18.9 ps, IR drop 1.62%, power 115.4 mW,
+109,134 synthesized cells, mutants 26 of 30 and 17 of 20. The draw is 1.7's,
+every mutant has 1.7's verdict (compared on ``mutants/mutants.csv``), and
+the survivors are again 2, 12, 17 and 18 over all modules and 93, 97 and
+107 in control logic. The rtl check again rests 19 of its 85,659 compare
+points, in the FIR multipliers' products, on 20,000 random cycles, and the
+faults check saw each planted fault caught.
+
+The block is signed off at this commit. CI (``.ci/run``) ran on a fresh
+clone of commit 97ce1ee with an empty home and passed in 798 s. The nine
+stitching faults that it adds took 86 s when run alone on release 1.7's
+build.
+
+Release 1.7
+-----------
+
 Release 1.7 is commit c801d11. Against release 1.6 it adds the second round
 of fixes to the project's own checks (``project_checks.rst``): the port check
 reads each clock's tree paths at the rising edge and fails on a missing

@@ -165,8 +165,8 @@ input, where the flow read +1.7 ps, and R14 has the ECO pad to a margin of
 T15 reran R14 from its placement with setup repair aimed at +15 ps, and
 gained 0.4 ps at the final stage; it was not taken (``four_antennas.rst``).
 
-The release runs of release 1.5 (commit 56a2081), 1.6 (commit 71632c6)
-and 1.7 (commit c801d11, ``release.rst``) rebuilt R14 from a fresh clone:
+The release runs of release 1.5 (commit 56a2081), 1.6 (commit 71632c6),
+1.7 (commit c801d11) and 1.8 (commit 97ce1ee, ``release.rst``) rebuilt R14 from a fresh clone:
 their final DEF and netlist are byte for byte R14's, so they have no row of
 their own. Probe P15
 (``four_antennas.rst``) opened R14's final database and wrote nothing back.
