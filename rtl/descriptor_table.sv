@@ -15,7 +15,9 @@ module descriptor_table #(
   input  logic [2:0]                  sl_ant,
   input  logic [3:0]                  sl_symbol,
   input  logic [12:0]                 td_key,
+  input  logic                        td_key_valid,
   input  logic [12:0]                 uf_key,
+  input  logic                        uf_key_valid,
   input  logic [spex_pkg::BIST_W-1:0] bist_bus,
   output logic                        cp_ready,
   output logic                        pl_done,
@@ -109,14 +111,20 @@ module descriptor_table #(
   logic                 uf_seen;
   logic [12:0]          td_number;
   logic [12:0]          uf_number;
+  logic                 td_seen_q;
+  logic                 uf_seen_q;
+  logic [12:0]          td_number_q;
+  logic [12:0]          uf_number_q;
   logic signed [13:0]   key_gap;
   logic [12:0]          current_slot;
+  logic                 current_live;
   logic [INDEX_W-1:0]   scan_index;
   logic [INDEX_W-1:0]   scan_index_q [4];
   logic [12:0]          scan_key;
   logic [2:0]           scan_live;
   logic [12:0]          scan_number;
   logic signed [13:0]   scan_age;
+  logic                 age_live;
   logic                 scan_expired;
   logic [ENTRIES-1:0]   touched;
   logic [ENTRIES-1:0]   touched_q;
@@ -355,37 +363,55 @@ module descriptor_table #(
     end
   end
 
-  // Place both slot keys in the 5,120-slot cycle; a key never seen since reset does not count
+  // Note each port's first slot since reset, in step with its key's slot number
   always_ff @(posedge clk) begin
     if (rst) begin
       td_seen <= 1'b0;
       uf_seen <= 1'b0;
+      td_seen_q <= 1'b0;
+      uf_seen_q <= 1'b0;
     end else begin
-      if (td_key != '0) begin
+      if (td_key_valid) begin
         td_seen <= 1'b1;
       end
-      if (uf_key != '0) begin
+      if (uf_key_valid) begin
         uf_seen <= 1'b1;
       end
+      td_seen_q <= td_seen;
+      uf_seen_q <= uf_seen;
     end
   end
 
+  // Place both slot keys in the 5,120-slot cycle
   always_ff @(posedge clk) begin
     td_number <= slot_number(td_key);
     uf_number <= slot_number(uf_key);
+    td_number_q <= td_number;
+    uf_number_q <= uf_number;
     key_gap <= $signed({1'b0, uf_number}) - $signed({1'b0, td_number});
   end
 
   // Take the later key, allowing for the wrap at 5,120
   always_ff @(posedge clk) begin
-    if (!uf_seen) begin
-      current_slot <= td_number;
-    end else if (!td_seen) begin
-      current_slot <= uf_number;
+    if (!uf_seen_q) begin
+      current_slot <= td_number_q;
+    end else if (!td_seen_q) begin
+      current_slot <= uf_number_q;
     end else if (key_gap >= 0) begin
-      current_slot <= (key_gap < 14'sd2560) ? uf_number : td_number;
+      current_slot <= (key_gap < 14'sd2560) ? uf_number_q : td_number_q;
     end else begin
-      current_slot <= (key_gap < -14'sd2560) ? uf_number : td_number;
+      current_slot <= (key_gap < -14'sd2560) ? uf_number_q : td_number_q;
+    end
+  end
+
+  // Expire nothing until a slot has arrived on either port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_live <= 1'b0;
+      age_live <= 1'b0;
+    end else begin
+      current_live <= td_seen_q || uf_seen_q;
+      age_live <= current_live;
     end
   end
 
@@ -428,7 +454,7 @@ module descriptor_table #(
       for (int s = 1; s < 3; s++) begin
         scan_live[s] <= scan_live[s-1] && !touched_q[scan_index_q[s-1]];
       end
-      scan_expired <= scan_live[2] && !touched_q[scan_index_q[2]] && expired(scan_age);
+      scan_expired <= scan_live[2] && !touched_q[scan_index_q[2]] && age_live && expired(scan_age);
     end
   end
 

@@ -61,6 +61,7 @@ module egress_scheduler (
   logic [2:0]  take;
   logic [2:0]  pop;
   logic        advance;
+  logic        stage_load;
   logic        ending;
   logic        idle;
   logic        boundary;
@@ -184,13 +185,15 @@ module egress_scheduler (
     end
   end
 
-  // Feed the output stage from the queue that is sending
+  // Feed the output stage from the queue that is sending. The stage register also loads while
+  // it is empty and eg_tready is low, so that the next packet can start behind a stalled last beat.
   assign take = sending & filled;
   assign advance = eg_tready | ~eg_tvalid;
-  assign pop = take & {3{advance}};
+  assign stage_load = advance | ~stage_valid;
+  assign pop = take & {3{stage_load}};
   assign ending = |(take & front_last);
   assign idle = ~|sending;
-  assign boundary = advance & (idle | ending);
+  assign boundary = stage_load & (idle | ending);
   assign may_start = ~quiesce_q & ~|head_start;
 
   always_comb begin
@@ -226,18 +229,24 @@ module egress_scheduler (
     if (rst) begin
       stage_valid <= 1'b0;
       eg_tvalid <= 1'b0;
-    end else if (advance) begin
-      stage_valid <= |take;
-      eg_tvalid <= stage_valid;
+    end else begin
+      if (stage_load) begin
+        stage_valid <= |take;
+      end
+      if (advance) begin
+        eg_tvalid <= stage_valid;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (stage_load) begin
       stage_data <= take_data;
       stage_keep <= take_keep;
       stage_last <= ending;
       stage_user <= flow;
+    end
+    if (advance) begin
       eg_tdata <= stage_data;
       eg_tkeep <= stage_keep;
       eg_tlast <= stage_last;

@@ -19,7 +19,8 @@ module front_end #(
   output logic [NUM_ANTENNAS*11-1:0]  ring_wr_ptr,
   output logic [NUM_ANTENNAS-1:0]     slot_mark_valid,
   output logic [NUM_ANTENNAS*11-1:0]  slot_mark_addr,
-  output logic [12:0]                 slot_mark_key
+  output logic [12:0]                 slot_mark_key,
+  output logic                        slot_key_valid
 );
 
   // Cycles from the input registers to the mixer output
@@ -74,8 +75,12 @@ module front_end #(
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_mark_key <= '0;
-    end else if (sample_valid && sample_slot_start) begin
-      slot_mark_key <= sample_key;
+      slot_key_valid <= 1'b0;
+    end else begin
+      slot_key_valid <= sample_valid && sample_slot_start;
+      if (sample_valid && sample_slot_start) begin
+        slot_mark_key <= sample_key;
+      end
     end
   end
 

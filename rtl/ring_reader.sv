@@ -65,6 +65,7 @@ module ring_reader #(
   logic [A-1:0]        entry_known [OCCASIONS];
   logic [EXT_W-1:0]    entry_mark [OCCASIONS][A];
   logic                entry_overrun [OCCASIONS];
+  logic [12:0]         entry_key_next [OCCASIONS];
   logic [OCCASIONS-1:0] entry_key_match;
   logic [1:0]          head;
   logic [1:0]          tail;
@@ -218,10 +219,18 @@ module ring_reader #(
   assign create = lookup_busy && pl_done && pl_hit && !entry_valid[tail];
   assign create_dropped = lookup_busy && pl_done && pl_hit && entry_valid[tail];
 
+  // Match a mark against the key that an entry created in the same cycle takes, since the
+  // mark_key that the entry copies at creation does not yet hold that mark.
+  always_comb begin
+    for (int e = 0; e < OCCASIONS; e++) begin
+      entry_key_next[e] = (create && tail == 2'(e)) ? pl_key : entry_key[e];
+    end
+  end
+
   // Hold each occasion until every antenna is read
   always_ff @(posedge clk) begin
     for (int e = 0; e < OCCASIONS; e++) begin
-      entry_key_match[e] <= (entry_key[e] == slot_mark_key);
+      entry_key_match[e] <= (entry_key_next[e] == slot_mark_key);
     end
   end
 

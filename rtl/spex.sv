@@ -137,6 +137,7 @@ module spex #(
   logic [A-1:0]             slot_mark_valid;
   logic [A*RING_ADDR_W-1:0] slot_mark_addr;
   logic [SLOT_KEY_W-1:0]    slot_mark_key;
+  logic                     slot_key_valid;
   logic [A-1:0]             rd_req;
   logic [RING_ADDR_W-1:0]   rd_addr;
   logic [A-1:0]             rd_grant;
@@ -157,6 +158,7 @@ module spex #(
   logic                  sl_hit;
   logic [63:0]           sl_desc;
   logic [SLOT_KEY_W-1:0] uf_key;
+  logic                  uf_key_valid;
 
   // PRACH occasions and lane 0
   logic                occ_valid;
@@ -294,7 +296,8 @@ module spex #(
     .ring_wr_ptr     (ring_wr_ptr),
     .slot_mark_valid (slot_mark_valid),
     .slot_mark_addr  (slot_mark_addr),
-    .slot_mark_key   (slot_mark_key)
+    .slot_mark_key   (slot_mark_key),
+    .slot_key_valid  (slot_key_valid)
   );
 
   for (genvar a = 0; a < A; a++) begin : g_ring
@@ -365,7 +368,9 @@ module spex #(
     .sl_ant       (sl_ant),
     .sl_symbol    (sl_symbol),
     .td_key       (slot_mark_key),
+    .td_key_valid (slot_key_valid),
     .uf_key       (uf_key),
+    .uf_key_valid (uf_key_valid),
     .bist_bus     (bist_bus),
     .cp_ready     (cp_ready),
     .pl_done      (pl_done),
@@ -423,6 +428,7 @@ module spex #(
     .sl_ant       (sl_ant),
     .sl_symbol    (sl_symbol),
     .uf_key       (uf_key),
+    .uf_key_valid (uf_key_valid),
     .re1_valid    (re1_valid),
     .re1_data     (re1_data),
     .re1_first    (re1_first),

@@ -22,6 +22,7 @@ module srs_extractor #(
   output logic [2:0]  sl_ant,
   output logic [3:0]  sl_symbol,
   output logic [12:0] uf_key,
+  output logic        uf_key_valid,
   output logic        re1_valid,
   output logic [37:0] re1_data,
   output logic        re1_first,
@@ -96,8 +97,10 @@ module srs_extractor #(
     if (rst) begin
       sl_req <= 1'b0;
       uf_key <= '0;
+      uf_key_valid <= 1'b0;
     end else begin
       sl_req <= in_valid && in_sym_start && (32'(in_ant) < NUM_ANTENNAS);
+      uf_key_valid <= in_valid && in_sym_start;
       if (in_valid && in_sym_start) begin
         uf_key <= in_key;
       end

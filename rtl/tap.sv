@@ -81,16 +81,26 @@ module tap #(
     end
   end
 
-  // Capture, shift and update the instruction
+  // Capture and shift the instruction
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= IR_IDCODE;
+    end else begin
+      case (state)
+        CAPTURE_IR: ir_shift <= 4'b0001;
+        SHIFT_IR:   ir_shift <= {tdi, ir_shift[3:1]};
+        default:    ;
+      endcase
+    end
+  end
+
+  // Update the instruction on the falling edge in Update-IR
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else begin
       case (state)
         TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= 4'b0001;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
         UPDATE_IR:        instruction <= ir_shift;
         default:          ;
       endcase
@@ -145,8 +155,8 @@ module tap #(
     end
   end
 
-  // Write BIST_CTRL at Update-DR
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Write BIST_CTRL on the falling edge in Update-DR
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start <= 1'b0;
       bist_clear <= 1'b0;
