@@ -15,9 +15,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold the clock gates and scan flops out of shift
 set_case_analysis 0 [get_ports scan_en]
 
-source $constraints_dir/macro_select.sdc
-# Hold every SRAM on its BIST inputs
-hold_macro_select 1
+# Leave the SRAM input select free, because BIST raises it at the full core clock in the cycle before the first March write and lowers it after the March, so its path to every macro pin is timed here.
 
 source $constraints_dir/environment.sdc
 source /opt/signoff/sdc.tcl

@@ -12,8 +12,7 @@ set_case_analysis 0 [get_ports {core_clk reg_clk}]
 # Select the test clock at both tree roots and bypass the macros' read data
 set_case_analysis 1 [get_ports test_mode]
 
-# Capture through the functional logic
-set_case_analysis 0 [get_ports scan_en]
+# Leave scan_en free, because it falls before the capture edge and rises before the next shift edge within the tester's 2.5 ns budget, so its whole tree is timed here with both the capture and the shift paths.
 
 source $constraints_dir/environment.sdc
 source /opt/signoff/sdc.tcl

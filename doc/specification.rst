@@ -302,11 +302,16 @@ Mode              Clocks                                    Held by case analysi
 ================  ========================================  ========================================
 ``func``          ``core_clk``, ``reg_clk``, ``tck``        ``test_mode`` 0, ``scan_en`` 0, macro
                                                             inputs on the functional side
-``bist``          ``core_clk``, ``reg_clk``, ``tck``        ``test_mode`` 0, ``scan_en`` 0, macro
-                                                            inputs on the BIST side
+``bist``          ``core_clk``, ``reg_clk``, ``tck``        ``test_mode`` 0, ``scan_en`` 0
 ``scan_shift``    ``test_clk`` on both trees, ``tck``       ``test_mode`` 1, ``scan_en`` 1
-``scan_capture``  ``test_clk`` on both trees, ``tck``       ``test_mode`` 1, ``scan_en`` 0
+``scan_capture``  ``test_clk`` on both trees, ``tck``       ``test_mode`` 1
 ================  ========================================  ========================================
+
+The BIST mode leaves the macro input select free, since BIST raises it at the
+core clock in the cycle before the first March write. The capture mode leaves
+``scan_en`` free, so that its fall before the capture edge and its rise
+before the next shift edge are timed from the tester's 2.5 ns input budget
+through its whole tree, together with the capture and shift paths.
 
 Capture runs at the shift rate, so the scan test is a stuck-at test. Every
 mode is closed at SS (0.63 V, 100 C) for setup and hold and at FF for hold,
