@@ -68,8 +68,8 @@ Plan review
      - A 248-beat packet that starts shortly before its window closes is cut
        off at the close, without ``eg_tlast``.
      - high
-     - The window bounds the first beat only, and a started packet runs to
-       ``eg_tlast``. Only candidates that were not chosen are discarded, judged
+     - The window bounds the cycle in which a packet is chosen, and a started
+       packet runs to ``eg_tlast``. Only candidates that were not chosen are discarded, judged
        from the same registered time as eligibility.
      - r5_window_edge: the end of a blocking packet swept across the close of
        a waiting one in steps of 3 cycles, and the started packet held far

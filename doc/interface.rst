@@ -120,7 +120,8 @@ occasion. The engine must return exactly one frame of 1,536 bins on
 ``fe_rx_*`` for each frame sent, in the order sent, in natural bin order.
 ``fe_rx_ready`` is low only while the PRACH queue is full, during reset, and
 after BIST start as described below. The engine must be reset with
-``core_rst_n``.
+``core_rst_n``. Both follow the AXI4-Stream handshake: once valid is high, it,
+the data and last stay until ready is high.
 
 C-plane descriptors (south)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -220,18 +221,19 @@ Reset           Minimum length              What it clears
 
 Each reset may be asserted alone, at any time, and the others keep working.
 
-- While ``core_rst_n`` is low, and for up to 8 core cycles after it rises,
-  ``cp_ready``, ``pu_tready`` and ``fe_rx_ready`` are low and ``fe_tx_valid``
-  and ``eg_tvalid`` are low. Register reads still work. Counters read zero.
-- While ``reg_rst_n`` is low, and for up to 4 ``reg_clk`` cycles after it rises,
-  ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low and
+- From at most 6 core cycles after ``core_rst_n`` falls until up to 8 after
+  it rises, ``cp_ready``, ``pu_tready`` and ``fe_rx_ready`` are low and
+  ``fe_tx_valid`` and ``eg_tvalid`` are low. Samples on ``td_*`` and ``uf_*``
+  in that time are ignored. Register reads still work. Counters read zero.
+- From at most 4 ``reg_clk`` cycles after ``reg_rst_n`` falls until up to 4
+  after it rises, ``csr_awready``, ``csr_wready`` and ``csr_arready`` are low and
   ``csr_bvalid`` and ``csr_rvalid`` are low. The core keeps running, with every
   table at its default value.
 - ``trst_n`` clears BIST_CTRL. If BIST is running, it stops, and the core
   comes out of reset as after ``core_rst_n``.
 
 The first access after a reset's last cycle of delay is taken normally. A
-reset never makes a port take a transfer while the logic behind it is in
+transfer taken before the ports close is lost with the reset. A reset never makes a port take a transfer while the logic behind it is in
 reset. A packet cut on ``eg_*`` by ``core_rst_n`` ends without ``eg_tlast``,
 which is why the MAC's ingress is reset with it.
 
@@ -270,19 +272,23 @@ may or may not see it.
 
 A descriptor is rejected, and DESC_REJECT counts it, when:
 
-- a field is out of range (symbol above 13, SRS ``antenna`` at or above
-  ``NUM_ANTENNAS``, ``num_prb`` of 0, ``start_prb + num_prb`` above 273, an
-  SRS ``re_mask`` of 0, a reserved bit set);
+- a field is out of range (symbol above 13 or a reserved bit set, and for
+  SRS an antenna at or above ``NUM_ANTENNAS``, ``num_prb`` of 0,
+  ``start_prb + num_prb`` above 273 or a ``re_mask`` of 0);
 - the table already holds one of the same type, slot and, for SRS, antenna
   and symbol (one SRS descriptor for each antenna and symbol, and one PRACH
   occasion for each slot);
 - the table is full (128 descriptors).
 
+A PRACH descriptor's antenna, start_prb, num_prb and re_mask are not checked.
+A subframe above 9 is not checked and must not be sent.
+
 A descriptor is used once. A PRACH descriptor is used when the slot mark of
 its slot arrives on ``td_*``, and an SRS descriptor when its symbol starts on
 ``uf_*`` on its antenna. A descriptor that is still unused two slots after its
-own slot (on ``td_*`` or ``uf_*``, whichever is later) is removed and counted
-in DESC_EXPIRED.
+own slot, as counted on whichever of ``td_*`` and ``uf_*`` has reached the
+later slot, is removed and counted in DESC_EXPIRED. No descriptor expires
+before a slot has arrived on either port since the last core reset or BIST.
 
 Packet format
 -------------
@@ -360,6 +366,9 @@ counted when:
   (PUSCH_UNMAPPED);
 - the PUSCH queue is full when one of its beats is written (PUSCH_DROP).
 
+A packet that meets more than one rule is counted once: in PUSCH_UNMAPPED if
+it is unmapped, else in PUSCH_OVERSIZE, else in PUSCH_DROP.
+
 Where two PUSCH_MAP entries hold the same eAxC, the lower entry is used.
 
 Queues and the transmit window
@@ -371,7 +380,9 @@ PRACH queue four, since its rows hold only two whole PRACH packets. A queue is
 full when a beat finds no free row or a packet's last beat finds its packet
 limit reached. A packet becomes a candidate for egress when its last beat is
 in the queue, at time T, and it may start when ``T + open <= now <= T +
-close``. Time counts in ticks of 16 core cycles (14.2 ns) on a 16-bit counter
+close``. T is at most 8 core cycles after ``pu_tlast`` is taken for a PUSCH
+packet, and at most 48 after the packet's last bin or RE is taken for PRACH
+and SRS. Time counts in ticks of 16 core cycles (14.2 ns) on a 16-bit counter
 that wraps, and times are compared modulo 2^16, so ``close`` must be at most
 32,767 ticks (0.466 ms) and ``open`` at most ``close``.
 
@@ -401,8 +412,12 @@ In every cycle the head packet of each queue is a candidate. A candidate whose
 window is open is eligible. Egress starts the eligible candidate with the least
 slack (``T + close - now``); where slacks are equal, PRACH goes before SRS and
 SRS before PUSCH. A candidate whose window has closed without being started is
-discarded and counted (EG_DISCARD_PRACH, _SRS, _PUSCH). The window bounds the
-first beat only. ``eg_tvalid`` never stays low while an eligible packet waits
+discarded and counted (EG_DISCARD_PRACH, _SRS, _PUSCH). It is discarded once
+no packet of its queue is being sent or chosen. The window bounds the cycle in
+which the packet is chosen: when the last beat of the packet before it is
+loaded into the output stage, or while egress is idle. Its first beat then
+passes the two output registers, later while ``eg_tready`` is low, and the
+packet is sent even if its window closes meanwhile. ``eg_tvalid`` never stays low while an eligible packet waits
 and ``eg_tready`` is high, other than in the first 12 cycles after its last
 beat is written, and in the 12 cycles after a discard.
 
@@ -428,7 +443,8 @@ Offset      Name                 Type  Reset    Fields
                                                 ``32'h5350_0104`` at four antennas
 0x004       NCO_FREQ             RW    0        31:0 phase step a sample, 2^32 a turn
 0x008       PRACH_OFFSET         RW    0        10:0 decimated samples from the slot mark
-                                                to the start of the occasion's CP
+                                                to the start of the occasion's CP,
+                                                read as each antenna's frame starts
 0x00C       PRACH_WINDOW         RW    see      15:0 open, 31:16 close, in ticks;
                                                 reset ``32'h7FFF_0000``
 0x010       SRS_WINDOW           RW    see      as PRACH_WINDOW
@@ -534,6 +550,9 @@ core by writing start 0. BIST starts on the rising edge of start as seen by
 the core, and never on a reset: a core reset or ``trst_n`` after a finished
 BIST does not start another. Clear 1 clears done, the fail bits and the count,
 and so does each new start. Test-Logic-Reset clears BIST_CTRL as ``trst_n`` does.
+``cp_ready`` falls within 8 core cycles of the falling ``tck`` edge in the
+Update-DR that writes start 1, and the ports open within 8 core cycles of the
+one that writes start 0.
 
 On start the block closes its ports in this order:
 
@@ -546,9 +565,15 @@ On start the block closes its ports in this order:
 3. A packet in flight on ``eg_*`` runs to ``eg_tlast``; no other starts.
 4. The core is held in reset and March C- runs on every macro at once.
 
+If start returns to 0 before the ports have closed, BIST does not run, the
+core is not reset and the ports reopen. An open PUSCH packet that BIST began
+to discard stays discarded.
+
 done rises when the results are final: the fail bits and count do not change
 after done reads 1. They survive the hold and release of the core around BIST,
-and only ``core_rst_n`` and clear 1 clear them. BIST waits for steps 1 to 3
+and only ``core_rst_n`` and clear 1 clear them. A BIST stopped before done,
+by start 0, ``trst_n`` or Test-Logic-Reset, leaves done, the fail bits and
+the count at 0. BIST waits for steps 1 to 3
 without a time limit, so the test program runs it with the FFT engine, PUSCH
 source and MAC quiet or taking transfers. You may poll BIST_STATUS from the first cycle. BIST takes
 under 25,000 core cycles. While start stays 1 the core stays in reset; after

@@ -361,8 +361,8 @@ eligible candidate with the least slack (``T + close - now``).
 
 The scheduling rules are:
 
-- The window bounds the first beat only, and a started packet always runs to
-  ``eg_tlast``.
+- The window bounds the cycle in which a packet is chosen, and a started
+  packet always runs to ``eg_tlast``.
 - A candidate that was not chosen and whose window has closed is discarded and
   counted. Eligibility and discard are judged from the same registered time.
 - Egress never idles between packets. When the last beat of a packet is
@@ -691,7 +691,9 @@ word has an even number of ones). Each ring's write address starts at 0 after
 core reset and goes up by one for every output, modulo 2,048.
 
 The slot mark of antenna ``a`` is the ring address of the output of the
-64-sample group that begins with that antenna's ``td_slot_start``.
+64-sample group that begins with that antenna's ``td_slot_start``. The marks
+of one slot are those of the same ``td_frame``, ``td_subframe`` and
+``td_slot``, and another antenna's may come before or after antenna 0's.
 
 PRACH occasion
 ~~~~~~~~~~~~~~
@@ -701,7 +703,9 @@ descriptor of that slot. If there is one, the occasion's samples on antenna
 ``a`` are the 1,536 ring words from address
 ``slot_mark[a] + PRACH_OFFSET + 198`` (modulo 2,048) on. PRACH_OFFSET must be
 313 or less. Antenna ``a``'s samples are read once all of them have been
-written, and the antennas are sent in order 0, 1, and so on.
+written, and the antennas are sent in order 0, 1, and so on. Each antenna's
+frame uses PRACH_OFFSET as it stands when that frame starts to be read, so
+change it only while no occasion waits or is being sent.
 
 Each word is checked for parity (RING_PARITY counts a mismatch; the word is
 sent as read). Sample ``n`` (0 to 1,535) is then tapered and signed:

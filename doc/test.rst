@@ -224,7 +224,9 @@ JTAG TAP
 The TAP has the standard state machine and a 4-bit instruction register,
 which captures ``0001``. ``trst_n`` and Test-Logic-Reset select IDCODE. Data
 registers shift least significant bit first, ``tdi`` and ``tms`` are sampled
-on the rising edge of ``tck``, and ``tdo`` changes on the falling edge.
+on the rising edge of ``tck``, and ``tdo`` changes on the falling edge. The
+instruction and BIST_CTRL are written on the falling edge in Update-IR and
+Update-DR.
 
 Note that ``tdo`` is driven in every state. It carries the shifted bit in
 Shift-IR and Shift-DR and is 0 elsewhere, and the block has no output enable
@@ -260,8 +262,8 @@ Bits    Value   Field               Note
 
 Every instance on the chip reads the same IDCODE.
 
-BIST_CTRL captures the levels that it holds and writes both bits at
-Update-DR:
+BIST_CTRL captures the levels that it holds and writes both bits on the
+falling edge of ``tck`` in Update-DR:
 
 =====  =======  ==============================================================
 Bit    Name     Function
@@ -331,8 +333,9 @@ Procedure
    ``0001`` in Capture-IR.
 3. Shift ``1000`` (BIST_CTRL) into the instruction register. Shift ``10``
    (clear 1, start 0) through Shift-DR and pass Update-DR, then shift ``01``
-   (start 1) and pass Update-DR. BIST starts about three core cycles later,
-   once start has passed the core's synchronizer.
+   (start 1) and pass Update-DR. BIST starts a few core cycles after the
+   falling edge of ``tck`` in Update-DR, once start has passed the core's
+   synchronizer.
 4. Stay in Run-Test/Idle for at least 24.4 us, which is 1,223 ``tck`` cycles
    at 50 MHz. You may instead poll BIST_STATUS until done is 1.
 5. Shift ``1001`` (BIST_STATUS) into the instruction register, capture in
