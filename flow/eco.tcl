@@ -14,7 +14,7 @@ set rcx_rules [file join $platform_dir rcx_patterns.rules]
 # corners, sign-off once for each, and on R13 that moved one scan input's end
 # from +1.70 ps in the flow to -1.24 ps in sign-off.
 set eco_hold_margin 5
-# Least delay that one hold pad adds at FF: R13's ECO pad moved its end by 9.65 ps.
+# Least delay that one hold pad adds at FF: the SLVT pad's table starts at 9.86 ps.
 set hold_pad_delay 8
 
 # Save the routed layout as the result first, since extraction drops the
@@ -208,8 +208,13 @@ detailed_placement
 # Pad each hold end under the margin only where its setup slack has room for
 # the pads at the slow corner. Inputs whose port budget leaves a narrow window
 # lost setup to a blind pad. An end gets as many pads in a row as its
-# shortfall needs at the least delay of a pad.
-set pad_setup_room 50
+# shortfall needs at the least delay of a pad. The pad is the SLVT buffer,
+# which adds about 10 ps at FF for 16 to 21 ps at SS, where the RVT one costs
+# 24 to 32 ps at SS: the ends of eg_tready's window in the stage registers of
+# egress have 22 to 46 ps of setup and miss hold by up to 2 ps in the scan
+# modes. The room for a pad is its delay at SS and 4 ps more.
+set eco_pad_cell BUFx2_ASAP7_75t_SL
+set pad_setup_room 22
 set miss_slacks [dict create]
 foreach scene [get_scenes] {
   with_output_to_variable text {
@@ -248,7 +253,7 @@ foreach pin [lsort [dict keys $miss_slacks]] {
     continue
   }
   for {set pad 0} {$pad < $count} {incr pad} {
-    insert_buffer -load_pins $load -buffer_cell $hold_pad_cell -buffer_name hold_pad -net_name hold_pad
+    insert_buffer -load_pins $load -buffer_cell $eco_pad_cell -buffer_name hold_pad -net_name hold_pad
   }
   lappend padded_ends [format "  %-60s hold slack %.2f ps, %d pads" $pin $hold_slack $count]
   incr padded
