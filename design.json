@@ -93,7 +93,8 @@
       "+test=r6_bist_no_restart",
       "+test=r7_r9_occasion_cuts",
       "+test=r8_flows",
-      "+test=resets"
+      "+test=resets",
+      "+test=port_defects"
     ]
   },
   "spec": "doc/specification.rst",

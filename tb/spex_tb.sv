@@ -379,13 +379,15 @@ module spex_tb;
   end
 
   // Run the JTAG clock out of step with the core clock
+  real tck_half_ns = 10.0;
+
   initial begin
     #7.3;
     forever begin
       tck = 1'b1;
-      #10.0;
+      #(tck_half_ns);
       tck = 1'b0;
-      #10.0;
+      #(tck_half_ns);
     end
   end
 
@@ -1252,6 +1254,12 @@ module spex_tb;
   // Samples after which an antenna leaves its turns to the others
   int td_share [MAX_ANTENNAS] = '{default: 32'h7FFF_FFFF};
 
+  // Samples by which antenna a's slots start later in its own stream
+  int td_delay [MAX_ANTENNAS] = '{default: 0};
+
+  // Send zero samples, which give zero ring words and zero bins
+  bit td_zero = 1'b0;
+
   // Cycle on td_* of the last sample of antenna 0's first group in a slot
   int     td_group_ends = 0;
   longint td_group_end_cycle = 0;
@@ -1280,6 +1288,7 @@ module spex_tb;
   always @(posedge core_clk) begin
     int          antenna;
     int          index;
+    int          first;
     bit          start;
     int          slot_number;
     int unsigned noise;
@@ -1321,15 +1330,16 @@ module spex_tb;
         end
       end
       index = td_count[antenna];
-      start = index >= td_pre_samples && (index - td_pre_samples) % SLOT_SAMPLES == 0;
+      first = td_pre_samples + td_delay[antenna];
+      start = index >= first && (index - first) % SLOT_SAMPLES == 0;
       slot_number = td_first_slot - 1;
-      if (index >= td_pre_samples) begin
-        slot_number = td_first_slot + (index - td_pre_samples) / SLOT_SAMPLES;
+      if (index >= first) begin
+        slot_number = td_first_slot + (index - first) / SLOT_SAMPLES;
       end
       slot_number = (slot_number + 5120) % 5120;
       td_valid <= 1'b1;
       td_ant <= 3'(antenna);
-      td_data <= td_sample(antenna, index, td_tone_base);
+      td_data <= td_zero ? '0 : td_sample(antenna, index, td_tone_base);
       td_slot_start <= start;
       td_frame <= 8'(slot_number / 20);
       td_subframe <= 4'((slot_number % 20) / 2);
@@ -4350,6 +4360,592 @@ module spex_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Packets built by the bench
+  //--------------------------------------------------------------------------
+
+  typedef logic [7:0] bytes_t [$];
+
+  function automatic bytes_t section_header(int eaxc, int sequence_id, int filter_index, int slot_number, int symbol,
+                                            int section, int start_prb, int num_prb);
+    bytes_t      header;
+    int          payload;
+    logic [15:0] time_field;
+    logic [31:0] section_field;
+    payload = 14 + 28 * num_prb;
+    time_field = {4'((slot_number % 20) / 2), 6'(slot_number % 2), 6'(symbol)};
+    section_field = {12'(section), 2'b00, 10'(start_prb), 8'(num_prb)};
+    header.push_back(8'h10);
+    header.push_back(8'h00);
+    header.push_back(8'(payload >> 8));
+    header.push_back(8'(payload));
+    header.push_back(8'(eaxc >> 8));
+    header.push_back(8'(eaxc));
+    header.push_back(8'(sequence_id));
+    header.push_back(8'h80);
+    header.push_back(8'(8'h10 | filter_index));
+    header.push_back(8'(slot_number / 20));
+    header.push_back(time_field[15:8]);
+    header.push_back(time_field[7:0]);
+    for (int k = 3; k >= 0; k--) begin
+      header.push_back(section_field[8 * k +: 8]);
+    end
+    header.push_back(8'h91);
+    header.push_back(8'h00);
+    return header;
+  endfunction
+
+  // Compress one PRB given as I0, Q0 to I11, Q11
+  function automatic bytes_t compress_prb(int values [24]);
+    bytes_t       result;
+    logic [215:0] bits;
+    int           exponent;
+    bit           fits;
+    exponent = 10;
+    for (int e = 0; e <= 10; e++) begin
+      fits = 1'b1;
+      for (int k = 0; k < 24; k++) begin
+        if ((values[k] >>> e) < -256 || (values[k] >>> e) > 255) begin
+          fits = 1'b0;
+        end
+      end
+      if (fits) begin
+        exponent = e;
+        break;
+      end
+    end
+    bits = '0;
+    for (int k = 0; k < 24; k++) begin
+      bits[215 - 9 * k -: 9] = 9'(values[k] >>> exponent);
+    end
+    result.push_back(8'(exponent));
+    for (int j = 0; j < 27; j++) begin
+      result.push_back(bits[215 - 8 * j -: 8]);
+    end
+    return result;
+  endfunction
+
+  // Place a built packet beside the PUSCH packets and expect it on eg_*
+  function automatic void expect_built(int kind, int flow, bytes_t packet);
+    expect_t     entry;
+    logic [63:0] word;
+    int          beats;
+    beats = (packet.size() + 7) / 8;
+    for (int b = 0; b < beats; b++) begin
+      word = '0;
+      for (int j = 0; j < 8; j++) begin
+        if (8 * b + j < packet.size()) begin
+          word[8 * j +: 8] = packet[8 * b + j];
+        end
+      end
+      pusch_store[(pusch_store_next + b) % STORE_BEATS] = word;
+    end
+    entry.kind = kind;
+    entry.from_store = 1;
+    entry.offset = pusch_store_next;
+    entry.bytes = packet.size();
+    entry.flow = flow;
+    entry.tag = pusch_tag_next;
+    pusch_tag_next++;
+    pusch_store_next = (pusch_store_next + beats) % STORE_BEATS;
+    expect_list.push_back(entry);
+  endfunction
+
+  // A PRACH packet of zero bins, from an occasion of zero samples
+  function automatic void expect_zero_prach(int antenna, int sequence_id, int slot_number, int section);
+    bytes_t packet;
+    packet = section_header(int'(shadow_prach_flow[antenna][15:0]), sequence_id, 1, slot_number, 0, section, 0, 70);
+    repeat (70 * 28) begin
+      packet.push_back(8'h00);
+    end
+    expect_built(PRACH, int'(shadow_prach_flow[antenna][23:16]), packet);
+  endfunction
+
+  // An SRS packet of whole PRBs of one uplink FFT symbol, every RE kept
+  function automatic void expect_srs(int antenna, int slot_number, int symbol, int section, int start_prb,
+                                     int num_prb, int seed_value);
+    bytes_t      packet;
+    bytes_t      prb_bytes;
+    int          values [24];
+    logic [31:0] value;
+    packet = section_header(int'(shadow_srs_flow[antenna][15:0]), 0, 0, slot_number, symbol, section, start_prb,
+                            num_prb);
+    for (int prb = start_prb; prb < start_prb + num_prb; prb++) begin
+      for (int k = 0; k < 12; k++) begin
+        value = uf_value(seed_value, 12 * prb + k);
+        values[2 * k] = int'($signed(value[15:0]));
+        values[2 * k + 1] = int'($signed(value[31:16]));
+      end
+      prb_bytes = compress_prb(values);
+      foreach (prb_bytes[j]) begin
+        packet.push_back(prb_bytes[j]);
+      end
+    end
+    expect_built(SRS, int'(shadow_srs_flow[antenna][23:16]), packet);
+  endfunction
+
+  task automatic set_flows();
+    for (int a = 0; a < num_antennas; a++) begin
+      reg_write(REG_PRACH_FLOW + 12'(4 * a), {8'h00, 8'(8'h10 + a), 16'(16'h0A00 + a)});
+      reg_write(REG_SRS_FLOW + 12'(4 * a), {8'h00, 8'(8'h20 + a), 16'(16'h0B00 + a)});
+    end
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Descriptor expiry before the first slot
+  //--------------------------------------------------------------------------
+
+  // Take an SRS descriptor 400 cycles after the core opens and play its
+  // symbol at 800. No slot has arrived meanwhile, so it must not expire.
+  task automatic srs_after_release(longint release_edge, string when);
+    localparam int SLOT = 164 * 20 + 5 * 2 + 1;
+    localparam int SEED = 1645;
+    logic [31:0] value;
+    int          earlier;
+    earlier = received[SRS];
+    wait_until_cycle(release_edge + 398);
+    send_descriptor(descriptor(1'b1, SLOT, 0, 12'h164, 0, 0, 2, 12'hFFF));
+    $display("note %0d: SRS descriptor of frame 164, subframe 5, slot 1 taken %0d cycles after the %s", cycle,
+             cp_taken_cycle - release_edge, when);
+    wait_until_cycle(release_edge + 700);
+    reg_read(REG_DESC_EXPIRED, value);
+    checks++;
+    if (value != 0) begin
+      fail($sformatf("DESC_EXPIRED reads %0d before any slot has arrived on td_* or uf_* since the %s; no descriptor may expire until one has",
+                     value, when));
+    end
+
+    // Play the symbol
+    expect_srs(0, SLOT, 0, 12'h164, 0, 2, SEED);
+    wait_until_cycle(release_edge + 799);
+    setup_symbols.push_back(symbol_word(SLOT, 0, 0, SEED));
+    uf_allowed = setup_symbols.size();
+    waiting_for = "the SRS symbol of frame 164, subframe 5, slot 1";
+    wait (uf_done >= setup_symbols.size());
+    $display("note %0d: symbol 0 of frame 164, subframe 5, slot 1 started on uf_* %0d cycles after the %s", cycle,
+             uf_start_cycle[(uf_done - 1) % 64] - release_edge, when);
+    wait_packets_out(2000, SRS);
+    checks++;
+    if (received[SRS] == earlier) begin
+      fail($sformatf("no SRS packet for the descriptor taken before the first slot after the %s; it must wait for its symbol",
+                     when));
+    end
+    reg_expect(REG_DESC_EXPIRED, 0, {"DESC_EXPIRED after the SRS descriptor taken before the first slot after the ", when});
+  endtask
+
+  // Release a core reset of 16 cycles and return the first cycle out of it
+  task automatic core_reset_release(output longint release_edge);
+    pulse_core_reset(16);
+    release_edge = cycle + 1;
+  endtask
+
+  task automatic test_desc_expiry_reset();
+    localparam int PRACH_SLOT = 180 * 20 + 3 * 2 + 1;
+    localparam int PAST_SLOT = 5117;
+    longint release_edge;
+    longint start_cycle;
+    logic [31:0] value;
+    status_t status;
+    counters_t want;
+    watchdog_limit = cycle + 250000;
+    power_on_reset();
+    set_flows();
+
+    // An SRS descriptor after a core reset
+    core_reset_release(release_edge);
+    srs_after_release(release_edge, "core reset");
+
+    // A PRACH descriptor 300 cycles before its slot starts on td_*. Only
+    // antenna 0 sends the whole occasion, so only its frame is read.
+    core_reset_release(release_edge);
+    core_wait(100);
+    send_descriptor(descriptor(1'b0, PRACH_SLOT, 0, 12'h180, 0, 0, 0, 0));
+    expect_zero_prach(0, 0, PRACH_SLOT, 12'h180);
+    fe_tx_frames_expected = 1;
+    for (int k = 0; k < FRAME; k++) begin
+      vector_fe_tx[k] = '0;
+    end
+    td_zero = 1'b1;
+    td_first_slot = PRACH_SLOT;
+    td_pre_samples = 0;
+    td_restart();
+    for (int a = 1; a < num_antennas; a++) begin
+      td_share[a] = 2 * 64;
+    end
+    start_cycle = cp_taken_cycle + 300;
+    wait_until_cycle(start_cycle - 2);
+    core_edge();
+    td_run = 1'b1;
+    waiting_for = "the PRACH descriptor's frame on fe_tx";
+    wait (fe_tx_frames_started >= 1 || td_count[0] >= (198 + 1536 + 16) * 64);
+    $display("note %0d: slot of frame 180, subframe 3, slot 1 began on td_* at cycle %0d, %0d fe_tx frames", cycle,
+             start_cycle, fe_tx_frames_started);
+    td_run = 1'b0;
+    checks++;
+    if (fe_tx_frames_started == 0) begin
+      fail("no fe_tx frame for the PRACH descriptor taken 300 cycles before its slot, the first after a core reset");
+    end
+    wait_packets_out(6000, PRACH);
+    expect_equal("fe_tx frames of the PRACH occasion, antenna 0 alone having sent it", fe_tx_frames_started, 1);
+    reg_expect(REG_DESC_EXPIRED, 0, "DESC_EXPIRED after the PRACH descriptor taken before the first slot after a core reset");
+
+    // Slots of frame 164 on both ports, then BIST. A slot kept across BIST
+    // would expire the descriptor of an earlier slot of that frame.
+    td_first_slot = 164 * 20 + 8 * 2;
+    td_restart();
+    td_run = 1'b1;
+    setup_symbols.push_back(symbol_word(164 * 20 + 8 * 2, 3, 1, 7));
+    uf_allowed = setup_symbols.size();
+    waiting_for = "a symbol of frame 164, subframe 8 on uf_*";
+    wait (uf_done >= setup_symbols.size());
+    td_run = 1'b0;
+    run_bist("after slots of frame 164", status);
+    release_bist();
+    srs_after_release(cycle - 64, "release from BIST");
+
+    // Frame 0, subframe 0, slot 0 on td_* is a slot like any other
+    core_reset_release(release_edge);
+    core_wait(100);
+    send_descriptor(descriptor(1'b0, PAST_SLOT, 0, 12'h511, 0, 0, 0, 0));
+    core_wait(400);
+    reg_expect(REG_DESC_EXPIRED, 0, "DESC_EXPIRED after a core reset, with no slot since on td_* or uf_*");
+    td_first_slot = 0;
+    td_restart();
+    td_run = 1'b1;
+    core_wait(400);
+    td_run = 1'b0;
+    core_wait(400);
+    reg_read(REG_DESC_EXPIRED, value);
+    checks++;
+    if (value != 1) begin
+      fail($sformatf("DESC_EXPIRED reads %0d after frame 0, subframe 0, slot 0 arrived on td_*, three slots after a descriptor's own; expected 1",
+                     value));
+    end
+
+    // The same slot on uf_*
+    core_reset_release(release_edge);
+    core_wait(100);
+    send_descriptor(descriptor(1'b1, PAST_SLOT, 4, 12'h512, 0, 0, 1, 12'hFFF));
+    core_wait(400);
+    reg_expect(REG_DESC_EXPIRED, 0, "DESC_EXPIRED after another core reset, with no slot since on td_* or uf_*");
+    setup_symbols.push_back(symbol_word(0, 2, 1, 11));
+    uf_allowed = setup_symbols.size();
+    waiting_for = "a symbol of frame 0, subframe 0, slot 0 on uf_*";
+    wait (uf_done >= setup_symbols.size());
+    core_wait(400);
+    want = counters_zero(packets_counted);
+    want[1] = 1;
+    expect_counters(want);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Slot marks that meet the creation of an occasion
+  //--------------------------------------------------------------------------
+
+  localparam int RACE_OFFSET = 312;
+  localparam int RACE_SAMPLES = (RACE_OFFSET + 198 + 1536) * 64;
+
+  bit     race_watch = 1'b0;
+  int     race_frames = 0;
+  int     race_sample = 0;
+  int     race_creates = 0;
+  int     race_hits = 0;
+  longint race_mark_cycle = 0;
+
+  // Samples of its antenna that a frame of the run needs written
+  function automatic int race_needed(int frame);
+    return td_delay[frame % num_antennas] + (frame / num_antennas) * 2 * SLOT_SAMPLES + RACE_SAMPLES;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int antenna;
+    if (race_watch && core_rst_n) begin
+      if (fe_tx_valid && fe_tx_ready) begin
+        if (race_sample == 0) begin
+          antenna = race_frames % num_antennas;
+          checks++;
+          if (td_count[antenna] < race_needed(race_frames)) begin
+            fail($sformatf("fe_tx frame %0d, antenna %0d, starts with %0d of its antenna's samples sent on td_*; it may be read only once all %0d are written",
+                           race_frames, antenna, td_count[antenna], race_needed(race_frames)));
+          end
+        end
+        race_sample++;
+        if (fe_tx_last) begin
+          race_frames++;
+          race_sample = 0;
+        end
+      end
+
+      // Confirm the coincidence inside the block
+      if (dut.u_ring_reader.slot_mark_valid[0]) begin
+        race_mark_cycle = cycle;
+      end
+      if (dut.u_ring_reader.create) begin
+        race_creates++;
+        if (|(dut.u_ring_reader.slot_mark_valid >> 1)) begin
+          race_hits++;
+        end
+        $display("note %0d: occasion entry created %0d cycles after antenna 0's slot mark, with slot marks %b",
+                 cycle, cycle - race_mark_cycle, dut.u_ring_reader.slot_mark_valid);
+      end
+    end
+  end
+
+  task automatic test_ring_mark_race();
+    localparam int SLOT = 40;
+    localparam int SECTION = 12'h3A0;
+    longint written_cycle;
+    bit     written;
+    watchdog_limit = cycle + 300000;
+    power_on_reset();
+    set_flows();
+    reg_write(REG_PRACH_OFFSET, RACE_OFFSET);
+    send_descriptor(descriptor(1'b0, SLOT, 0, SECTION, 0, 0, 0, 0));
+    expect_zero_prach(0, 0, SLOT, SECTION);
+    expect_zero_prach(1, 0, SLOT, SECTION);
+    fe_tx_frames_expected = 2;
+    for (int k = 0; k < fe_tx_frames_expected * FRAME; k++) begin
+      vector_fe_tx[k] = '0;
+    end
+
+    // Antennas 0 and 1 take turns, and antenna 1's slot starts three samples
+    // later, so that its slot mark arrives in the cycle in which antenna 0's
+    // lookup creates the occasion. The other antennas stay silent, since a
+    // frame of theirs would cost another 130,944 samples each.
+    td_zero = 1'b1;
+    td_first_slot = SLOT;
+    td_pre_samples = 0;
+    td_restart();
+    for (int a = 2; a < num_antennas; a++) begin
+      td_share[a] = 0;
+    end
+    td_delay[1] = 3;
+    race_watch = 1'b1;
+    td_run = 1'b1;
+
+    // Both frames must follow once both antennas have written the occasion
+    waiting_for = "the occasion's samples on antennas 0 and 1";
+    do begin
+      @(posedge core_clk);
+      written = td_count[0] >= race_needed(0) && td_count[1] >= race_needed(1);
+    end while (!written);
+    td_run = 1'b0;
+    written_cycle = cycle;
+    $display("note %0d: occasion written on antennas 0 and 1, %0d fe_tx frames so far", cycle, race_frames);
+    while (race_frames < 2 && cycle < written_cycle + 2 * 1600 + 2000) begin
+      core_edge();
+    end
+    checks++;
+    if (race_frames < 2) begin
+      fail($sformatf("fe_tx sent %0d of the frames of antennas 0 and 1 in %0d cycles after both had written the occasion; each antenna's frame must follow once written, in antenna order",
+                     race_frames, cycle - written_cycle));
+    end
+    wait_packets_out(4000, PRACH);
+    core_wait(2000);
+    race_watch = 1'b0;
+    $display("note %0d: %0d occasion entries created, %0d with another antenna's slot mark in the same cycle", cycle,
+             race_creates, race_hits);
+    checks++;
+    if (race_hits == 0) begin
+      fail("the run never had another antenna's slot mark arrive in the cycle in which an occasion was created");
+    end
+    expect_equal("fe_tx frames with antennas 2 and up silent", race_frames, 2);
+    expect_counters(counters_zero(packets_counted));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // The packet after a last beat held by eg_tready
+  //--------------------------------------------------------------------------
+
+  task automatic test_egress_ready_gap();
+    localparam int FIRST_BYTES = 96;
+    localparam int SECOND_BYTES = 18;
+    int     arrivals [8] = '{10, 13, 19, 25, 31, 38, 44, 50};
+    int     starts;
+    int     idle;
+    int     arrival;
+    longint shown;
+    longint taken;
+    watchdog_limit = cycle + 60000;
+    power_on_reset();
+    map_pusch_entries(2);
+    reg_write(REG_PUSCH_WINDOW + 12'd8, 32'h7FFF_0000);
+    reg_write(REG_PUSCH_WINDOW + 12'd12, 32'h7FFF_0000);
+    core_wait(16);
+
+    foreach (arrivals[k]) begin
+      // Hold eg_tready low from the cycle in which the last beat shows
+      starts = eg_starts;
+      send_pusch(16'h0C00, 2, FIRST_BYTES);
+      waiting_for = "beat 10 of the first PUSCH packet on eg_*";
+      while (!(eg_starts > starts && eg_busy && rx_count >= FIRST_BYTES / 8 - 2)) begin
+        core_edge();
+      end
+      mac_ready_mode = 2'd2;
+      while (!(eg_tvalid && eg_tlast)) begin
+        core_edge();
+      end
+      shown = cycle;
+      checks++;
+      if (eg_tready) begin
+        fail("the bench did not hold eg_tready low as the last beat showed");
+      end
+
+      // Write the second packet's last beat while the first waits
+      while (cycle < shown + arrivals[k] - 4) begin
+        core_edge();
+      end
+      send_pusch(16'h0C01, 3, SECOND_BYTES);
+      wait_pusch_sent();
+      arrival = int'(pusch_last_cycle - shown);
+      checks++;
+      if (arrival < 10 || arrival > 50) begin
+        fail($sformatf("the second PUSCH packet's last beat was taken %0d cycles after the held last beat showed, not 10 to 50",
+                       arrival));
+      end
+
+      // Raise eg_tready 200 cycles on; the next packet must follow at once
+      while (cycle < shown + 198) begin
+        core_edge();
+      end
+      mac_ready_mode = 2'd0;
+      while (eg_end_cycle <= shown) begin
+        core_edge();
+      end
+      taken = eg_end_cycle;
+      idle = 0;
+      while (!eg_tvalid && idle < 100) begin
+        idle++;
+        core_edge();
+      end
+      $display("note %0d: second packet complete %0d cycles after the held last beat showed, eg_tvalid low for %0d cycles after it was taken",
+               cycle, arrival, idle);
+      checks++;
+      if (idle > 0) begin
+        fail($sformatf("eg_tvalid low for %0d cycles after a last beat held by eg_tready was taken at cycle %0d, with eg_tready high and a PUSCH packet complete since cycle %0d; egress must not idle between packets",
+                       idle, taken, pusch_last_cycle));
+      end
+      wait_packets_out(2000);
+    end
+    expect_equal("PUSCH packets out", received[PUSCH], 2 * $size(arrivals));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // BIST_CTRL written on the falling tck edge of Update-DR
+  //--------------------------------------------------------------------------
+
+  longint tap_fall_cycle = 0;
+  bit     tap_fell = 1'b0;
+
+  // Write BIST_CTRL from Run-Test/Idle and back, marking the falling tck
+  // edge in Update-DR
+  task automatic tap_write_start(logic start);
+    logic unused;
+    tap_instruction(IR_BIST_CTRL);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, 1'b0, unused);
+    tap_cycle(1'b0, start, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    tap_cycle(1'b1, 1'b0, unused);
+    @(negedge tck);
+    tap_fall_cycle = cycle;
+    tap_fell = 1'b1;
+    tms <= 1'b0;
+    tdi <= 1'b0;
+    @(posedge tck);
+  endtask
+
+  // Write start and count core cycles from that edge until the ports close or open
+  task automatic bist_edge(logic start, string when);
+    int     latency;
+    bit     seen;
+    real    tck_ns;
+    tck_ns = 2.0 * tck_half_ns;
+    tap_fell = 1'b0;
+    latency = -1;
+    fork
+      tap_write_start(start);
+      begin
+        wait (tap_fell);
+        seen = 1'b0;
+        while (!seen && cycle < tap_fall_cycle + 400) begin
+          core_edge();
+          seen = start ? !cp_ready : (cp_ready && pu_tready);
+        end
+        if (seen) begin
+          latency = int'(cycle - tap_fall_cycle);
+        end
+      end
+    join
+    $display("note %0d: %s at tck %0.0f ns: %s %0d core cycles after the falling tck edge in Update-DR", cycle, when,
+             tck_ns, start ? "cp_ready fell" : "cp_ready and pu_tready rose", latency);
+    checks++;
+    if (start && (latency < 0 || latency > 8)) begin
+      fail($sformatf("cp_ready fell %0d core cycles after the falling tck edge in the Update-DR that wrote BIST_CTRL start 1 (%s, tck %0.0f ns); that edge updates BIST_CTRL, and cp_ready must fall within 8",
+                     latency, when, tck_ns));
+    end else if (!start && (latency < 0 || latency > 8)) begin
+      fail($sformatf("cp_ready and pu_tready rose %0d core cycles after the falling tck edge in the Update-DR that wrote BIST_CTRL start 0 (%s, tck %0.0f ns); that edge updates BIST_CTRL, and the ports must open within 8",
+                     latency, when, tck_ns));
+    end
+  endtask
+
+  task automatic test_tap_update_edge();
+    real         periods [2] = '{20.0, 80.0};
+    logic [31:0] value;
+    longint      stop;
+    watchdog_limit = cycle + 150000;
+    power_on_reset();
+    foreach (periods[p]) begin
+      tck_half_ns = periods[p] / 2.0;
+      repeat (2) @(posedge tck);
+      trst_n = 1'b0;
+      #(periods[p]);
+      trst_n = 1'b1;
+      tap_idle(1);
+
+      // Start, wait for done and release
+      bist_edge(1'b1, "start");
+      stop = cycle + 30000;
+      do begin
+        core_wait(500);
+        reg_read(REG_STATUS, value);
+      end while (!value[2] && cycle < stop);
+      checks++;
+      if (!value[2]) begin
+        fail($sformatf("BIST not done 30,000 cycles after start at tck %0.0f ns", periods[p]));
+      end
+      bist_edge(1'b0, "release after done");
+
+      // Start again and stop early
+      core_wait(200);
+      bist_edge(1'b1, "second start");
+      core_wait(2000);
+      bist_edge(1'b0, "stop while running");
+      core_wait(100);
+    end
+    tck_half_ns = 10.0;
+  endtask
+
+  // Start the FFT engine's frame counts afresh for the next check
+  function automatic void restart_frame_counts();
+    fe_rx_frame = 0;
+    fe_rx_bin = 0;
+    fe_tx_frame = 0;
+    fe_tx_sample = 0;
+    fe_tx_frames_started = 0;
+  endfunction
+
+  // Run the four port defect checks in one run, since the bench may have twelve runs
+  task automatic test_port_defects();
+    test_tap_update_edge();
+    test_egress_ready_gap();
+    restart_frame_counts();
+    test_desc_expiry_reset();
+    restart_frame_counts();
+    test_ring_mark_race();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Run selection
   //--------------------------------------------------------------------------
 
@@ -4396,6 +4992,7 @@ module spex_tb;
       "egress_order": test_egress_order();
       "r8_flows": test_flows();
       "resets": test_resets();
+      "port_defects": test_port_defects();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
