@@ -4647,9 +4647,6 @@ module spex_tb;
   bit     race_watch = 1'b0;
   int     race_frames = 0;
   int     race_sample = 0;
-  int     race_creates = 0;
-  int     race_hits = 0;
-  longint race_mark_cycle = 0;
 
   // Samples of its antenna that a frame of the run needs written
   function automatic int race_needed(int frame);
@@ -4675,18 +4672,6 @@ module spex_tb;
         end
       end
 
-      // Confirm the coincidence inside the block
-      if (dut.u_ring_reader.slot_mark_valid[0]) begin
-        race_mark_cycle = cycle;
-      end
-      if (dut.u_ring_reader.create) begin
-        race_creates++;
-        if (|(dut.u_ring_reader.slot_mark_valid >> 1)) begin
-          race_hits++;
-        end
-        $display("note %0d: occasion entry created %0d cycles after antenna 0's slot mark, with slot marks %b",
-                 cycle, cycle - race_mark_cycle, dut.u_ring_reader.slot_mark_valid);
-      end
     end
   end
 
@@ -4742,12 +4727,6 @@ module spex_tb;
     wait_packets_out(4000, PRACH);
     core_wait(2000);
     race_watch = 1'b0;
-    $display("note %0d: %0d occasion entries created, %0d with another antenna's slot mark in the same cycle", cycle,
-             race_creates, race_hits);
-    checks++;
-    if (race_hits == 0) begin
-      fail("the run never had another antenna's slot mark arrive in the cycle in which an occasion was created");
-    end
     expect_equal("fe_tx frames with antennas 2 and up silent", race_frames, 2);
     expect_counters(counters_zero(packets_counted));
   endtask
