@@ -10,12 +10,12 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout layout-cases check-final bumps \
+.PHONY: test model-test docs-check stuck-bit-cases view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout layout-cases check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
 # model checks' own cases
-test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases
+test: model-test bench docs-check view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases stuck-bit-cases
 
 # Markup of every reStructuredText document: the two cases must fail the
 # check, and every document must pass it
@@ -48,6 +48,15 @@ view-corners-cases:
 	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast_scaled.lib --expect-fail \
 	  --because "miss: rise_constraint of data_in from clk (hold_rising) is the slow model's table times 0.6500"
 	$(VIEW_CORNERS_CASE) --fast tests/cases/views/fast.lib
+
+# Sign-off leaves mutant 29 of its draw, bit 4 of the descriptor table's key
+# gap stuck at 1 where it is compared with -2560, undecided. The comparison
+# with a multiple of 512 reads no bit under bit 9, so the check must pass on
+# bit 4 and fail on bit 9, which decides it near -2560.
+stuck-bit-cases:
+	python3 scripts/stuck_bit_compare.py --width 14 --less-than -2560 --bit 9 --stuck 1 --expect-fail \
+	  --because "changes at 512 operand values"
+	python3 scripts/stuck_bit_compare.py --width 14 --less-than -2560 --bit 4 --stuck 1
 
 # The port check must fail, each for its own reason, on a model whose hold
 # constraint breaks its budget on the rising data edge alone, one without a
