@@ -43,19 +43,19 @@ pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
 beside each model (``spex_slow_clock_arrival.txt`` and
-``spex_fast_clock_arrival.txt``). The release layout (R14) gives:
+``spex_fast_clock_arrival.txt``). Layout R15 gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
-``core_clk``   380.69 ps           236.69 ps
-``reg_clk``    400.68 ps           239.28 ps
-``tck``        149.80 ps           89.76 ps
+``core_clk``   373.16 ps           231.60 ps
+``reg_clk``    379.07 ps           227.35 ps
+``tck``        149.57 ps           92.14 ps
 =============  ==================  ==================
 
 These arrivals are taken with an ideal edge at the clock pin. With the 20 ps
-transition of the port check below, each is 6.9 ps later at SS and about
-6.4 ps later at FF.
+transition of the port check below, each is about 7.1 ps later at SS and
+about 6.2 ps later at FF.
 
 Resets
 ------
@@ -159,7 +159,7 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-The release layout (R14, with the floorplan of R12) has a die of 284.688 x 261.360 um, with its core of
+Layout R15 has a die of 284.688 x 261.360 um, with its core of
 280.368 x 257.040 um placed 2.16 um inside every edge. The ring row runs from
 x 34.56 to 137.40 um. The pins are placed as follows, with their centres
 measured from the die's lower left corner:
@@ -167,21 +167,21 @@ measured from the die's lower left corner:
 ======================================  ======  =====  ==========================
 Pins                                    Edge    Layer  Span (um)
 ======================================  ======  =====  ==========================
-``uf_*``                                west    M4     y 2.27 to 33.95
-``td_*``                                west    M4     y 28.67 to 87.71
-``eg_*``                                east    M4     y 113.63 to 160.67
+``uf_*``                                west    M4     y 2.94 to 36.25
+``td_*``                                west    M4     y 16.09 to 96.92
+``eg_*``                                east    M4     y 116.70 to 160.67
 ``fe_tx_*``                             north   M5     x 133.50 to 137.34
-``fe_rx_*``                             north   M5     x 233.72 to 255.13
+``fe_rx_*``                             north   M5     x 170.17 to 202.52
 ``csr_*``                               south   M5     x 34.62 to 137.34
-``scan_*``                              south   M5     x 42.11 to 130.81
-JTAG, clocks, resets, ``test_mode``     south   M5     x 123.52 to 135.61
-``cp_*``                                south   M5     x 150.78 to 169.02
-``pu_*``                                south   M5     x 170.65 to 241.50
+``scan_*``                              south   M5     x 42.11 to 130.43
+JTAG, clocks, resets, ``test_mode``     south   M5     x 123.52 to 131.48
+``cp_*``                                south   M5     x 139.45 to 169.40
+``pu_*``                                south   M5     x 164.99 to 241.88
 ======================================  ======  =====  ==========================
 
-The middle of the east edge is at y 130.68 um, so ``eg_*`` was allowed from
-y 100.68 to 160.68 um. The layout check of the release run found all 560
-pins on their planned edges.
+The middle of the east edge is at y 130.68 um, so ``eg_*`` may lie from
+y 100.68 to 160.68 um. The layout check of R15 found all 560 pins on their
+planned edges.
 
 Power
 -----
@@ -318,7 +318,7 @@ The check fails on any difference over 0.0015 ps, on a missing or incomplete
 timing report, on a report line that it cannot read, and on a written file
 that sources another file or calls the helper. ``constraints_check.txt`` gives
 the ends and worst slack of each group with the largest change, and the
-register that each clock's budgets count from. On layout R14 no end and no
+register that each clock's budgets count from. On layout R15 no end and no
 port changed, in any mode or corner. Slew, capacitance and fanout are not
 compared, since the constraints set no such limits. Sign-off times each
 corner in a session of its own, so it may count a budget from another
@@ -366,90 +366,68 @@ without an uncertainty or a budgeted output without a load, and on a model
 whose units are not ps and fF. It reports
 the worst margin of every port group at each corner.
 
-On the views of the release layout (R14) all 2,172 arcs agree, 1,086 at each
+On the views of layout R15 all 2,172 arcs agree, 1,086 at each
 corner. The worst margin of each check in every port group, over both
 corners, is:
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            179.1 (SS)       31.8 (FF)
-``uf_*``            222.9 (SS)       34.5 (FF)
-``fe_*``            47.6 (SS)        39.5 (FF)        225.7 (SS)       51.4 (FF)
-``cp_*``            172.5 (SS)       33.4 (FF)        210.7 (SS)       97.3 (FF)
-``pu_*``            65.6 (SS)        34.8 (FF)        225.6 (SS)       91.2 (FF)
-``eg_*``            40.9 (SS)        30.3 (FF)        137.5 (SS)       35.9 (FF)
-``csr_*``           355.1 (SS)       68.7 (FF)        562.9 (SS)       51.3 (FF)
-``tms``, ``tdi``    9,621.3 (SS)     32.9 (FF)
-``tdo``                                               4,742.8 (SS)     10,085.4 (FF)
-``scan_*``          190.5 (SS)       29.7 (FF)        189.7 (SS)       53.8 (FF)
+``td_*``            240.2 (SS)       32.2 (FF)
+``uf_*``            225.3 (SS)       31.5 (FF)
+``fe_*``            47.8 (SS)        34.4 (FF)        195.3 (SS)       53.0 (FF)
+``cp_*``            126.9 (SS)       37.2 (FF)        258.4 (SS)       70.6 (FF)
+``pu_*``            56.8 (SS)        34.6 (FF)        280.1 (SS)       62.7 (FF)
+``eg_*``            35.6 (SS)        28.1 (FF)        97.1 (SS)        48.5 (FF)
+``csr_*``           232.4 (SS)       74.9 (FF)        595.7 (SS)       62.8 (FF)
+``tms``, ``tdi``    9,532.2 (SS)     53.1 (FF)
+``tdo``                                               4,802.6 (SS)     10,061.8 (FF)
+``scan_*``          152.4 (SS)       30.7 (FF)        157.8 (SS)       50.3 (FF)
 ==================  ===============  ===============  ===============  ===============
 
-The margins are in ps. The tightest are ``scan_in[5]`` hold at FF
-(29.7 ps), ``eg_tready`` hold at FF (30.3 ps), ``scan_in[14]`` hold at FF
-(30.5 ps) and ``td_ant[2]`` hold at FF (31.8 ps). Up to release 1.6 the
-check took the smaller of the rising and falling hold constraints, which
-read input hold margins up to 25 ps too high (``tdi`` at SS), and it took
-each clock's tree paths over both edges, which moved the mean arrival
-by up to 0.26 ps. The release runs up to 1.6 ran that check. The figures
-here are those of the corrected check on release 1.6's views, under which
-all 2,172 arcs agree with the budgets too.
-Against R12, whose tree and placement R14 keeps, most margins moved by
-under 3 ps. The input setup margins of ``fe_*`` and ``pu_*`` fell, from
-79.3 to 47.8 ps (``fe_tx_ready``) and from 77.3 to 65.8 ps
-(``pu_tvalid``); R14's global route stage repairs with the port budgets
-counted from the register nearest the mean on its wires
-(``runs/clock_tree.rst``). Probe P11 (``runs/four_antennas.rst``) traced
-the fall at ``fe_tx_ready``: its worst path runs through four full adders
-and a gate of the ring reader's count, which setup repair left in LVT in
-R14 and had put in SLVT in R12, 41.5 ps slower. Probe P12 traced
-``pu_tvalid``'s fall to the buffer tree of its enable, which R14's repair
-left 22.7 ps slower to the PUSCH data muxes. ``eg_tready``'s hold margin,
-which the earlier check read as falling from 34.3 to 30.6 ps, rose from
-30.1 to 30.6 ps with both edges counted (probe P16). The file
-``port_timing.txt`` among the
-views gives the margin of every arc.
+The margins are in ps. The tightest are ``eg_tready`` hold at FF
+(28.1 ps), ``scan_in[2]`` hold at FF (30.7 ps), ``uf_subframe[1]`` hold at
+FF (31.5 ps) and ``td_subframe[3]`` hold at FF (32.2 ps). The file
+``port_timing.txt`` among the views gives the margin of every arc, and the
+run record *Port defects and untimed paths* describes what changed in R15.
 
 Corner check of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the views of the release layout (R14, as built in the release runs of
-1.5 and 1.6, which wrote the same views),
-``scripts/view_corners.py`` compared 1,448 delay and transition tables, and
-every point of each was faster in the fast model. The largest ratio of a
-delay was 0.66 (the clock-to-output of ``scan_out[0]``, 531 against 804 ps),
-and of a transition 0.86, at ports whose slew the wires set. The clock tree
-paths of ``core_clk`` take 0.62 of their slow delay at FF, as do the mean
-arrivals of the two sessions (236.7 against 380.7 ps).
+On the views of layout R15, ``scripts/view_corners.py`` compared 1,448
+delay and transition tables, and every point of each was faster in the fast
+model. The largest ratio of a delay was 0.655 (the clock-to-output of
+``scan_out[0]``, 458 against 699 ps), and of a transition 0.877, at ports
+whose slew the wires set. The clock tree paths of ``core_clk`` take up to
+0.62 of their slow delay at FF, as do the mean arrivals of the two sessions
+(231.6 against 373.2 ps).
 
-The check as extended after release 1.6 also compares the constraint
-tables. On the same views it passes 1,460 delay, transition, pulse width and
-period tables, the pulse widths at up to 0.73 of their slow values and the
-minimum periods at up to 0.58, and 1,462 setup and hold tables:
+The check also compares the constraint tables. On the same views it passes
+1,460 delay, transition, pulse width and period tables, the pulse widths at
+up to 0.69 of their slow values and the minimum periods at up to 0.60, and
+1,462 setup and hold tables:
 
 ==============  ======  ======  ===================  =============  ======================
 Tables          Count   Points  Smaller at FF        Changed sign   Equal to slow (0.01 ps)
 ==============  ======  ======  ===================  =============  ======================
-setup, rising   733     46,912  40,954               609            4
-setup, falling  1       64      64                   0              0
-hold, rising    728     46,592  46,574               8              0
+setup, rising   733     46,912  38,732               914            3
+setup, falling  1       64      64                   6              0
+hold, rising    728     46,592  46,530               45             0
 ==============  ======  ======  ===================  =============  ======================
 
-The four points equal to the slow model's lie in four different tables
-(``csr_awaddr[6]``, ``csr_wdata[16]``, ``pu_tdata[9]`` and
-``td_data[15]``), one point in each. Among hold constraints of 50 ps and
-more, the fast one is at most 0.90 of the slow one (``csr_awaddr[7]``). The
-18 hold points that grow in magnitude at FF lie near zero, at ``tms`` and
-``tdi``. No table of either kind may be the slow one times a single factor
-within 0.01 ps at every point. On release 1.7's views the table nearest to
-such a copy, the fall transition of ``scan_out[7]``, is 0.22 ps from it at
-its worst point. A table both scaled and shifted would still pass.
+The three points equal to the slow model's lie in three different setup
+tables (``cp_data[59]``, ``csr_awaddr[11]`` and ``pu_tdata[46]``), one
+point in each. The 62 hold points that grow in magnitude at FF are all at
+``tms`` and ``tdi``. No table of either kind may be the slow one times a
+single factor within 0.01 ps at every point. A table both scaled and
+shifted would still pass.
 
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block's worst hold slack at sign-off is +6.6 ps (release 1.6), and the
-ECO stage pads every hold end that the router's timer reads under 5 ps. Flat
+The block's worst hold slack at sign-off is +6.1 ps (layout R15), and the
+ECO stage pads every hold end that the router's timer reads under 5 ps
+where setup has room for the pad. Flat
 timing of a block inside a chip can read hold a few ps worse than the block
 alone, because the chip's own clock and parasitics differ from those that the
 block was closed with. If you time the block flat, compare its internal hold

@@ -52,21 +52,20 @@ changes, which keeps the skew off most shift paths. The chain keeps its
 flops and its lockup latch, so the lengths and inversions are those of the
 stitching.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of the release layout (R14), whose chain order
-file gives them; it is byte for byte that of R12.
+latches below are those of layout R15, whose chain order file gives them.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``
                     tree            tree            latches   after a load
 ===========  =====  ==============  ==============  ========  =============
-0 to 5       1,757  core            core            0         inverted
-6 to 10      1,757  core            register port   1         inverted
-11 and 12    1,756  core            register port   1         true
-13 to 15     1,756  core            core            0         true
+0 to 5       1,759  core            core            0         inverted
+6 to 10      1,759  core            register port   1         inverted
+11 and 12    1,758  core            register port   1         true
+13 to 15     1,758  core            core            0         true
 ===========  =====  ==============  ==============  ========  =============
 
-The chains hold 28,107 flops, which are all the scan flops of the netlist,
-26,852 on the core tree and 1,255 on the register-port tree.
+The chains hold 28,139 flops, which are all the scan flops of the netlist,
+26,884 on the core tree and 1,255 on the register-port tree.
 The last column gives what comes out of ``scan_out`` after as many shifts as
 the chain has flops, against what went into ``scan_in``.
 
@@ -78,13 +77,13 @@ so the flop behind it sees new data only after the falling edge of
 =====  ========  ==========================================  =====================================================
 Chain  Position  Flop ahead (core tree)                      Flop behind (register-port tree)
 =====  ========  ==========================================  =====================================================
-6      1,740     ``u_descriptor_table.tag[108][3]``          ``u_csr.read_addr[6]``
-7      1,728     ``u_descriptor_table.compare_data[32]``     ``u_csr.csr_rdata[17]``
-8      1,717     ``u_descriptor_table.tag[70][20]``          ``u_csr.wdata_q[22]``
-9      1,625     ``u_descriptor_table.compare_data[36]``     ``u_csr.g_word[37].g_table.g_lane[1].g_byte.byte_q[5]``
-10     1,268     ``u_srs_extractor.next_desc[7]``            ``u_csr.csr_rdata[21]``
-11     1,229     ``u_pusch_ingress.in_keep[1]``              ``u_csr.g_word[43].g_table.g_lane[3].g_byte.byte_q[5]``
-12     1,735     ``u_pusch_ingress.in_data[12]``             ``u_csr.g_word[19].g_table.g_lane[2].g_byte.byte_q[6]``
+6      1,729     ``u_descriptor_table.tag[37][2]``           ``u_csr.wdata_q[7]``
+7      1,724     ``u_srs_extractor.delay_valid[3]``          ``u_csr.csr_rdata[10]``
+8      1,758     ``u_descriptor_table.compare_data[28]``     ``u_csr.csr_rdata[14]``
+9      1,731     ``u_descriptor_table.mem_wdata[1]``         ``u_csr.write_addr[5]``
+10     1,346     ``u_framer.u_srs.work[35]``                 ``u_csr.g_word[1].g_table.g_lane[3].g_byte.byte_q[6]``
+11     1,221     ``u_pusch_ingress.in_keep[1]``              ``u_csr.csr_rdata[28]``
+12     1,547     ``u_pusch_ingress.in_data[12]``             ``u_csr.g_word[46].g_table.g_lane[3].g_byte.byte_q[5]``
 =====  ========  ==========================================  =====================================================
 
 The position is that of the flop behind the latch, counted from 0 at
@@ -161,8 +160,8 @@ holds the pins as in the table above, runs ``test_clk`` at 5 ns, and drives
 Each chain c gets its own pattern from a 32-bit xorshift generator (shifts
 13, 17 and 5), seeded with ``32'h9E37_79B9 ^ ((c + 1) * 32'h85EB_CA6B)``. Bit 0
 of the generator's state after each step is the next bit shifted in. The
-bench shifts the longest chain's length plus 272 times, 2,029 times in the
-release layout. It then checks that each chain returns its pattern after
+bench shifts the longest chain's length plus 272 times, 2,031 times in
+layout R15. It then checks that each chain returns its pattern after
 exactly its length with the polarity given above, that every flop holds the bit of its
 position, and that the flop behind each lockup latch sees its scan input
 change only while ``test_clk`` is low. A flush is a useful first pattern for
@@ -192,11 +191,11 @@ for each chain and one for each element:
 
 ::
 
-   chain 6 scan_in[6] scan_out[6] 1757 1 core reg inverted
+   chain 6 scan_in[6] scan_out[6] 1759 1 core reg inverted
    ...
-   6 1739 flop u_descriptor_table.tag[108][3]$_DFFE_PP_ core inverted true
-   6 1740 lockup scan_lockup_6_1740 core-reg - -
-   6 1740 flop u_csr.read_addr[6]$_DFFE_PP_ reg true inverted
+   6 1728 flop u_descriptor_table.tag[37][2]$_DFFE_PP_ core true inverted
+   6 1729 lockup scan_lockup_6_1729 core-reg - -
+   6 1729 flop u_csr.wdata_q[7]$_DFFE_PP_ reg inverted true
 
 ======================  ================================================================
 Field                   Content
@@ -391,9 +390,8 @@ Final-netlist runs
 ``make bist-netlist`` replays the SVF file below on the final netlist with
 cell models that have no delay. It also replays a second SVF, written in the
 same way for a descriptor table with bit 5 of its read data stuck at 1,
-against a netlist whose ``fakeram7_128x64`` model has that fault. The
-release run's netlist simulations gave these results on the netlist of the
-release layout (R14):
+against a netlist whose ``fakeram7_128x64`` model has that fault. On the
+final netlist of layout R15 the two runs gave:
 
 ===================  ==============  ==============  ==================  ======
 Run                  Expected        Read            Fail bit set        Result
@@ -403,15 +401,16 @@ descriptor table,    ``501_0021``    ``501_0021``    bit 5, descriptor   pass
 bit 5 stuck at 1                                     table
 ===================  ==============  ==============  ==================  ======
 
-In both runs the two status reads matched, IDCODE read ``15E0_1001`` and the
-count read 20,496.
+In both runs IDCODE read ``15E0_1001``, the two status reads matched and the
+count read 20,496. Each run replayed 25 statements and matched all 8 of its
+compares.
 
-From commit c801d11 on, ``make bist-netlist`` also runs ``make bist-each``:
+``make bist-netlist`` also runs ``make bist-each``:
 one run for each of the eleven macros, with bit 5 of that instance's read
 data stuck at 1 and an SVF that expects its fail bit alone. Each run passes
 only if BIST_STATUS reads exactly that, so each bit of the map below is seen
-in the final netlist, at its macro. On R14's final netlist all eleven runs
-passed, in 163 s together:
+in the final netlist, at its macro. On R15's final netlist all eleven runs
+passed, each matching its 8 compares:
 
 ====  ======================================================  ==============
 Bit   Macro instance stuck                                    BIST_STATUS
@@ -429,17 +428,14 @@ Bit   Macro instance stuck                                    BIST_STATUS
 11    ``u_queue_pusch.u_high.g_256x64.u_macro``               ``501_0801``
 ====  ======================================================  ==============
 
-A replay that expected the SRS queue's low half, with the PRACH queue's low
-half stuck, failed: it read ``501_0041`` against ``501_0101``. The release run of
-releases 1.7 and 1.8 ran the eleven runs again, each on its own build of
-R14, with the same results. The earlier layouts and the runs that were made to fail on
-purpose are recorded in *Gate-level simulations of the final netlist*.
+The earlier layouts and the runs that were made to fail on purpose are
+recorded in *Gate-level simulations of the final netlist*.
 
-Every whole sign-off from release 1.5 on also replays, on a copy of its
-build, the SVF rewritten to expect the descriptor table's fail bit against
-the good netlist, and the run must fail (NETLIST BIST FAIL, two of eight
-compares missed in release 1.5); likewise the scan flush of a netlist copy
-with chain 5 broken at position 700 (SCAN FLUSH FAIL).
+Every whole sign-off also replays, on a copy of its build, the SVF
+rewritten to expect the descriptor table's fail bit against the good
+netlist, and the run must fail (NETLIST BIST FAIL). Likewise the scan flush
+of a netlist copy with chain 5 broken at position 700 must fail (SCAN FLUSH
+FAIL).
 
 BIST sequence in SVF
 --------------------

@@ -52,3 +52,15 @@ Place                        What would reach it
 ``ring_reader.sv:244``       A real overrun, with ``fe_tx_ready`` held low for more than 512
                              ring writes.
 ===========================  ==================================================================
+
+Mended RTL
+----------
+
+The whole sign-off run of commit aa264a4 (``port_defects.rst``) measured
+99.67% of lines (1,822 of 1,828) and 98.78% of branches (808 of 818) with
+the twelve runs. The run ``port_defects`` covers the slot mark that arrives
+after its occasion is created (``ring_reader.sv``), which the table above
+lists. One branch is new among the uncovered ones: the choice of
+``uf_*``'s slot when it lies more than 2,560 slots behind ``td_*``'s
+(``descriptor_table.sv:403``), which needs the two ports half the slot
+cycle apart. The others are among those of the table, at their new lines.

@@ -25,6 +25,7 @@ M12    af4b9ae  default  24 of 30    16 of 20    1,454 s on three cores, four an
 M13    bd565cf  default  26 of 30    16 of 20    1,155 s on four cores, four antennas
 M14    fba4dc9  default  26 of 30    17 of 20    778 s in CI on a fresh clone, four antennas
 M15    d28be0c  default  26 of 30    17 of 20    1,734 s on four cores, beside layout runs
+M16    aa264a4  default  25 of 30    17 of 20    1,098 s in CI on a fresh clone, beside sign-off
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -517,3 +518,31 @@ survivors are again 2, 12, 17 and 18 over all modules and 93, 97 and 107 in
 control logic, with 26 of 30 and 17 of 20 caught. The release run of 1.8,
 whose RTL and bench are 1.7's, drew the same 50 and gave each its verdict of
 1.7. Only the bench run named as catching a mutant differs, for 21 of them.
+
+Mended RTL
+----------
+
+The RTL of commit c560051 (``port_defects.rst``) moved the draw by one
+mutant. M16, sign-off's front checks in CI on a fresh clone of commit
+aa264a4, caught 25 of 30 over all modules and 17 of 20 in control logic.
+Its survivors are release 1.5's and 1.6's, 2, 11, 16 and 17 over all
+modules and 93, 97 and 107 in control logic, and one new one:
+
+======  ==============================================  ======================================================
+Mutant  Change                                          Why no test catches it
+======  ==============================================  ======================================================
+29      ``descriptor_table.sv:403``: bit 4 of           The comparison is with -2560, a multiple of 512, so
+        ``key_gap`` stuck at 1 in                       its result depends on no operand bit under bit 9, and
+        ``key_gap < -14'sd2560``                        the mutant changes no output under any input.
+======  ==============================================  ======================================================
+
+``scripts/stuck_bit_compare.py`` evaluates the comparison at all 16,384
+values of the 14-bit operand, with and without the stuck bit, and finds the
+same result at every one. It fails on bit 9 stuck at 1, which changes the
+result at 512 values (from -3072 to -2561); ``make stuck-bit-cases`` runs
+both in ``make test``. Sign-off replaces a mutant that a proof shows to
+change no output, but left this one undecided on this design and counted
+it as a survivor, so the check fails its bar at 25 of 30. The row
+``spex:mutants:all`` in ``signoff/pending`` keeps it open as sign-off's
+fault. Without mutant 29 the draw catches 25 of 29.
+

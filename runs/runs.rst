@@ -133,6 +133,9 @@ R13   0ba087b    N8       final         +10.0   0       +1.7    0         0    1
 R14   05ede02    N8       final         +10.0   0       +5.7    0         0    19,801     52.6%
 T15   trial      N8       clock tree    +16.6   0       +10.2   --        --   --         --
 T15   trial      N8       global route  +6.7    0       +10.0   0         --   --         --
+R15   ce36a2c    N9       clock tree    +5.0    0       +10.0   --        --   --         --
+R15   ce36a2c    N9       global route  +2.6    0       +2.1    0         --   --         --
+R15   ce36a2c    N9       final         +5.8    0       +2.8    0         0    19,799       52.7%
 T15   trial      N8       final         +10.4   0       +5.4    0         0    19,835     52.7%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
@@ -170,3 +173,9 @@ The release runs of release 1.5 (commit 56a2081), 1.6 (commit 71632c6),
 their final DEF and netlist are byte for byte R14's, so they have no row of
 their own. Probe P15
 (``four_antennas.rst``) opened R14's final database and wrote nothing back.
+
+R15 is the layout of the mended RTL and constraints (``port_defects.rst``):
+netlist N9 from the RTL of commit c560051, the BIST mode timing the SRAM
+input select and the capture mode timing ``scan_en``, and the ECO padding
+with the SLVT buffer. Its first ECO, with the RVT pad, left hold at -1.9 ps
+in the scan modes at FF; the row above is the ECO of commit ce36a2c.

@@ -4,16 +4,16 @@ spex,bench_bist_cycles,20496
 spex,bench_occasion_cycles,1545
 spex,bench_power_end_ns,476642
 spex,bench_power_start_ns,475897
-spex,cell_area_um2,19519.7
+spex,cell_area_um2,19516.8
 spex,core_area_um2,72065.8
 spex,die_area_um2,74406.1
 spex,excepted_endpoints,632
-spex,exceptions,22
-spex,hold_slack_ns,0.006578
+spex,exceptions,20
+spex,hold_slack_ns,0.006147
 spex,max_delays_ns,10.8889
 spex,period_ns,0.888889
-spex,power_mw,115.426
-spex,setup_slack_ns,0.013427
-spex,synth_cells,109134
-spex,timed_endpoints,229775
-spex,wire_length_um,696527
+spex,power_mw,113.866
+spex,setup_slack_ns,0.009152
+spex,synth_cells,109657
+spex,timed_endpoints,258359
+spex,wire_length_um,708221
