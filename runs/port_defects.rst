@@ -184,6 +184,22 @@ Leaf net                       Sink slew, SS   Sinks   Wire (um)  Driver
 Each buffer's input slew is 24 to 30 ps, so the slew grows on the leaf net
 itself. No stage after the clock tree holds clock slew to an aim, and the
 flow does not time the TT corner, so the fault first showed in sign-off.
-The fix, sizing such leaf buffers up in the ECO stage, waits for a run of
-its own (row ``spex:clocks:slew/*``).
+Trial T16 ran R15's ECO stage again in a scratch folder, with one step
+added after the hold pads: each ``BUFx4`` leaf buffer whose sinks read over
+80 ps at SS becomes a ``BUFx8``, placed again where it overlaps. It sized up
+the six buffers above, routed 97 nets again, and read setup +5.85 ps and
+hold +2.82 ps in the flow, against +5.80 and +2.77 ps. On its extracted
+layout the worst clock sink slew at SS fell from 113.9 to 80.3 ps, on
+``clknet_leaf_255__063804_``, which a ``BUFx8`` drives already, and only two
+leaf nets stayed over 75 ps. At the ratio of sign-off's TT reading to the
+flow's SS reading on R15 (75.9 against 113.9 ps), 80.3 ps at SS is about
+54 ps at TT. The trial was not taken into the flow and no sign-off judged
+it; the step, a new layout run and a whole sign-off remain to be made (row
+``spex:clocks:slew/*``). The step stands outside the build and CI as
+``flow/trials/clock_leaf_sizing.patch``, against ``flow/eco.tcl`` of commit
+ce36a2c, run as the ECO stage with ``LAYOUT_DIR`` on a scratch folder that
+holds R15's ``5_route.odb``. The slews above were read with
+``flow/trials/clock_sink_slew.tcl`` (``PROBE_DB`` the database, ``LAYOUT_DIR``
+its folder), on R15's ``6_final.odb`` and on the trial's ``5_2_eco.odb``,
+with ``PROBE_AIM`` at 80 and 75 ps.
 

@@ -136,6 +136,7 @@ T15   trial      N8       global route  +6.7    0       +10.0   0         --   -
 R15   ce36a2c    N9       clock tree    +5.0    0       +10.0   --        --   --         --
 R15   ce36a2c    N9       global route  +2.6    0       +2.1    0         --   --         --
 R15   ce36a2c    N9       final         +5.8    0       +2.8    0         0    19,799       52.7%
+T16   trial      N9       ECO           +5.9    0       +2.8    0         --   --         --
 T15   trial      N8       final         +10.4   0       +5.4    0         0    19,835     52.7%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
@@ -178,4 +179,5 @@ R15 is the layout of the mended RTL and constraints (``port_defects.rst``):
 netlist N9 from the RTL of commit c560051, the BIST mode timing the SRAM
 input select and the capture mode timing ``scan_en``, and the ECO padding
 with the SLVT buffer. Its first ECO, with the RVT pad, left hold at -1.9 ps
-in the scan modes at FF; the row above is the ECO of commit ce36a2c.
+in the scan modes at FF; the row above is the ECO of commit ce36a2c. T16 ran that ECO again with the six leaf buffers that broke the clock
+slew limit at TT sized up, and was not taken (``port_defects.rst``).
