@@ -130,9 +130,10 @@ Sign-off of R15
 
 CI (``.ci/run``) on a fresh clone of commit 6d59603, with an empty home
 folder, passed in 1,139 s; its mutant check read OPEN under the row
-``spex:mutants:all``. A CI run of commit 0a76c12 was stopped when the
-design check of the whole run below failed on the first bench version's
-probes.
+``spex:mutants:all``. Before it, a CI run of commit 0a76c12 was stopped
+once sign-off's design check had failed on the first bench version's
+probes, and a CI run of commit aa264a4 failed in 1,145 s on the mutant
+check alone (M16 of ``mutants.rst``), before that row existed.
 
 The whole sign-off ran as ``make signoff SIGNOFF_ARGS="--record -j 8"`` in
 this checkout at commit aa264a4, after the project's own checks of the
