@@ -17,6 +17,20 @@ set eco_hold_margin 5
 # Least delay that one hold pad adds at FF: the SLVT pad's table starts at 9.86 ps.
 set hold_pad_delay 8
 
+# Each clock leaf net whose worst sink slew at SS is over this aim gets its
+# buffer one size larger. Sign-off holds clock pins to 60 ps at TT, which the
+# flow does not time; on R15 the pins over it read 75.9 ps at TT and 113.9 ps
+# at SS, a ratio of 0.67, so 75 ps at SS stands for about 50 ps at TT. The
+# tree builder left leaf buffers of BUFx4 with 14 to 17 sinks on 16 to 22 um
+# of wire, and no later stage holds clock slew to an aim.
+set clock_slew_aim 75.0
+set clock_buffer_steps {
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+
 # Save the routed layout as the result first, since extraction drops the
 # router's patches. It stands when nothing needs a repair.
 write_db [file join $layout_dir 5_2_eco.odb]
@@ -74,6 +88,51 @@ proc count_violations {} {
     }
   }
   return $counts
+}
+
+# Worst slew at SS of the clock pins of registers, clock gates and SRAMs,
+# by the net that drives them
+proc clock_sink_slews {} {
+  global block
+  set worst [dict create]
+  foreach inst [$block getInsts] {
+    foreach pin_name {CLK clk} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/$pin_name"]]
+      if {![llength $pin]} {
+        error "no timing pin for [$inst getName]/$pin_name"
+      }
+      set slew [get_property $pin slew_max]
+      set net_name [[$iterm getNet] getName]
+      if {![dict exists $worst $net_name] || $slew > [dict get $worst $net_name]} {
+        dict set worst $net_name $slew
+      }
+    }
+  }
+  if {![dict size $worst]} {
+    error "no clock pin found"
+  }
+  return $worst
+}
+
+proc clock_nets_over_aim {slews} {
+  global clock_slew_aim
+  return [dict filter $slews script {net_name slew} { expr {$slew > $clock_slew_aim} }]
+}
+
+proc worst_clock_slew {slews} {
+  set worst_net ""
+  set worst 0
+  dict for {net_name slew} $slews {
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_net $net_name
+    }
+  }
+  return [format "%.1f ps on %s" $worst $worst_net]
 }
 
 proc has_violations {counts {kinds {max min slew capacitance fanout}}} {
@@ -157,13 +216,16 @@ proc violation_rows {counts} {
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_modes_after_tree
 set before [count_violations]
+set clock_before [clock_sink_slews]
+set clock_over [clock_nets_over_aim $clock_before]
 set lines [list "ECO of 5_route" ""]
 set header [format "%-18s %9s %6s %9s %6s %6s %6s %6s" Scene "Setup" Ends "Hold" Ends Slew Cap Fanout]
 set table_head [list $header [string repeat - [string length $header]]]
 lappend lines "Violations on the extracted routed layout (worst slack in ps, failing setup ends, hold ends under $eco_hold_margin ps, pins over limit):" ""
 lappend lines {*}$table_head {*}[violation_rows $before] ""
+lappend lines "Worst clock sink slew at SS: [worst_clock_slew $clock_before]; leaf nets over $clock_slew_aim ps: [dict size $clock_over]" ""
 
-if {![has_violations $before]} {
+if {![has_violations $before] && ![dict size $clock_over]} {
   lappend lines "No scene has a violation, so the layout is unchanged: 5_2_eco.odb is 5_route.odb."
   set report [open [file join $report_dir eco.rpt] w]
   puts $report [join $lines \n]
@@ -176,6 +238,32 @@ if {![has_violations $before]} {
 remove_fillers
 set start [snapshot]
 global_route -start_incremental
+
+# Size up the driver of each clock leaf net over the aim, ahead of the
+# repairs, so that hold padding times the clock as it will be
+set upsized {}
+set not_upsized {}
+dict for {net_name slew} $clock_over {
+  set drivers [lmap iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    $iterm getInst
+  }]
+  if {[llength $drivers] != 1} {
+    error "clock net $net_name has [llength $drivers] drivers"
+  }
+  set driver [lindex $drivers 0]
+  set master [[$driver getMaster] getName]
+  if {![dict exists $clock_buffer_steps $master]} {
+    lappend not_upsized [format "  %-40s %s, sink slew %.1f ps" [$driver getName] $master $slew]
+    continue
+  }
+  set larger [dict get $clock_buffer_steps $master]
+  replace_cell $driver $larger
+  # The tree builder leaves its buffers FIRM: let legalization move this one
+  $driver setPlacementStatus PLACED
+  lappend upsized [format "  %-40s %s to %s, sink slew %.1f ps" [$driver getName] $master $larger $slew]
+}
+puts "Clock leaf buffers sized up: [llength $upsized], left: [llength $not_upsized]"
 
 # Repair only what fails, without moving cells or rebuilding logic
 if {[has_violations $before {slew capacitance fanout}]} {
@@ -313,7 +401,12 @@ write_def [file join $layout_dir 5_2_eco.def]
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 read_modes_after_tree
 set after [count_violations]
+set clock_after [clock_sink_slews]
+set clock_over_after [clock_nets_over_aim $clock_after]
 lappend lines "Violations after the ECO:" "" {*}$table_head {*}[violation_rows $after] ""
+lappend lines "Worst clock sink slew at SS: [worst_clock_slew $clock_after]; leaf nets over $clock_slew_aim ps: [dict size $clock_over_after]" ""
+lappend lines "Clock leaf buffers sized up: [llength $upsized]" {*}$upsized ""
+lappend lines "Clock leaf nets over the aim whose driver has no larger step: [llength $not_upsized]" {*}$not_upsized ""
 
 # List the changed cells
 lassign $start old_cells
@@ -352,6 +445,7 @@ puts [join [concat $table_head [violation_rows $before]] \n]
 puts "Violations after:"
 puts [join [concat $table_head [violation_rows $after]] \n]
 puts "Added [llength $added], resized [llength $resized], removed [llength $removed], moved [llength $moved], rerouted [llength $rerouted]"
-if {[has_violations $after]} {
+puts "Worst clock sink slew at SS: [worst_clock_slew $clock_after]"
+if {[has_violations $after] || [dict size $clock_over_after]} {
   puts "Violations remain after the ECO: see [file join $report_dir eco.rpt]"
 }
