@@ -10,7 +10,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/netlist_sim.mk
 
-.PHONY: test model-test docs-check stuck-bit-cases view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold sim bench floorplan pdn place stitch picture check-layout layout-cases check-final bumps \
+.PHONY: test model-test docs-check stuck-bit-cases view-corners-cases port-timing-cases cell-mix-cases bump-cases scan-cases bist-svf-cases bist-tap-cases probe-corners probe-gated probe-ports probe-constant-slew probe-port-ends probe-mode-repair probe-port-hold probe-mode-paths sim bench floorplan pdn place stitch picture check-layout layout-cases check-final bumps \
   equivalence-placed equivalence-final early signoff-front ci cts global-route route eco gds final routed-picture signoff views clock-report
 
 # Model self-checks, the testbench, the documents' markup and the timing
