@@ -210,3 +210,15 @@ probe-port-hold:
 	@mkdir -p $(LAYOUT_LOGS)
 	set -o pipefail; $(LAYOUT_ENV) PROBE_PORT=$(PROBE_PORT) $(LAYPNR) -exit flow/probe_port_hold.tcl 2>&1 \
 	  | tee $(LAYOUT_LOGS)/probe_port_hold_$(PROBE_PORT).log | grep -v '^\[\|^read '
+
+# The worst setup path at SS and hold path at FF from given registers or
+# ports in one mode, on the final layout (runs/port_defects.rst, probe P17)
+PROBE_MODE ?= bist
+PROBE_FROM_CELLS ?= *bist_q[0]*
+PROBE_FROM_PORTS ?=
+probe-mode-paths:
+	@test -f $(LAYOUT_DIR)/6_final.odb || { echo "no $(LAYOUT_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(LAYOUT_LOGS)
+	set -o pipefail; $(LAYOUT_ENV) PROBE_MODE='$(PROBE_MODE)' PROBE_FROM_CELLS='$(PROBE_FROM_CELLS)' \
+	  PROBE_FROM_PORTS='$(PROBE_FROM_PORTS)' $(LAYPNR) -exit flow/probe_mode_paths.tcl 2>&1 \
+	  | tee $(LAYOUT_LOGS)/probe_mode_paths_$(PROBE_MODE).log | grep -v '^\[\|^read '
