@@ -64,3 +64,5 @@ lists. One branch is new among the uncovered ones: the choice of
 ``uf_*``'s slot when it lies more than 2,560 slots behind ``td_*``'s
 (``descriptor_table.sv:403``), which needs the two ports half the slot
 cycle apart. The others are among those of the table, at their new lines.
+The whole sign-off runs of commits 8718e91 and 2cafd0c, on the same RTL
+and bench, measured the same figures.

@@ -26,6 +26,9 @@ M13    bd565cf  default  26 of 30    16 of 20    1,155 s on four cores, four ant
 M14    fba4dc9  default  26 of 30    17 of 20    778 s in CI on a fresh clone, four antennas
 M15    d28be0c  default  26 of 30    17 of 20    1,734 s on four cores, beside layout runs
 M16    aa264a4  default  25 of 30    17 of 20    1,098 s in CI on a fresh clone, beside sign-off
+M17    8718e91  default  25 of 30    17 of 20    1,253 s, patience = 10, in a scratch clone, beside sign-off
+M18    8718e91  default  25 of 30    17 of 20    in the whole sign-off run of 8718e91, 4,569 s into it
+M19    2cafd0c  default  25 of 30    17 of 20    in the whole sign-off run of 2cafd0c, 4,825 s into it
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -545,4 +548,21 @@ change no output, but left this one undecided on this design and counted
 it as a survivor, so the check fails its bar at 25 of 30. The row
 ``spex:mutants:all`` in ``signoff/pending`` keeps it open as sign-off's
 fault. Without mutant 29 the draw catches 25 of 29.
+
+M17 and M18 tried the row again with sign-off 1.6d, whose verdict on it had
+not changed since M16. M17 ran the mutant check alone in a scratch clone of
+commit 8718e91 whose configuration adds ``patience = 10``, which sign-off
+says multiplies every tool's time-out. It drew M16's 50 mutants and gave
+each M16's verdict: the command line of each mutant's proof, kept beside
+its log, still limits the prover to 20 s of CPU, so the setting does not
+reach the proof, and survivor 29 stayed undecided. The configuration in the
+tree keeps no ``patience``. M18 is the mutant check of the whole sign-off
+run of commit 8718e91, on the RTL and bench of aa264a4. Its draw took the
+TAP mutant ``tap.sv:166`` at number 11, as release 1.4's did, which moves
+three survivors one place on: 2, 12, 17 and 18 over all modules, the same
+changes as M16's 2, 11, 16 and 17, with 29 and the control survivors 93,
+97 and 107. It read OPEN under the row. M19, the mutant check of the whole
+run of commit 2cafd0c on the same RTL and bench, drew M16's 50 again and
+gave M16's survivors, 2, 11, 16, 17 and 29 over all modules and 93, 97 and
+107 in control logic, and read OPEN under the row.
 

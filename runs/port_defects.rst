@@ -4,7 +4,9 @@ Port defects and untimed paths
 Release 1.8 (layout R14) had four defects that show at the ports under
 legal input, and two paths that no mode's constraints timed. Commits
 c560051 (RTL), 57e3189 (constraints) and ce36a2c (ECO) mend them, and layout
-R15 is the one new layout that takes all of them.
+R15 is the one new layout that takes all of them. R15 broke sign-off's clock
+slew limit at TT; R16 is R15's routed layout through the ECO stage of commit
+8718e91, which sizes up the leaf buffers behind the slow clock pins.
 
 Defects
 -------
@@ -200,13 +202,109 @@ layout the worst clock sink slew at SS fell from 113.9 to 80.3 ps, on
 ``clknet_leaf_255__063804_``, which a ``BUFx8`` drives already, and only two
 leaf nets stayed over 75 ps. At the ratio of sign-off's TT reading to the
 flow's SS reading on R15 (75.9 against 113.9 ps), 80.3 ps at SS is about
-54 ps at TT. The trial was not taken into the flow and no sign-off judged
-it; the step, a new layout run and a whole sign-off remain to be made (row
-``spex:clocks:slew/*``). The step stands outside the build and CI as
-``flow/trials/clock_leaf_sizing.patch``, against ``flow/eco.tcl`` of commit
-ce36a2c, run as the ECO stage with ``LAYOUT_DIR`` on a scratch folder that
-holds R15's ``5_route.odb``. The slews above were read with
+54 ps at TT. The trial itself was not taken and no sign-off judged it;
+the ECO stage of commit 8718e91 takes its step in another form (R16
+below). The trial's step stands outside the build and CI as
+``flow/trials/clock_leaf_sizing.patch``, which applies to ``flow/eco.tcl``
+at commit 59d5398 (the stage of commit ce36a2c) and runs as the ECO stage
+with ``LAYOUT_DIR`` on a scratch folder that holds R15's ``5_route.odb``. The slews above were read with
 ``flow/trials/clock_sink_slew.tcl`` (``PROBE_DB`` the database, ``LAYOUT_DIR``
 its folder), on R15's ``6_final.odb`` and on the trial's ``5_2_eco.odb``,
 with ``PROBE_AIM`` at 80 and 75 ps.
+
+Layout R16
+----------
+
+R16 is R15's routed database (``5_route.odb``) through the ECO and final
+stages of commit 8718e91 (``make final``, 8 min 52 s; the earlier stages
+were not redone, since their inputs did not change). The ECO stage now
+reads the worst slew at SS of each clock leaf net's register, clock gate
+and SRAM clock pins on the extracted routed layout, and gives the driver
+of each leaf over 75 ps one buffer size more, ahead of its setup repair
+and hold pads, so that both time the clock as it will be. The aim of 75 ps
+at SS was set from R15's ratio of sign-off's TT reading to the flow's SS
+reading at the failing pins (0.67), as about 50 ps at TT. It sized up
+eight leaf buffers:
+
+=============================  ==============  =======================
+Leaf buffer                    Sink slew, SS   Change
+=============================  ==============  =======================
+``clkbuf_leaf_1378__063804_``  113.9 ps        BUFx4 to BUFx8
+``clkbuf_leaf_1336__063804_``  113.4 ps        BUFx4 to BUFx8
+``clkbuf_leaf_557__063804_``   112.5 ps        BUFx4 to BUFx8
+``clkbuf_leaf_637__063804_``   112.5 ps        BUFx4 to BUFx8
+``clkbuf_leaf_527__063804_``   112.3 ps        BUFx4 to BUFx8
+``clkbuf_leaf_288__063804_``   111.2 ps        BUFx4 to BUFx8
+``clkbuf_leaf_255__063804_``   80.3 ps         BUFx8 to BUFx12f
+``clkbuf_leaf_432__063804_``   78.7 ps         BUFx8 to BUFx12f
+=============================  ==============  =======================
+
+The stage then padded 42 hold ends with 43 SLVT buffers, as in R15, left
+one end (``u_egress_scheduler.flow[0]``, hold +2.73 ps at FF in the scan
+modes, 20.4 ps of setup) unpadded, and routed 101 nets again with no router
+violation. Its report (``build/layout/reports/eco.rpt``) gives the worst
+clock sink slew at SS as 66.8 ps after the ECO, on
+``clknet_leaf_1071__063804_``, and setup +5.70 ps and hold +2.73 ps in the
+flow's own timing, against +5.80 and +2.77 ps in R15. The final layout has
+1,952 hold buffers, 1,909 of the hold repair and 43 ECO pads (``make
+clock-report``), as R15. The flow's final report gives 37,921 um2 of
+cells and macros (19,798 um2 without the 18,123 um2 of macros), 52.6% of
+the core.
+
+Sign-off of R16
+---------------
+
+Two whole sign-off runs judged R16, each as ``make signoff
+SIGNOFF_ARGS="--record -j 8"`` in this checkout, after the project's own
+checks of the final layout, which all passed (views, layout and final
+checks, equivalence of the final netlist, the four-state reset check, the
+scan flush, BIST and the eleven stuck-bit BIST runs). The first, at commit
+8718e91, took 5,134 s for its checks and ended SIGNOFF FAIL on one item:
+
+.. code-block:: text
+
+   FAIL  clocks       38 of 39 items passed, 5134 s
+           fail pending/slew/*: nothing fails under the pending row spex:clocks:slew/*: remove the row
+   OPEN  mutants      1 of 2 items passed, 4569 s
+   SIGNOFF FAIL spex (not signed off): 27 passed; failed: clocks; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+Clock slew at TT passed in every mode, 57.4 ps at worst against 60 ps, on
+``u_front_end.u_nco_mixer.freq[28]`` of ``clknet_leaf_1071__063804_``, a
+``BUFx24`` with 50 sinks: the leaf whose slew the flow reads worst at SS
+after the ECO (66.8 ps), where the wire sets the slew, so that TT reads
+0.86 of SS there against 0.67 at R15's gate-bound leaves. The row
+``spex:clocks:slew/*`` was removed (commit 2cafd0c) and its thin margin
+listed as the project's row ``clock_slew_margin``. The second run, at
+commit 2cafd0c, took 5,722 s for its checks, renewed ``runs/signoff.csv``
+and ended SIGNOFF OPEN, with the same figures:
+
+.. code-block:: text
+
+   PASS  slack        84 of 84 items passed, 2386 s
+   PASS  drc          3 of 3 items passed, 4419 s
+   OPEN  mutants      1 of 2 items passed, 4825 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+   PASS  clocks       38 of 38 items passed, 5722 s
+   PASS  faults       3 of 3 items passed, 35 s
+   SIGNOFF OPEN spex (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record
+
+The twelve bench runs took 37.1 s in it (33.5 s in the first run, 43 s in
+R15's run beside CI). The mutant runs are M18 and M19 of ``mutants.rst``.
+
+Setup is +6.9 ps at SS (``eg_tready`` to ``stage_keep[0]`` of the egress
+scheduler, +9.2 ps in R15) and hold +6.2 ps at FF
+(``u_ring_reader.mark_seen[0]`` to ``entry_mark[3][1]``'s scan input), the
+static drop 1.44% on VDD and 1.62% on VSS, power 113.9 mW, and coverage
+99.67% of lines and 98.78% of branches, as in R15. The setup of
+``eg_tready``'s window fell by 2.3 ps from R15 in sign-off, where the flow
+read 0.1 ps less; the cause of the difference was not traced.
+
+Probe P17 (``flow/probe_mode_paths.tcl``, ``make probe-mode-paths``) timed
+the two paths that commit 57e3189 freed on R16's final database, with the
+flow's own extraction. The worst path from the eleven BIST select registers
+(``bist_q[0]``) in the BIST mode at SS has +84.5 ps, from ring 3's select to
+its macro's ``ce_in``, whose clock comes from one of the resized leaves
+(``clknet_leaf_527__063804_``); the worst from ``scan_en`` in the capture
+mode has +1,545.7 ps, into ring 3's write data registers. Sign-off's slack
+check passed both modes without naming these paths.
 

@@ -133,11 +133,12 @@ R13   0ba087b    N8       final         +10.0   0       +1.7    0         0    1
 R14   05ede02    N8       final         +10.0   0       +5.7    0         0    19,801     52.6%
 T15   trial      N8       clock tree    +16.6   0       +10.2   --        --   --         --
 T15   trial      N8       global route  +6.7    0       +10.0   0         --   --         --
+T15   trial      N8       final         +10.4   0       +5.4    0         0    19,835     52.7%
 R15   ce36a2c    N9       clock tree    +5.0    0       +10.0   --        --   --         --
 R15   ce36a2c    N9       global route  +2.6    0       +2.1    0         --   --         --
 R15   ce36a2c    N9       final         +5.8    0       +2.8    0         0    19,799       52.7%
 T16   trial      N9       ECO           +5.9    0       +2.8    0         --   --         --
-T15   trial      N8       final         +10.4   0       +5.4    0         0    19,835     52.7%
+R16   8718e91    N9       final         +5.7    0       +2.7    0         0    19,798     52.6%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -180,4 +181,10 @@ netlist N9 from the RTL of commit c560051, the BIST mode timing the SRAM
 input select and the capture mode timing ``scan_en``, and the ECO padding
 with the SLVT buffer. Its first ECO, with the RVT pad, left hold at -1.9 ps
 in the scan modes at FF; the row above is the ECO of commit ce36a2c. T16 ran that ECO again with the six leaf buffers that broke the clock
-slew limit at TT sized up, and was not taken (``port_defects.rst``).
+slew limit at TT sized up, and was not taken (``port_defects.rst``). R16 is
+R15's routed database through the ECO and final stages of commit 8718e91,
+whose ECO sizes up every clock leaf buffer with a sink over 75 ps at SS
+(eight of them) before it pads hold; its earlier stages are R15's. Its
+cell area is the flow's final area report less the macros (37,921 um2 less
+18,123), and its utilization that report's area over the core
+(``port_defects.rst``).
