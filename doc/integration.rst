@@ -43,12 +43,12 @@ pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
 beside each model (``spex_slow_clock_arrival.txt`` and
-``spex_fast_clock_arrival.txt``). Layout R15 gives:
+``spex_fast_clock_arrival.txt``). Layout R16 gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
-``core_clk``   373.16 ps           231.60 ps
+``core_clk``   373.08 ps           231.57 ps
 ``reg_clk``    379.07 ps           227.35 ps
 ``tck``        149.57 ps           92.14 ps
 =============  ==================  ==================
@@ -159,7 +159,7 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-Layout R15 has a die of 284.688 x 261.360 um, with its core of
+Layout R16 has a die of 284.688 x 261.360 um, with its core of
 280.368 x 257.040 um placed 2.16 um inside every edge. The ring row runs from
 x 34.56 to 137.40 um. The pins are placed as follows, with their centres
 measured from the die's lower left corner:
@@ -180,7 +180,7 @@ JTAG, clocks, resets, ``test_mode``     south   M5     x 123.52 to 131.48
 ======================================  ======  =====  ==========================
 
 The middle of the east edge is at y 130.68 um, so ``eg_*`` may lie from
-y 100.68 to 160.68 um. The layout check of R15 found all 560 pins on their
+y 100.68 to 160.68 um. The layout check of R16 found all 560 pins on their
 planned edges.
 
 Power
@@ -318,7 +318,7 @@ The check fails on any difference over 0.0015 ps, on a missing or incomplete
 timing report, on a report line that it cannot read, and on a written file
 that sources another file or calls the helper. ``constraints_check.txt`` gives
 the ends and worst slack of each group with the largest change, and the
-register that each clock's budgets count from. On layout R15 no end and no
+register that each clock's budgets count from. On layout R16 no end and no
 port changed, in any mode or corner. Slew, capacitance and fanout are not
 compared, since the constraints set no such limits. Sign-off times each
 corner in a session of its own, so it may count a budget from another
@@ -366,41 +366,42 @@ without an uncertainty or a budgeted output without a load, and on a model
 whose units are not ps and fF. It reports
 the worst margin of every port group at each corner.
 
-On the views of layout R15 all 2,172 arcs agree, 1,086 at each
+On the views of layout R16 all 2,172 arcs agree, 1,086 at each
 corner. The worst margin of each check in every port group, over both
 corners, is:
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            240.2 (SS)       32.2 (FF)
-``uf_*``            225.3 (SS)       31.5 (FF)
-``fe_*``            47.8 (SS)        34.4 (FF)        195.3 (SS)       53.0 (FF)
-``cp_*``            126.9 (SS)       37.2 (FF)        258.4 (SS)       70.6 (FF)
-``pu_*``            56.8 (SS)        34.6 (FF)        280.1 (SS)       62.7 (FF)
-``eg_*``            35.6 (SS)        28.1 (FF)        97.1 (SS)        48.5 (FF)
+``td_*``            240.3 (SS)       32.1 (FF)
+``uf_*``            225.3 (SS)       31.4 (FF)
+``fe_*``            47.8 (SS)        34.4 (FF)        195.2 (SS)       53.0 (FF)
+``cp_*``            126.9 (SS)       37.2 (FF)        258.3 (SS)       70.6 (FF)
+``pu_*``            56.9 (SS)        34.6 (FF)        280.1 (SS)       62.8 (FF)
+``eg_*``            35.7 (SS)        28.0 (FF)        97.0 (SS)        48.5 (FF)
 ``csr_*``           232.4 (SS)       74.9 (FF)        595.7 (SS)       62.8 (FF)
 ``tms``, ``tdi``    9,532.2 (SS)     53.1 (FF)
 ``tdo``                                               4,802.6 (SS)     10,061.8 (FF)
-``scan_*``          152.4 (SS)       30.7 (FF)        157.8 (SS)       50.3 (FF)
+``scan_*``          152.5 (SS)       30.7 (FF)        157.7 (SS)       50.3 (FF)
 ==================  ===============  ===============  ===============  ===============
 
 The margins are in ps. The tightest are ``eg_tready`` hold at FF
-(28.1 ps), ``scan_in[2]`` hold at FF (30.7 ps), ``uf_subframe[1]`` hold at
-FF (31.5 ps) and ``td_subframe[3]`` hold at FF (32.2 ps). The file
+(28.0 ps), ``scan_in[2]`` hold at FF (30.7 ps), ``uf_subframe[1]`` hold at
+FF (31.4 ps) and ``td_subframe[3]`` hold at FF (32.1 ps). The file
 ``port_timing.txt`` among the views gives the margin of every arc, and the
-run record *Port defects and untimed paths* describes what changed in R15.
+run record *Port defects and untimed paths* describes what changed in R15
+and R16.
 
 Corner check of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the views of layout R15, ``scripts/view_corners.py`` compared 1,448
+On the views of layout R16, ``scripts/view_corners.py`` compared 1,448
 delay and transition tables, and every point of each was faster in the fast
 model. The largest ratio of a delay was 0.655 (the clock-to-output of
 ``scan_out[0]``, 458 against 699 ps), and of a transition 0.877, at ports
 whose slew the wires set. The clock tree paths of ``core_clk`` take up to
-0.62 of their slow delay at FF, as do the mean arrivals of the two sessions
-(231.6 against 373.2 ps).
+0.643 of their slow delay at FF (the longest path, rising edge), and the mean
+arrivals of the two sessions 0.62 (231.6 against 373.1 ps).
 
 The check also compares the constraint tables. On the same views it passes
 1,460 delay, transition, pulse width and period tables, the pulse widths at
@@ -410,7 +411,7 @@ up to 0.69 of their slow values and the minimum periods at up to 0.60, and
 ==============  ======  ======  ===================  =============  ======================
 Tables          Count   Points  Smaller at FF        Changed sign   Equal to slow (0.01 ps)
 ==============  ======  ======  ===================  =============  ======================
-setup, rising   733     46,912  38,732               914            3
+setup, rising   733     46,912  38,661               914            3
 setup, falling  1       64      64                   6              0
 hold, rising    728     46,592  46,530               45             0
 ==============  ======  ======  ===================  =============  ======================
@@ -425,7 +426,7 @@ shifted would still pass.
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block's worst hold slack at sign-off is +6.1 ps (layout R15), and the
+The block's worst hold slack at sign-off is +6.2 ps (layout R16), and the
 ECO stage pads every hold end that the router's timer reads under 5 ps
 where setup has room for the pad. Flat
 timing of a block inside a chip can read hold a few ps worse than the block

@@ -52,7 +52,7 @@ changes, which keeps the skew off most shift paths. The chain keeps its
 flops and its lockup latch, so the lengths and inversions are those of the
 stitching.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of layout R15, whose chain order file gives them.
+latches below are those of layout R16, whose chain order file gives them.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``
@@ -161,7 +161,7 @@ Each chain c gets its own pattern from a 32-bit xorshift generator (shifts
 13, 17 and 5), seeded with ``32'h9E37_79B9 ^ ((c + 1) * 32'h85EB_CA6B)``. Bit 0
 of the generator's state after each step is the next bit shifted in. The
 bench shifts the longest chain's length plus 272 times, 2,031 times in
-layout R15. It then checks that each chain returns its pattern after
+layout R16. It then checks that each chain returns its pattern after
 exactly its length with the polarity given above, that every flop holds the bit of its
 position, and that the flop behind each lockup latch sees its scan input
 change only while ``test_clk`` is low. A flush is a useful first pattern for
@@ -391,7 +391,7 @@ Final-netlist runs
 cell models that have no delay. It also replays a second SVF, written in the
 same way for a descriptor table with bit 5 of its read data stuck at 1,
 against a netlist whose ``fakeram7_128x64`` model has that fault. On the
-final netlist of layout R15 the two runs gave:
+final netlist of layout R16 the two runs gave:
 
 ===================  ==============  ==============  ==================  ======
 Run                  Expected        Read            Fail bit set        Result
@@ -409,7 +409,7 @@ compares.
 one run for each of the eleven macros, with bit 5 of that instance's read
 data stuck at 1 and an SVF that expects its fail bit alone. Each run passes
 only if BIST_STATUS reads exactly that, so each bit of the map below is seen
-in the final netlist, at its macro. On R15's final netlist all eleven runs
+in the final netlist, at its macro. On R16's final netlist all eleven runs
 passed, each matching its 8 compares:
 
 ====  ======================================================  ==============
