@@ -278,10 +278,14 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
      - At four antennas the worst pin is still on an SRAM's edge, a leaf net
        that runs along the ring wall, and reads 52.7 ps (S5a). Smaller leaf
        clusters (C5) cost hold margin, so the tree is unchanged. Release
-       1.1 (R7) reads 47.1 ps, at a register of ``bin_selector``. This
-       margin still rests on the placement of each run.
-     - the clocks checks of S5a and S7b and of the release runs of 1.0 and
-       1.1
+       1.1 (R7) reads 47.1 ps, at a register of ``bin_selector``. R15 broke
+       the limit (75.9 ps behind six ``BUFx4`` leaf buffers). The ECO stage
+       now gives each clock leaf whose sinks read over 75 ps at SS a larger
+       buffer, and R16 reads 57.4 ps, on a leaf whose ``BUFx24`` is the
+       largest clock buffer and whose wire sets the slew, which that aim
+       does not bound. This margin still rests on the placement of each run.
+     - the clocks checks of S5a and S7b, of the release runs of 1.0 and
+       1.1, and of the whole runs of R15 and R16 (``runs/port_defects.rst``)
    * - L4
      - The trees take about 383 ps at SS on an 889 ps period, so the 5% OCV
        costs about 19 ps each way, and repair added 4,500 to 6,800 hold
@@ -321,7 +325,8 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
      - The flow had no ECO stage, which the deliverable lists.
      - medium
      - ``flow/eco.tcl`` repairs setup, hold, slew, capacitance and fanout on
-       the extracted routed layout, rerouting only the changed nets, and
+       the extracted routed layout, and sizes up each clock leaf buffer whose
+       sinks read over 75 ps at SS, rerouting only the changed nets, and
        reports what it changed. ``make`` runs it between detailed route and
        the final stage. It repairs hold by padding a miss, only where the
        setup slack has room for the pad.
