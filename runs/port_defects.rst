@@ -308,3 +308,9 @@ its macro's ``ce_in``, whose clock comes from one of the resized leaves
 mode has +1,545.7 ps, into ring 3's write data registers. Sign-off's slack
 check passed both modes without naming these paths.
 
+CI (``.ci/run``) on a fresh clone of commit 17c5a45, with an empty home
+folder, passed in 855 s. Its mutant check read OPEN under the row
+``spex:mutants:all``, with the draw of M18 (survivors 2, 12, 17, 18 and 29),
+and its bench check noted 44 s for the twelve runs, over sign-off's guide of
+40 s (row ``project:bench_time``).
+
