@@ -187,13 +187,15 @@ module egress_scheduler (
 
   // Feed the output stage from the queue that is sending. The stage register also loads while
   // it is empty and eg_tready is low, so that the next packet can start behind a stalled last beat.
+  // The next packet is chosen when the last beat is popped and in every cycle in which nothing is
+  // being sent, so that it follows the last beat directly wherever that beat waits in the stage.
   assign take = sending & filled;
   assign advance = eg_tready | ~eg_tvalid;
   assign stage_load = advance | ~stage_valid;
   assign pop = take & {3{stage_load}};
   assign ending = |(take & front_last);
   assign idle = ~|sending;
-  assign boundary = stage_load & (idle | ending);
+  assign boundary = idle | (stage_load & ending);
   assign may_start = ~quiesce_q & ~|head_start;
 
   always_comb begin
@@ -205,7 +207,7 @@ module egress_scheduler (
     end
   end
 
-  // Switch to the chosen queue when the last beat moves on
+  // Switch to the chosen queue at a boundary
   always_ff @(posedge clk) begin
     if (rst) begin
       sending <= '0;
