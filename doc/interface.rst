@@ -415,7 +415,8 @@ SRS before PUSCH. A candidate whose window has closed without being started is
 discarded and counted (EG_DISCARD_PRACH, _SRS, _PUSCH). It is discarded once
 no packet of its queue is being sent or chosen. The window bounds the cycle in
 which the packet is chosen: when the last beat of the packet before it is
-loaded into the output stage, or while egress is idle. Its first beat then
+loaded into the output stage, or in any later cycle while no packet is being
+sent, whether or not that last beat has left the block. Its first beat then
 passes the two output registers, later while ``eg_tready`` is low, and the
 packet is sent even if its window closes meanwhile. ``eg_tvalid`` never stays low while an eligible packet waits
 and ``eg_tready`` is high, other than in the first 12 cycles after its last

@@ -367,7 +367,9 @@ The scheduling rules are:
   counted. Eligibility and discard are judged from the same registered time.
 - Egress never idles between packets. When the last beat of a packet is
   loaded into the output stage, the next chosen packet's first beat follows in
-  the next cycle.
+  the next cycle. A packet that becomes eligible later, while that last beat
+  still waits in either output register for ``eg_tready``, is chosen during
+  the wait and follows the last beat directly.
 
 Of each cycle, 888.889 - 580 - 25 = 284 ps is left inside the block on
 ``eg_*`` before OCV. The port flops sit in one cluster on the east edge, and
