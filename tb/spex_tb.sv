@@ -4732,18 +4732,127 @@ module spex_tb;
   endtask
 
   //--------------------------------------------------------------------------
-  // The packet after a last beat held by eg_tready
+  // The packet after a beat held by eg_tready
   //--------------------------------------------------------------------------
 
-  task automatic test_egress_ready_gap();
-    localparam int FIRST_BYTES = 96;
-    localparam int SECOND_BYTES = 18;
-    int     arrivals [8] = '{10, 13, 19, 25, 31, 38, 44, 50};
+  localparam int GAP_FIRST_BYTES = 96;
+  localparam int GAP_FIRST_BEATS = GAP_FIRST_BYTES / 8;
+  localparam int GAP_SECOND_BYTES = 18;
+  localparam int GAP_HOLD = 199;
+
+  // A beat of a packet written on pu_*, as egress must send it
+  function automatic logic [63:0] stored_beat(int offset, int beat);
+    expect_t entry;
+    entry.from_store = 1;
+    entry.offset = offset;
+    return expected_beat(entry, beat);
+  endfunction
+
+  // Hold one beat of a 12-beat PUSCH packet with eg_tready low, and write an 18-byte packet
+  // behind it whose last beat is taken delay cycles after the first packet's
+  task automatic ready_gap_case(int held, int delay, output int arrival);
     int     starts;
+    int     first_offset;
+    int     second_offset;
     int     idle;
-    int     arrival;
+    longint first_written;
     longint shown;
+    longint rise;
     longint taken;
+    bit     last;
+    string  name;
+    last = (held == GAP_FIRST_BEATS - 1);
+    name = last ? "last beat" : $sformatf("beat %0d", held);
+
+    // Write the first packet on one core clock parity, since the queue writes on every other cycle
+    starts = eg_starts;
+    first_offset = pusch_store_next;
+    align_phase(0);
+    send_pusch(16'h0C00, 2, GAP_FIRST_BYTES);
+    wait_pusch_sent();
+    first_written = pusch_last_cycle;
+    second_offset = pusch_store_next;
+
+    fork
+      // Write the second packet
+      begin
+        while (cycle < first_written + delay - 4) begin
+          core_edge();
+        end
+        send_pusch(16'h0C01, 3, GAP_SECOND_BYTES);
+        wait_pusch_sent();
+      end
+
+      // Hold eg_tready low from the held beat
+      begin
+        waiting_for = $sformatf("beat %0d of the first PUSCH packet on eg_*", held);
+        while (!(eg_starts > starts && eg_busy && rx_count >= held - 1)) begin
+          core_edge();
+        end
+        mac_ready_mode = 2'd2;
+        core_edge();
+        shown = cycle;
+        checks++;
+        if (eg_tready || !eg_tvalid || eg_tlast != last || eg_starts != starts + 1 || rx_count != held
+            || eg_tdata !== stored_beat(first_offset, held)) begin
+          fail($sformatf("the bench did not hold the %s of the first PUSCH packet: at cycle %0d eg_tready %b, eg_tvalid %b, eg_tlast %b, %0d packets begun and %0d beats taken",
+                         name, shown, eg_tready, eg_tvalid, eg_tlast, eg_starts - starts, rx_count));
+        end
+      end
+    join
+    arrival = int'(pusch_last_cycle - shown);
+    checks++;
+    if (arrival > GAP_HOLD - PUSCH_SETTLE) begin
+      fail($sformatf("the second PUSCH packet's last beat was taken %0d cycles after the held %s showed, too late to be complete when eg_tready rises",
+                     arrival, name));
+    end
+
+    // Raise eg_tready and keep it high
+    while (cycle < shown + GAP_HOLD - 1) begin
+      core_edge();
+    end
+    mac_ready_mode = 2'd0;
+    core_edge();
+    rise = cycle;
+
+    // Take the held beat and the rest of the first packet on consecutive cycles
+    for (int beat = held; beat < GAP_FIRST_BEATS; beat++) begin
+      checks++;
+      if (!eg_tvalid || !eg_tready || eg_tlast != (beat == GAP_FIRST_BEATS - 1)
+          || eg_tdata !== stored_beat(first_offset, beat)) begin
+        fail($sformatf("beat %0d of the first PUSCH packet not taken at cycle %0d, %0d cycles after eg_tready rose under its held %s (eg_tvalid %b, eg_tready %b, eg_tlast %b); the beats from the held one to the last must follow on consecutive cycles",
+                       beat, cycle, cycle - rise, name, eg_tvalid, eg_tready, eg_tlast));
+      end
+      taken = cycle;
+      core_edge();
+    end
+
+    // Expect the second packet's first beat in the next cycle
+    idle = 0;
+    while (!eg_tvalid && idle < 100) begin
+      idle++;
+      core_edge();
+    end
+    $display("note %0d: %s held from cycle %0d to %0d, second packet written %0d cycles after the first and %0d after the held beat showed, eg_tvalid low for %0d cycles after the last beat was taken",
+             cycle, name, shown, rise, delay, arrival, idle);
+    checks++;
+    if (idle > 0) begin
+      fail($sformatf("eg_tvalid low for %0d cycles after the first PUSCH packet's last beat was taken at cycle %0d, with its %s held by eg_tready from cycle %0d until eg_tready rose for good at cycle %0d, and the second packet's last beat written %0d cycles after the held beat showed; egress must not idle between packets, so the second packet's first beat must show at cycle %0d",
+                     idle, taken, name, shown, rise, arrival, taken + 1));
+    end
+    checks++;
+    if (eg_tvalid && eg_tdata !== stored_beat(second_offset, 0)) begin
+      fail($sformatf("the beat at cycle %0d, after the first PUSCH packet's last, is not the second packet's first", cycle));
+    end
+    wait_packets_out(2000);
+  endtask
+
+  task automatic test_egress_ready_gap();
+    int held_beats [2] = '{GAP_FIRST_BEATS - 1, GAP_FIRST_BEATS - 2};
+    int delays [12] = '{6, 10, 12, 14, 15, 17, 19, 24, 34, 44, 74, 174};
+    int arrival;
+    int earliest;
+    int latest;
     watchdog_limit = cycle + 60000;
     power_on_reset();
     map_pusch_entries(2);
@@ -4751,61 +4860,23 @@ module spex_tb;
     reg_write(REG_PUSCH_WINDOW + 12'd12, 32'h7FFF_0000);
     core_wait(16);
 
-    foreach (arrivals[k]) begin
-      // Hold eg_tready low from the cycle in which the last beat shows
-      starts = eg_starts;
-      send_pusch(16'h0C00, 2, FIRST_BYTES);
-      waiting_for = "beat 10 of the first PUSCH packet on eg_*";
-      while (!(eg_starts > starts && eg_busy && rx_count >= FIRST_BYTES / 8 - 2)) begin
-        core_edge();
+    // Sweep the second packet under the last beat, then under the beat before it. Delays up to
+    // 19 cycles write it before the held beat shows.
+    foreach (held_beats[h]) begin
+      earliest = GAP_HOLD;
+      latest = -GAP_HOLD;
+      foreach (delays[k]) begin
+        ready_gap_case(held_beats[h], delays[k], arrival);
+        earliest = (arrival < earliest) ? arrival : earliest;
+        latest = (arrival > latest) ? arrival : latest;
       end
-      mac_ready_mode = 2'd2;
-      while (!(eg_tvalid && eg_tlast)) begin
-        core_edge();
-      end
-      shown = cycle;
       checks++;
-      if (eg_tready) begin
-        fail("the bench did not hold eg_tready low as the last beat showed");
+      if (earliest >= 0 || latest < 100) begin
+        fail($sformatf("the second packets were written from %0d to %0d cycles after beat %0d showed; the sweep must reach from before that beat to 100 cycles after it",
+                       earliest, latest, held_beats[h]));
       end
-
-      // Write the second packet's last beat while the first waits
-      while (cycle < shown + arrivals[k] - 4) begin
-        core_edge();
-      end
-      send_pusch(16'h0C01, 3, SECOND_BYTES);
-      wait_pusch_sent();
-      arrival = int'(pusch_last_cycle - shown);
-      checks++;
-      if (arrival < 10 || arrival > 50) begin
-        fail($sformatf("the second PUSCH packet's last beat was taken %0d cycles after the held last beat showed, not 10 to 50",
-                       arrival));
-      end
-
-      // Raise eg_tready 200 cycles on; the next packet must follow at once
-      while (cycle < shown + 198) begin
-        core_edge();
-      end
-      mac_ready_mode = 2'd0;
-      while (eg_end_cycle <= shown) begin
-        core_edge();
-      end
-      taken = eg_end_cycle;
-      idle = 0;
-      while (!eg_tvalid && idle < 100) begin
-        idle++;
-        core_edge();
-      end
-      $display("note %0d: second packet complete %0d cycles after the held last beat showed, eg_tvalid low for %0d cycles after it was taken",
-               cycle, arrival, idle);
-      checks++;
-      if (idle > 0) begin
-        fail($sformatf("eg_tvalid low for %0d cycles after a last beat held by eg_tready was taken at cycle %0d, with eg_tready high and a PUSCH packet complete since cycle %0d; egress must not idle between packets",
-                       idle, taken, pusch_last_cycle));
-      end
-      wait_packets_out(2000);
     end
-    expect_equal("PUSCH packets out", received[PUSCH], 2 * $size(arrivals));
+    expect_equal("PUSCH packets out", received[PUSCH], 2 * $size(held_beats) * $size(delays));
   endtask
 
   //--------------------------------------------------------------------------
