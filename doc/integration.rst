@@ -43,14 +43,14 @@ pins so that the chip's own port flops see their edge that much later. The
 timing models give the tree's spread as the clock pins' ``min_clock_tree_path``
 and ``max_clock_tree_path``, and ``make views`` writes the mean of each clock
 beside each model (``spex_slow_clock_arrival.txt`` and
-``spex_fast_clock_arrival.txt``). Layout R16 gives:
+``spex_fast_clock_arrival.txt``). Layout R17 gives:
 
 =============  ==================  ==================
 Clock          Mean arrival, SS    Mean arrival, FF
 =============  ==================  ==================
-``core_clk``   373.08 ps           231.57 ps
-``reg_clk``    379.07 ps           227.35 ps
-``tck``        149.57 ps           92.14 ps
+``core_clk``   362.59 ps           225.46 ps
+``reg_clk``    367.14 ps           222.93 ps
+``tck``        191.36 ps           111.73 ps
 =============  ==================  ==================
 
 These arrivals are taken with an ideal edge at the clock pin. With the 20 ps
@@ -159,28 +159,28 @@ Pins                                    Edge    Place along the edge
 The east edge faces the MAC. Each chain's ``scan_in`` and ``scan_out`` sit
 side by side, in chain order. The abstract gives every pin's exact place.
 
-Layout R16 has a die of 284.688 x 261.360 um, with its core of
-280.368 x 257.040 um placed 2.16 um inside every edge. The ring row runs from
+Layout R17 has a die of 285.120 x 263.520 um, with its core of
+280.800 x 259.200 um placed 2.16 um inside every edge. The ring row runs from
 x 34.56 to 137.40 um. The pins are placed as follows, with their centres
 measured from the die's lower left corner:
 
 ======================================  ======  =====  ==========================
 Pins                                    Edge    Layer  Span (um)
 ======================================  ======  =====  ==========================
-``uf_*``                                west    M4     y 2.94 to 36.25
-``td_*``                                west    M4     y 16.09 to 96.92
-``eg_*``                                east    M4     y 116.70 to 160.67
-``fe_tx_*``                             north   M5     x 133.50 to 137.34
-``fe_rx_*``                             north   M5     x 170.17 to 202.52
-``csr_*``                               south   M5     x 34.62 to 137.34
-``scan_*``                              south   M5     x 42.11 to 130.43
-JTAG, clocks, resets, ``test_mode``     south   M5     x 123.52 to 131.48
-``cp_*``                                south   M5     x 139.45 to 169.40
-``pu_*``                                south   M5     x 164.99 to 241.88
+``uf_*``                                west    M4     y 13.60 to 125.92
+``td_*``                                west    M4     y 17.24 to 60.54
+``eg_*``                                east    M4     y 126.68 to 161.72
+``fe_tx_*``                             north   M5     x 79.45 to 120.54
+``fe_rx_*``                             north   M5     x 161.24 to 169.69
+``csr_*``                               south   M5     x 34.62 to 137.24
+``scan_*``                              south   M5     x 42.11 to 88.28
+JTAG, clocks, resets, ``test_mode``     south   M5     x 115.84 to 137.34
+``cp_*``                                south   M5     x 139.45 to 172.19
+``pu_*``                                south   M5     x 220.38 to 245.63
 ======================================  ======  =====  ==========================
 
-The middle of the east edge is at y 130.68 um, so ``eg_*`` may lie from
-y 100.68 to 160.68 um. The layout check of R16 found all 560 pins on their
+The middle of the east edge is at y 131.76 um, so ``eg_*`` may lie from
+y 101.76 to 161.76 um. The layout check of R17 found all 560 pins on their
 planned edges.
 
 Power
@@ -318,7 +318,7 @@ The check fails on any difference over 0.0015 ps, on a missing or incomplete
 timing report, on a report line that it cannot read, and on a written file
 that sources another file or calls the helper. ``constraints_check.txt`` gives
 the ends and worst slack of each group with the largest change, and the
-register that each clock's budgets count from. On layout R16 no end and no
+register that each clock's budgets count from. On layout R17 no end and no
 port changed, in any mode or corner. Slew, capacitance and fanout are not
 compared, since the constraints set no such limits. Sign-off times each
 corner in a session of its own, so it may count a budget from another
@@ -366,62 +366,64 @@ without an uncertainty or a budgeted output without a load, and on a model
 whose units are not ps and fF. It reports
 the worst margin of every port group at each corner.
 
-On the views of layout R16 all 2,172 arcs agree, 1,086 at each
+On the views of layout R17 all 2,172 arcs agree, 1,086 at each
 corner. The worst margin of each check in every port group, over both
 corners, is:
 
 ==================  ===============  ===============  ===============  ===============
 Ports               Input setup      Input hold       Output, late     Output, early
 ==================  ===============  ===============  ===============  ===============
-``td_*``            240.3 (SS)       32.1 (FF)
-``uf_*``            225.3 (SS)       31.4 (FF)
-``fe_*``            47.8 (SS)        34.4 (FF)        195.2 (SS)       53.0 (FF)
-``cp_*``            126.9 (SS)       37.2 (FF)        258.3 (SS)       70.6 (FF)
-``pu_*``            56.9 (SS)        34.6 (FF)        280.1 (SS)       62.8 (FF)
-``eg_*``            35.7 (SS)        28.0 (FF)        97.0 (SS)        48.5 (FF)
-``csr_*``           232.4 (SS)       74.9 (FF)        595.7 (SS)       62.8 (FF)
-``tms``, ``tdi``    9,532.2 (SS)     53.1 (FF)
-``tdo``                                               4,802.6 (SS)     10,061.8 (FF)
-``scan_*``          152.5 (SS)       30.7 (FF)        157.7 (SS)       50.3 (FF)
+``td_*``            203.1 (SS)       41.7 (FF)
+``uf_*``            168.1 (SS)       43.2 (FF)
+``fe_*``            79.3 (SS)        29.8 (FF)        247.4 (SS)       44.7 (FF)
+``cp_*``            183.3 (SS)       36.1 (FF)        253.6 (SS)       73.9 (FF)
+``pu_*``            118.9 (SS)       30.6 (FF)        170.9 (SS)       112.9 (FF)
+``eg_*``            44.5 (SS)        32.6 (FF)        120.5 (SS)       40.9 (FF)
+``csr_*``           336.3 (SS)       69.9 (FF)        568.8 (SS)       57.3 (FF)
+``tms``, ``tdi``    9,554.1 (SS)     62.2 (FF)
+``tdo``                                               4,795.6 (SS)     10,064.4 (FF)
+``scan_*``          181.7 (SS)       22.8 (FF)        188.0 (SS)       41.4 (FF)
 ==================  ===============  ===============  ===============  ===============
 
-The margins are in ps. The tightest are ``eg_tready`` hold at FF
-(28.0 ps), ``scan_in[2]`` hold at FF (30.7 ps), ``uf_subframe[1]`` hold at
-FF (31.4 ps) and ``td_subframe[3]`` hold at FF (32.1 ps). The file
+The margins are in ps. The tightest are the holds at FF of ``scan_in[14]``
+(22.8 ps), ``scan_in[13]`` (23.2 ps) and ``scan_in[15]`` (23.9 ps), then
+``fe_tx_ready`` (29.8 ps) and ``pu_tdata[37]`` (30.6 ps). The file
 ``port_timing.txt`` among the views gives the margin of every arc, and the
-run record *Port defects and untimed paths* describes what changed in R15
-and R16.
+run records *Port defects and untimed paths* and *Egress after a stalled
+beat* describe what changed in R15, R16 and R17.
 
 Corner check of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the views of layout R16, ``scripts/view_corners.py`` compared 1,448
+On the views of layout R17, ``scripts/view_corners.py`` compared 1,448
 delay and transition tables, and every point of each was faster in the fast
-model. The largest ratio of a delay was 0.655 (the clock-to-output of
-``scan_out[0]``, 458 against 699 ps), and of a transition 0.877, at ports
+model. The largest ratio of a delay was 0.658 (the clock-to-output of
+``scan_out[15]``, 475 against 722 ps), and of a transition 0.893, at ports
 whose slew the wires set. The clock tree paths of ``core_clk`` take up to
-0.643 of their slow delay at FF (the longest path, rising edge), and the mean
-arrivals of the two sessions 0.62 (231.6 against 373.1 ps).
+0.628 of their slow delay at FF (the longest path, rising edge), and the mean
+arrivals of the two sessions 0.62 (225.5 against 362.6 ps).
 
 The check also compares the constraint tables. On the same views it passes
 1,460 delay, transition, pulse width and period tables, the pulse widths at
-up to 0.69 of their slow values and the minimum periods at up to 0.60, and
+up to 0.69 of their slow values and the minimum periods at up to 0.61, and
 1,462 setup and hold tables:
 
 ==============  ======  ======  ===================  =============  ======================
 Tables          Count   Points  Smaller at FF        Changed sign   Equal to slow (0.01 ps)
 ==============  ======  ======  ===================  =============  ======================
-setup, rising   733     46,912  38,661               914            3
-setup, falling  1       64      64                   6              0
-hold, rising    728     46,592  46,530               45             0
+setup, rising   733     46,912  34,801               1,095          9
+setup, falling  1       64      62                   5              0
+hold, rising    728     46,592  46,418               42             0
 ==============  ======  ======  ===================  =============  ======================
 
-The three points equal to the slow model's lie in three different setup
-tables (``cp_data[59]``, ``csr_awaddr[11]`` and ``pu_tdata[46]``), one
-point in each. The 62 hold points that grow in magnitude at FF are all at
-``tms`` and ``tdi``. No table of either kind may be the slow one times a
-single factor within 0.01 ps at every point. A table both scaled and
-shifted would still pass.
+The nine points equal to the slow model's lie in nine different setup
+tables (``cp_data[17]``, ``cp_data[63]``, ``csr_araddr[10]``,
+``csr_wdata[0]``, ``pu_tkeep[3]``, ``td_data[15]``, ``td_data[18]``,
+``uf_data[0]`` and ``uf_data[20]``), one point in each. Of the 174 hold
+points that grow in magnitude at FF, 67 are at ``tms`` and ``tdi``, 102 at
+14 ``csr_*`` inputs and 5 at ``td_valid``. No table of either kind may be
+the slow one times a single factor within 0.01 ps at every point. A table
+both scaled and shifted would still pass.
 
 Hold at the chip
 ~~~~~~~~~~~~~~~~

@@ -483,32 +483,33 @@ the core, as sign-off does. The core aims at an aspect of 1.09 and must stay
 within 1.1:1.
 
 The figures below are those of the floorplan run on the four-antenna netlist
-N8.
+N10.
 
 ==========================  ======================================  ===========================
 Quantity                    Derivation                              Value
 ==========================  ======================================  ===========================
-Cells after synthesis       netlist                                 16,433 um2
-Cells after layout          16,433 x 1.23                           20,213 um2
-Taps and end caps           a tap every 25 um of each row and end   533 um2
+Cells after synthesis       netlist                                 16,511 um2
+Cells after layout          16,511 x 1.23                           20,309 um2
+Taps and end caps           a tap every 25 um of each row and end   534 um2
                             caps at the macros, estimated
 Macros                      4 x 3,387 + 361 + 6 x 702               18,123 um2
-Core area at 54%            (20,213 + 533 + 18,123) / 0.54          71,979 um2
-Core                        rounded up to the 0.432 x 2.16 um grid  280.368 x 257.040 um,
-                                                                    72,066 um2, aspect 1.091
-Die                         core and 2.16 um on each side           284.688 x 261.360 um,
-                                                                    74,406 um2
-Utilization                 (20,213 + 281 + 18,123) / 72,066        53.6%
+Core area at 54%            (20,309 + 534 + 18,123) / 0.54          72,158 um2
+Core                        rounded up to the 0.432 x 2.16 um grid  280.800 x 259.200 um,
+                                                                    72,783 um2, aspect 1.083
+Die                         core and 2.16 um on each side           285.120 x 263.520 um,
+                                                                    75,135 um2
+Utilization                 (20,309 + 283 + 18,123) / 72,783        53.2%
                             with the taps as placed
 Ring row                    4 x 20.33, a 20.7 um channel and two    102.8 x 166.6 um
                             0.4 um gaps on the grid, by 166.6
-North and south channels    257.04 - 166.6, on the row grid         47.2 and 43.2 um
+North and south channels    259.2 - 166.6, on the row grid          47.2 and 45.4 um
 Queue column                2 x 16.72 and a 14.4 um channel         47.8 um wide
 ==========================  ======================================  ===========================
 
-The estimate counts more taps and end caps than the run places (281 um2), so
-the outline lands at 53.6% rather than 54%.
-The die must stay within 77,000 um2 (goal ``die_area_um2``), about 3.5% above
+The estimate counts more taps and end caps than the run places (283 um2),
+and the core rounds up to the grid, so the outline lands at 53.2% rather
+than 54%.
+The die must stay within 77,000 um2 (goal ``die_area_um2``), about 2.5% above
 this outline, which leaves room for the final cell area to differ from the
 estimate.
 
@@ -523,14 +524,14 @@ in the die. Each macro is placed by its south-west corner.
 ==================  ===========  ===================  ========
 Macro               Orientation  x (um)               y (um)
 ==================  ===========  ===================  ========
-Ring 0              R0           32.400               43.200
-Ring 1              MY           53.136               43.200
-Ring 2              R0           94.176               43.200
-Ring 3              MY           114.912              43.200
-Descriptor table    R0           174.096              0.000
-PUSCH queue         MY           174.096 and 205.200  47.520
-SRS queue           MY           174.096 and 205.200  116.640
-PRACH queue         MY           174.096 and 205.200  185.760
+Ring 0              R0           32.400               45.360
+Ring 1              MY           53.136               45.360
+Ring 2              R0           94.176               45.360
+Ring 3              MY           114.912              45.360
+Descriptor table    R0           174.528              0.000
+PUSCH queue         MY           174.528 and 205.632  47.520
+SRS queue           MY           174.528 and 205.632  118.800
+PRACH queue         MY           174.528 and 205.632  187.920
 ==================  ===========  ===================  ========
 
 A macro in R0 has its pins on its west edge, and one in MY on its east edge.
@@ -544,14 +545,14 @@ Region          Place (um)                   Contents
 West band       x 0 to 32.4                  ``td_*`` and ``uf_*`` input registers, mixer, decimation
                                              chains, ``srs_extractor``
 Ring row        x 32.4 to 135.2,             ring 0 (pins west) and ring 1 (pins east) back to back, a
-                y 43.2 to 209.8              20.7 um channel, ring 2 (pins west) and ring 3 (pins east)
+                y 45.4 to 212.0              20.7 um channel, ring 2 (pins west) and ring 3 (pins east)
                                              back to back
-North channel   y 209.8 to 257.0             ``ring_reader``, taper, ``fe_tx_*`` registers
-South channel   y 0 to 43.2                  ``csr``, ``tap``, ``mbist``, reset synchronizers, test
+North channel   y 212.0 to 259.2             ``ring_reader``, taper, ``fe_tx_*`` registers
+South channel   y 0 to 45.4                  ``csr``, ``tap``, ``mbist``, reset synchronizers, test
                                              clock muxes
-East region     x 135.2 to 280.4             ``bin_selector`` and lane 0 at the north, lane 1 and
-                                             ``framer`` in the middle, the queue column at x 174.1 to
-                                             221.9 (PRACH north, SRS middle, PUSCH south, descriptor
+East region     x 135.2 to 280.8             ``bin_selector`` and lane 0 at the north, lane 1 and
+                                             ``framer`` in the middle, the queue column at x 174.5 to
+                                             222.4 (PRACH north, SRS middle, PUSCH south, descriptor
                                              table at the south edge), egress strip of about 20 um
                                              along the east edge
 ==============  ===========================  ==========================================================
@@ -584,7 +585,7 @@ M1 and M2 carry the cell rails. M5, M6 and M7 carry straps over the whole
 core, and each macro has its own denser M5 and M6 straps down to its M4 supply
 pins. M8 and M9 are for power only. Bumps lie on a 50 um pitch for each rail,
 with VDD and VSS offset by 25 um, which puts six by five VDD bumps and five
-by five VSS bumps over the four-antenna core (282 / 50 and 259 / 50). Sign-off feeds each rail at its
+by five VSS bumps over the four-antenna core (280.8 / 50 and 259.2 / 50). Sign-off feeds each rail at its
 bump centres on M9.
 
 =============  ===========  ==============================  ==================

@@ -52,16 +52,18 @@ changes, which keeps the skew off most shift paths. The chain keeps its
 flops and its lockup latch, so the lengths and inversions are those of the
 stitching.
 The TAP's flops and the lockup latches are not scanned. The lengths and
-latches below are those of layout R16, whose chain order file gives them.
+latches below are those of layout R17, whose chain order file gives them.
 
 ===========  =====  ==============  ==============  ========  =============
 Chain        Flops  First flop      Last flop       Lockup    ``scan_out``
                     tree            tree            latches   after a load
 ===========  =====  ==============  ==============  ========  =============
-0 to 5       1,759  core            core            0         inverted
-6 to 10      1,759  core            register port   1         inverted
-11 and 12    1,758  core            register port   1         true
-13 to 15     1,758  core            core            0         true
+0 to 4       1,759  core            core            0         inverted
+5 to 8       1,759  core            register port   1         inverted
+9            1,759  core            core            0         inverted
+10           1,759  core            register port   1         inverted
+11 to 13     1,758  core            register port   1         true
+14 and 15    1,758  core            core            0         true
 ===========  =====  ==============  ==============  ========  =============
 
 The chains hold 28,139 flops, which are all the scan flops of the netlist,
@@ -74,17 +76,18 @@ latch is clocked by the flop ahead of it and is open while that clock is low,
 so the flop behind it sees new data only after the falling edge of
 ``test_clk``.
 
-=====  ========  ==========================================  =====================================================
-Chain  Position  Flop ahead (core tree)                      Flop behind (register-port tree)
-=====  ========  ==========================================  =====================================================
-6      1,729     ``u_descriptor_table.tag[37][2]``           ``u_csr.wdata_q[7]``
-7      1,724     ``u_srs_extractor.delay_valid[3]``          ``u_csr.csr_rdata[10]``
-8      1,758     ``u_descriptor_table.compare_data[28]``     ``u_csr.csr_rdata[14]``
-9      1,731     ``u_descriptor_table.mem_wdata[1]``         ``u_csr.write_addr[5]``
-10     1,346     ``u_framer.u_srs.work[35]``                 ``u_csr.g_word[1].g_table.g_lane[3].g_byte.byte_q[6]``
-11     1,221     ``u_pusch_ingress.in_keep[1]``              ``u_csr.csr_rdata[28]``
-12     1,547     ``u_pusch_ingress.in_data[12]``             ``u_csr.g_word[46].g_table.g_lane[3].g_byte.byte_q[5]``
-=====  ========  ==========================================  =====================================================
+=====  ========  ===============================================  =======================================================
+Chain  Position  Flop ahead (core tree)                           Flop behind (register-port tree)
+=====  ========  ===============================================  =======================================================
+5      1,749     ``u_front_end.g_fir[3].u_fir_filter.acc_i[10]``  ``u_csr.csr_rdata[9]``
+6      1,692     ``u_descriptor_table.decide_data[46]``           ``u_csr.csr_rdata[22]``
+7      1,751     ``u_descriptor_table.compare_data[3]``           ``u_csr.csr_rdata[26]``
+8      1,752     ``u_descriptor_table.compare_data[17]``          ``u_csr.csr_rdata[21]``
+10     1,309     ``u_descriptor_table.tag[123][6]``               ``u_csr.read_addr[5]``
+11     1,257     ``u_descriptor_table.tag[80][5]``                ``u_csr.g_word[4].g_table.g_lane[0].g_byte.byte_q[1]``
+12     1,554     ``u_descriptor_table.tag[87][2]``                ``u_csr.clear_level[3]``
+13     1,750     ``u_pusch_ingress.beat_data[2][1]``              ``u_csr.g_word[46].g_table.g_lane[3].g_byte.byte_q[3]``
+=====  ========  ===============================================  =======================================================
 
 The position is that of the flop behind the latch, counted from 0 at
 ``scan_in``. Each latch is named ``scan_lockup_C_P`` after its chain and
@@ -161,7 +164,7 @@ Each chain c gets its own pattern from a 32-bit xorshift generator (shifts
 13, 17 and 5), seeded with ``32'h9E37_79B9 ^ ((c + 1) * 32'h85EB_CA6B)``. Bit 0
 of the generator's state after each step is the next bit shifted in. The
 bench shifts the longest chain's length plus 272 times, 2,031 times in
-layout R16. It then checks that each chain returns its pattern after
+layout R17. It then checks that each chain returns its pattern after
 exactly its length with the polarity given above, that every flop holds the bit of its
 position, and that the flop behind each lockup latch sees its scan input
 change only while ``test_clk`` is low. A flush is a useful first pattern for
@@ -193,9 +196,9 @@ for each chain and one for each element:
 
    chain 6 scan_in[6] scan_out[6] 1759 1 core reg inverted
    ...
-   6 1728 flop u_descriptor_table.tag[37][2]$_DFFE_PP_ core true inverted
-   6 1729 lockup scan_lockup_6_1729 core-reg - -
-   6 1729 flop u_csr.wdata_q[7]$_DFFE_PP_ reg inverted true
+   6 1691 flop u_descriptor_table.decide_data[46]$_DFF_P_ core inverted true
+   6 1692 lockup scan_lockup_6_1692 core-reg - -
+   6 1692 flop u_csr.csr_rdata[22]$_DFFE_PP_ reg true inverted
 
 ======================  ================================================================
 Field                   Content
@@ -391,7 +394,7 @@ Final-netlist runs
 cell models that have no delay. It also replays a second SVF, written in the
 same way for a descriptor table with bit 5 of its read data stuck at 1,
 against a netlist whose ``fakeram7_128x64`` model has that fault. On the
-final netlist of layout R16 the two runs gave:
+final netlist of layout R17 the two runs gave:
 
 ===================  ==============  ==============  ==================  ======
 Run                  Expected        Read            Fail bit set        Result
@@ -409,7 +412,7 @@ compares.
 one run for each of the eleven macros, with bit 5 of that instance's read
 data stuck at 1 and an SVF that expects its fail bit alone. Each run passes
 only if BIST_STATUS reads exactly that, so each bit of the map below is seen
-in the final netlist, at its macro. On R16's final netlist all eleven runs
+in the final netlist, at its macro. On R17's final netlist all eleven runs
 passed, each matching its 8 compares:
 
 ====  ======================================================  ==============
