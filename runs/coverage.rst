@@ -66,3 +66,6 @@ lists. One branch is new among the uncovered ones: the choice of
 cycle apart. The others are among those of the table, at their new lines.
 The whole sign-off runs of commits 8718e91 and 2cafd0c, on the same RTL
 and bench, measured the same figures.
+The whole sign-off run of commit 92fe218 on layout R17, with the RTL of
+commit e6caebd and the bench of commit 92fe218 (``egress_gap.rst``),
+measured the same 99.67% of lines and 98.78% of branches.

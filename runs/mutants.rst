@@ -566,3 +566,13 @@ run of commit 2cafd0c on the same RTL and bench, drew M16's 50 again and
 gave M16's survivors, 2, 11, 16, 17 and 29 over all modules and 93, 97 and
 107 in control logic, and read OPEN under the row.
 
+
+M20 is the mutant check of the whole sign-off run of commit 92fe218 on
+layout R17, whose RTL (commit e6caebd) changes one line of the egress
+scheduler and whose bench holds the beat before the last as well
+(``egress_gap.rst``). Its draw is M18's: 25 of 30 caught over all modules
+and 17 of 20 in control logic, with survivors 2, 12, 17, 18 and 29 over
+all modules and 93, 97 and 107 in control logic, the same changes at the
+same lines. Its three mutants of the egress scheduler (4, 103 and 104)
+lie on lines above the change and were caught. It read OPEN
+under the row ``spex:mutants:all``.

@@ -139,6 +139,9 @@ R15   ce36a2c    N9       global route  +2.6    0       +2.1    0         --   -
 R15   ce36a2c    N9       final         +5.8    0       +2.8    0         0    19,799       52.7%
 T16   trial      N9       ECO           +5.9    0       +2.8    0         --   --         --
 R16   8718e91    N9       final         +5.7    0       +2.7    0         0    19,798     52.6%
+R17   92fe218    N10      clock tree    +0.6    0       +10.0   --        --   --         --
+R17   92fe218    N10      global route  +5.5    0       +10.2   0         --   --         --
+R17   92fe218    N10      final         +14.4   0       +5.2    0         0    19,978     52.3%
 ====  =========  =======  ============  ======  ======  ======  ========  ===  =========  ===========
 
 ``clock_tree.rst`` records C1 to C4, which found the balance of the two
@@ -188,3 +191,10 @@ whose ECO sizes up every clock leaf buffer with a sink over 75 ps at SS
 cell area is the flow's final area report less the macros (37,921 um2 less
 18,123), and its utilization that report's area over the core
 (``port_defects.rst``).
+
+R17 is the one new layout of the RTL of commit e6caebd, whose egress
+scheduler chooses the next packet in every cycle in which nothing is being
+sent (``egress_gap.rst``): netlist N10 (111,144 cells and 28,242 registers
+in the synthesis report, sha256 ``4669ce5f``) through every stage with the
+flow that built R16, on a core of 280.800 x 259.200 um. Its cell area is
+the flow's final area report less the macros (38,101 um2 less 18,123).
