@@ -281,11 +281,12 @@ fix (``runs/four_antennas.rst``, ``runs/mutants.rst`` and the release run).
        1.1 (R7) reads 47.1 ps, at a register of ``bin_selector``. R15 broke
        the limit (75.9 ps behind six ``BUFx4`` leaf buffers). The ECO stage
        now gives each clock leaf whose sinks read over 75 ps at SS a larger
-       buffer, and R16 reads 57.4 ps, on a leaf whose ``BUFx24`` is the
-       largest clock buffer and whose wire sets the slew, which that aim
-       does not bound. This margin still rests on the placement of each run.
+       buffer. That aim does not bound a leaf whose wire sets the slew, where
+       R16 read 57.4 ps. R17 reads 51.3 ps. This margin still rests on the
+       placement of each run.
      - the clocks checks of S5a and S7b, of the release runs of 1.0 and
-       1.1, and of the whole runs of R15 and R16 (``runs/port_defects.rst``)
+       1.1, and of the whole runs of R15, R16 (``runs/port_defects.rst``) and
+       R17 (``runs/egress_gap.rst``)
    * - L4
      - The trees take about 383 ps at SS on an 889 ps period, so the 5% OCV
        costs about 19 ps each way, and repair added 4,500 to 6,800 hold

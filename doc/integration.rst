@@ -428,9 +428,10 @@ both scaled and shifted would still pass.
 Hold at the chip
 ~~~~~~~~~~~~~~~~
 
-The block's worst hold slack at sign-off is +6.2 ps (layout R16), and the
-ECO stage pads every hold end that the router's timer reads under 5 ps
-where setup has room for the pad. Flat
+The block's worst hold slack at sign-off is +4.5 ps (layout R17), at ring
+3's SRAM write data pins. The ECO stage pads every hold end that the
+router's timer reads under 5 ps where setup has room for the pad, and that
+timer read these pins at 5.24 ps or more. Flat
 timing of a block inside a chip can read hold a few ps worse than the block
 alone, because the chip's own clock and parasitics differ from those that the
 block was closed with. If you time the block flat, compare its internal hold
