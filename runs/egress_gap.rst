@@ -15,7 +15,8 @@ later, long after B's last beat is written. Beat 10 is taken in cycle t and
 A's last beat in t+1, but ``eg_tvalid`` is low in t+2 and B's first beat
 shows in t+3. The interface allows no such cycle: ``eg_tvalid`` never stays
 low while an eligible packet waits and ``eg_tready`` is high, other than
-after a write or a discard.
+in the 12 cycles after that packet's last beat is written or after a
+discard.
 
 The scheduler chose the next packet only on ``boundary``, which was
 ``stage_load & (idle | ending)``. When A's last beat entered the stage
