@@ -159,3 +159,8 @@ flow's own extraction: the BIST select registers in the BIST mode have
 +102.6 ps of setup at SS (ring 2's select to its macro's ``wd_in[14]``) and
 +25.8 ps of hold at FF, and ``scan_en`` in the capture mode +1,498.0 ps of
 setup, into ``u_csr.csr_rdata[22]``, and +30.4 ps of hold.
+
+CI (``.ci/run``) on a fresh clone of commit ed0de25, with an empty home
+folder, passed in 1,142 s. Its mutant check read OPEN under the row
+``spex:mutants:all``, with M20's survivors, and its bench check noted 45 s
+for the twelve runs.
