@@ -226,8 +226,8 @@ a hard block cannot take it from a pin.
 The *Eucryptite-SPEX production test* document gives the scan procedure,
 the chains, the TAP registers and the BIST procedure with its expected
 results. BIST waits for the FFT engine to return every frame sent and for the
-MAC to take the packet in flight, so both must be running or idle when it
-starts.
+MAC to take the packet in flight, and the next packet if egress chose it
+before the core saw start, so both must be running or idle when it starts.
 
 Hand-off views
 --------------

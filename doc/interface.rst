@@ -563,7 +563,12 @@ On start the block closes its ports in this order:
 2. A frame in flight on ``fe_tx_*`` runs to ``fe_tx_last``; no other starts.
    ``fe_rx_ready`` stays high, and returned bins are discarded, until every
    frame sent has come back. Then ``fe_rx_ready`` falls.
-3. A packet in flight on ``eg_*`` runs to ``eg_tlast``; no other starts.
+3. A packet in flight on ``eg_*`` runs to ``eg_tlast``, and so does the next
+   packet if egress chose it before the core saw start; no other starts.
+   Egress chooses the next packet when the last beat of the one before it is
+   loaded into the output stage, or in any later cycle while no packet is
+   being sent (`Queues and the transmit window`_), so a packet chosen while
+   ``eg_tready`` holds a beat of the one in flight follows it.
 4. The core is held in reset and March C- runs on every macro at once.
 
 If start returns to 0 before the ports have closed, BIST does not run, the

@@ -446,7 +446,11 @@ closes its ports in this order:
 2. A frame on ``fe_tx_*`` runs to ``fe_tx_last``. ``fe_rx_ready`` stays high,
    and returned bins are discarded, until every frame sent has come back,
    because a streaming FFT engine stops its input while its output is blocked.
-3. A packet on ``eg_*`` runs to ``eg_tlast``.
+3. A packet on ``eg_*`` runs to ``eg_tlast``, and so does the next packet if
+   egress chose it before the core saw start. Start stops only new choices:
+   a chosen packet is already the one being sent, and its first beat may
+   wait behind a held beat of the packet before it for as long as
+   ``eg_tready`` stays low. No other packet starts.
 4. The core is held in reset and the March runs.
 
 The fail flags and cycle count freeze once the compare pipeline has drained,

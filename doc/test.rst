@@ -363,7 +363,10 @@ When start rises, the block closes its ports in order. ``cp_ready`` falls.
 discarded, and then falls. A frame in flight on ``fe_tx_*`` ends with
 ``fe_tx_last``, and ``fe_rx_ready`` stays high until every frame sent has come
 back, with the bins discarded. A packet in flight on ``eg_*`` ends with
-``eg_tlast``. The core is then held in reset, and the March runs.
+``eg_tlast``, and so does the next packet if egress chose it before the core
+saw start, which it can do while ``eg_tready`` holds a beat of the one in
+flight; no other packet starts. The core is then held in reset, and the
+March runs.
 
 While start stays 1, ``cp_ready``, ``pu_tready`` and ``fe_rx_ready`` are 0 and
 ``fe_tx_valid`` and ``eg_tvalid`` are 0, as in a core reset. The register port
