@@ -29,6 +29,8 @@ M16    aa264a4  default  25 of 30    17 of 20    1,098 s in CI on a fresh clone,
 M17    8718e91  default  25 of 30    17 of 20    1,253 s, patience = 10, in a scratch clone, beside sign-off
 M18    8718e91  default  25 of 30    17 of 20    in the whole sign-off run of 8718e91, 4,569 s into it
 M19    2cafd0c  default  25 of 30    17 of 20    in the whole sign-off run of 2cafd0c, 4,825 s into it
+M20    92fe218  default  25 of 30    17 of 20    in the whole sign-off run of 92fe218, 6,015 s by its report
+M21    c97337f  default  25 of 30    17 of 20    1,107 s on eight cores, alone on the machine
 =====  =======  =======  ==========  ==========  ==========================================
 
 M1 is the bench as it stood before this work. M2 and M3 ran on the bench with
@@ -576,3 +578,13 @@ all modules and 93, 97 and 107 in control logic, the same changes at the
 same lines. Its three mutants of the egress scheduler (4, 103 and 104)
 lie on lines above the change and were caught. It read OPEN
 under the row ``spex:mutants:all``.
+
+M21 tried the row again with sign-off 1.6d, as the mutant check alone
+(``signoff run signoff/spex.toml --only mutants -j 8``) on the RTL and bench
+of commit c97337f, which are those of M20. It drew M20's 50 mutants and gave
+each M20's verdict. The command line kept beside survivor 29's proof log
+still limits the prover to 20 s of CPU, and its log is empty. A second
+proof of the same mutant (``spread29``, property-directed) is limited to
+34 s of CPU, and its log ends in mid-search at 25 s with no verdict. The
+mutant stays a survivor, and the check read OPEN under the row
+``spex:mutants:all``.
